@@ -6,8 +6,7 @@ import sys
 from field import PRIME, MASK, pack
 from fold import slice_inverses
 from block import (CONFIG, INVERSES, CHALLENGE, DATA, RESERVED_MASK, StimulusError,
-                   make_header, arity8_of, round_lengths, inverse_beat_count,
-                   pack_inverses, simulate)
+                   make_header, arity8_of, round_lengths, pack_inverses, simulate)
 
 OP_BEAT = 0x00
 OP_IDLE = 0x01
