@@ -1,0 +1,176 @@
+Carlow-FRI integration notes
+============================
+
+Carlow-FRI is a hard macro that folds FRI codeword slices for the prover's
+commit phase. The NoC router feeds it on the west edge and the Merkle-hash tile
+takes its output on the south edge and sits in the notch of its L-shaped
+outline. These notes cover what the chip team needs to connect, drive, clock,
+test and power it. Port behaviour is defined in the Carlow-FRI interface, and
+the internal design in the Carlow-FRI specification.
+
+Driving the inbound stream
+--------------------------
+
+``in_ready`` is high whenever the block is out of reset, and the parser never
+stalls, so beats may be sent on every edge. Every base word must be a
+canonical Montgomery residue.
+
+A slice is sent to a FREE slot as:
+
+#. CONFIG (slice length, round count, arity per round).
+#. INVERSES for every configured round, in gather order.
+#. DATA, the slice in natural order.
+
+The CHALLENGE of a round may come at any time from CONFIG until that round
+starts, including before DATA and during earlier rounds. In an FRI commit the
+challenge of round r + 1 depends on the commitment of round r's output, so it
+normally follows that output packet. The block keeps the lanes busy with the
+other slot meanwhile.
+
+To reach the stated fold rate, keep both slots busy:
+
+- Load the next slice into the other slot while one slot folds. A 2,048-element
+  slice takes about 2,130 inbound beats against about 6,200 cycles of folding
+  at arity 8 with three lanes.
+- Send each challenge as soon as it is known. A slot that is READY without its
+  challenge leaves its lane slots to the other slot, and when both slots wait
+  for challenges the lanes idle.
+- Keep ``out_ready`` high where possible. A held outbound stream stalls the
+  drain, and a slot cannot start its next round until its drain has read all
+  of the round's output.
+
+A packet that breaks a rule is consumed up to its ``in_last``, dropped, and
+sets ``status_error``, which stays high until reset. A dropped packet never
+disturbs a slot that is READY, FOLDING or DRAINING. A slot that was CONFIGURED
+or LOADING returns to FREE and must be configured again. We recommend treating
+``status_error`` as a fatal event for the slices in flight and resetting the
+block.
+
+Outbound stream
+---------------
+
+Each round leaves as one packet, a header beat (type 5, slot, round, count)
+followed by the round's output in natural order, with ``out_last`` on the last
+element. Packets leave in the order their rounds finished, slot 0 first on a
+tie, and one slot's packets always leave in round order. ``out_ready`` may be
+low on any edge. ``out_valid``, ``out_data`` and ``out_last`` stay stable
+while a beat waits.
+
+``out_ready`` reaches the outbound registers without a register, so the
+receiver must deliver it with its 270 ps channel budget met (see Timing at the
+boundary).
+
+Reloading a slot
+----------------
+
+A new CONFIG for a slot may be sent on any edge after the edge that takes the
+``out_last`` beat of its final round. The slot is already FREE then, so the
+earliest possible CONFIG is accepted. No other event needs to be watched.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin and active low. ``clk`` must run while it
+is low, and it must be low for at least four consecutive edges. Let E be the
+first edge that samples ``rst_n`` low and F the first that samples it high
+again.
+
+- Beats are accepted up to edge E + 2, and are discarded with every packet in
+  progress. ``in_ready`` and ``out_valid`` are low after E + 2 and
+  ``status_error`` after E + 3.
+- An outbound packet cut by the reset ends without ``out_last``. The Merkle
+  tile must drop a partial packet when the block is reset.
+- ``in_ready`` rises after edge F + 3, so the first beat is accepted at F + 4.
+  Both slots are then FREE and no challenge is held.
+
+The first beat accepted after reset is always a header. A sender that was cut
+in the middle of a packet must abandon that packet before ``in_ready`` rises
+and start again with a header. A sender that resumes the old packet has its
+next beat decoded as a header, which usually sets ``status_error`` and can
+change a slot's state.
+
+The block has one clock and one reset, so there is no partial reset.
+
+Clocking and timing at the boundary
+-----------------------------------
+
+The block has one clock, ``clk``, at 680 ps (1.47 GHz) in mission mode, timed
+at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at mid-height, and
+the block's Liberty gives the insertion delay to its port registers.
+
+==================================================  ======================
+interface                                           delay outside
+==================================================  ======================
+``in_valid``, ``in_data``, ``in_last`` (input)      305 ps
+``in_ready`` (output)                               305 ps
+``out_valid``, ``out_data``, ``out_last``,          270 ps
+``status_error`` (output)
+``out_ready`` (input)                               270 ps
+==================================================  ======================
+
+Every stream port except ``out_ready`` meets one register next to its pin.
+
+Scan
+----
+
+The block has ``16 + 8 * LANES`` scan chains (40 with three lanes), each at
+most 800 flops long, on ``scan_in`` and ``scan_out`` at the same bit index.
+The chains are built from flops with only an inverting output, so a chain may
+invert, and the test program must take each chain's polarity from the
+netlist.
+
+- Shift runs at 200 MHz (5 ns) with ``scan_en`` at 1. ``scan_en`` must be 0 in
+  mission mode.
+- During shift every clock gate is open, the SRAMs included. SRAM contents are
+  not kept across a scan test.
+- ``rst_n`` is not used during shift.
+
+Views of the hard macro
+-----------------------
+
+=============  =================================================================
+view           content
+=============  =================================================================
+LEF            bounding box W x H with the north-east notch (W/3 by H/2) given as an
+               overlap boundary, so the Merkle-hash tile can be placed in it; pins
+               on the west edge and the west part of the south edge; signals on M1
+               to M7, power on M8 and M9
+Liberty        SS (0.63 V, 100 C) and FF corners, from the routed block; arcs that
+               pass through an SRAM rest on its typical-only view and are estimates
+GDS            the routed block merged with the kit's cell and SRAM layouts
+netlist        Verilog of the routed block, scan inserted
+SPEF           parasitics at each corner
+SDC            ``func`` and ``shift`` modes with the boundary budgets above
+=============  =================================================================
+
+The notch is blocked on every layer inside the block and holds no rows. The
+outline is fixed at RTL freeze. Until then W = 336 um and H = 250 um are the
+planning figures.
+
+Power
+-----
+
+The block expects supply points on M9 on a 50 um pitch, standing for the
+chip's bumps, for both VDD and VSS. Its static IR drop stays within 3% of the
+supply, 0.5% inside each fold lane and 2.5% across the top.
+
+The figures below are estimates for the sustained workload at 1.47 GHz and
+0.7 V with three lanes. None of them has been measured. The power check of the
+sign-off run, from the workload's activity, will replace them.
+
+==================================  ============  =============================================
+part                                estimate      basis
+==================================  ============  =============================================
+SRAM banks                          24 mW         1.5 mW per bank, the specification's figure
+inverse memories                    2 mW          0.5 mW per macro, the specification's figure
+SRAM clock edges                    3.5 mW        about 0.87 accesses a cycle at 2.7 pJ each,
+                                                  from the typical-only SRAM view
+flip-flops                          32 mW         about 29,000 flops, half clocked in a cycle,
+                                                  1.5 fJ a clocked cycle
+clock tree and gates                10 mW         about a third of the flop clock power
+datapath logic                      8 mW          the lanes' multipliers and the gather bus
+total                               about 80 mW   about 115 mA at 0.7 V
+==================================  ============  =============================================
+
+Leakage is not in the table. With the SRAM clocks ungated the SRAM clock edges
+alone would draw about 80 mW, so every SRAM has its own clock gate.
