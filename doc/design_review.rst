@@ -102,23 +102,23 @@ run that covers it. A run marked planned has not been run yet.
        which makes 40,000 to 45,000 cells a lane. SRAM hold repair by buffers
        would add about 12,500 cells at the top.
      - medium
-     - One F_p2 multiplier per lane. SRAM hold is met by the clock lead of
+     - One F_p2 multiplier per lane. SRAM hold is met by the early SRAM clock of
        finding 11, without buffers on the pins.
      - cell counts per level at the first synthesis, ``LANES`` set from them,
        hold buffer count after the clock tree, all in runs/ (planned)
    * - 11
-     - The SRAM clock lag had the wrong sign. A bank-side register launches at
+     - The SRAM clock delay had the wrong sign. A bank-side register launches at
        0 ps and the SRAM, clocked 60 ps later, needs 55 ps of hold plus 8 ps of
        uncertainty, so the old value must stay until 123 ps. Clock-to-output
        is 76 to 90 ps at SS and less at FF, so every address, data and control
        pin fails by at least 33 ps.
      - high
-     - The SRAM clocks lead their bank-side registers by about 60 ps (60 ps at
-       FF, about 110 ps at SS). The lead is charged to the address and
+     - The SRAM clocks run about 60 ps ahead of their bank-side registers (60 ps
+       at FF, about 110 ps at SS). The advance is charged to the address and
        write-data setup paths, which have over 350 ps of slack, and the read
        path gains it.
      - hold and setup at SS and FF on the SRAM pins in the top's sign-off
-       timing, lead measured per bank, hold buffer count in runs/ (planned)
+       timing, advance measured per bank, hold buffer count in runs/ (planned)
    * - 12
      - A challenge from an abandoned slice folds the next one. Slot 0 takes
        CHALLENGE A while CONFIGURED, its DATA packet is dropped for a

@@ -21,8 +21,10 @@ A slice is sent to a FREE slot as:
 #. INVERSES for every configured round, in gather order.
 #. DATA, the slice in natural order.
 
-The CHALLENGE of a round may come at any time from CONFIG until that round
-starts, including before DATA and during earlier rounds. In an FRI commit the
+Inverses and challenges are cleared whenever a slot becomes FREE, so every
+slice brings its own. The CHALLENGE of a round may come at any time from
+CONFIG until that round starts, including before DATA and during earlier
+rounds. In an FRI commit the
 challenge of round r + 1 depends on the commitment of round r's output, so it
 normally follows that output packet. The block keeps the lanes busy with the
 other slot meanwhile.

@@ -82,7 +82,7 @@ section HW Implementation):
 - An F_p4 product takes three F_p2 products: P0 = A0 B0, P1 = A1 B1 and
   P2 = (A0 + A1)(B0 + B1), giving C0 = P0 + Y P1 and C1 = P2 - P0 - P1.
   Multiplying by Y is (u0 + u1 Y) Y = 11 u1 + u0 Y.
-- An extension element times a base value is two F_p2 issues, with the base
+- An extension element times a base value is two multiplier cycles, with the base
   value as an F_p2 operand whose Y coefficient is zero.
 
 We checked the tower product against the direct product of the reference
@@ -111,8 +111,8 @@ k      w_k (standard form)  w_k^-j as residues, j = 0 .. k-1
 
 The residue of 1/k is R/k, which is 2^30 for k = 4 and 2^29 for k = 8. A
 multiplication by it is therefore log2(k) halvings mod p (shift right, after
-adding p when the value is odd), and the lane may scale without a multiplier
-issue.
+adding p when the value is odd), and the lane may scale without using the
+multiplier.
 
 Data layout
 -----------
@@ -198,7 +198,7 @@ register           width     content
 state              3         FREE, CONFIGURED, LOADING, READY, FOLDING, DRAINING
 round              2         current round (READY, FOLDING, DRAINING)
 configuration      9         log2 of the slice length, round count, arity per round
-inverses held      3         one flag per round
+inverses held      3         one flag per round, cleared whenever the slot enters FREE
 challenge          3 x 128   beta per round
 challenge present  3         one flag per round, cleared whenever the slot enters FREE
 load counter       11        DATA beat index while LOADING
@@ -216,8 +216,9 @@ DRAINING      drain, one bank per beat            none
 ============  ==================================  ================================
 
 A CHALLENGE is refused for a round above the slot's round count, and every
-challenge-present flag is cleared when the slot enters FREE. A challenge from an
-abandoned slice therefore never starts a round of the next one.
+challenge-present and inverses-held flag is cleared when the slot enters FREE.
+A challenge or an inverse table from an abandoned slice therefore never serves
+the next one, and each slice brings its own.
 
 A slot leaves DRAINING at the edge after the drain's last bank read. The last
 element still passes the read data register, the skid buffer and the outbound
@@ -267,7 +268,7 @@ LANES  gather slots
 
 Each lane slot is filled from the slot whose slice was loaded first (slot 0
 on a tie), among slots that are READY with the challenge present or FOLDING.
-If neither slot has a gather to issue, the lane slot stays empty. Two gathers to
+If neither slot has a gather to start, the lane slot stays empty. Two gathers to
 one lane are therefore always a multiple of 64 cycles apart. Within a round,
 gathers go in ascending address order, whichever lane takes them.
 
@@ -286,13 +287,13 @@ t       bank address registers (8 banks)   address a, read access, beside each b
 t + 1   SRAMs sample the address           banks and one inverse memory read
 t + 2   read data registers                128 bits beside each bank, 64 beside the
                                            inverse memory
-t + 3   merge register (shared)            1,024-bit gather of the chosen slot, beta,
+t + 3   merge register (common)            1,024-bit gather of the chosen slot, beta,
                                            both inverses, arity, both tags,
                                            ``gather_valid`` of lane l
 t + 4   lane input register                inside ``fold_lane``
 ======  =================================  ==========================================
 
-The merge register is shared by all lanes, and only one lane's
+The merge register serves all lanes, and only one lane's
 ``gather_valid`` is set. For arity 8 the merge register places the selected
 half of the inverse word in ``gather_inverse[31:0]``. The tags are
 {slot, bank[2:0], address[7:0]} of each coset's output position, computed by
@@ -326,7 +327,7 @@ natural order, one bank read a beat, into a skid buffer. The outbound path
 sends the header beat (type 5, slot, round - 1, count n') and then the
 elements, with ``out_last`` on the last.
 
-The drain issues a read only when the skid buffer has room for it, counting
+The drain starts a read only when the skid buffer has room for it, counting
 the reads in flight. The skid buffer holds at least one entry more than the
 edges from the departure of a beat to the arrival of the read that replaces it.
 With the path as planned (address register, SRAM, read data register, skid
@@ -372,11 +373,11 @@ Work per gather
 ~~~~~~~~~~~~~~~
 
 The lane has one F_p2 Karatsuba multiplier (three base products a cycle, fully
-pipelined), shared by every product of the fold. An extension product is
-three issues.
+pipelined), which every product of the fold uses. An extension product takes
+three multiplier cycles, one per F_p2 product.
 
 ==========================  ===============  ===============
-work                        arity 8 issues   arity 4 issues
+work                        arity 8 cycles   arity 4 cycles
 ==========================  ===============  ===============
 z = beta * x^-1             2                4 (two cosets)
 IDFT twiddles               10 (5 products)  4 (2 products)
@@ -393,12 +394,12 @@ Horner loop
 ~~~~~~~~~~~
 
 A canonical extension product is about 4.9 ns of logic at SS, about ten
-stages of 500 ps. With the three issues, the combination of the F_p2 products
-and the addition of d_j, one Horner step cannot close in eight cycles. The lane
-interleaves independent Horner chains, either two gathers in flight or the even
-and odd halves of a coset in z^2, so that each chain's loop may take up to 16
-cycles. Seven dependent steps at 16 cycles take
-112 cycles, which two gathers in flight cover in two frames.
+stages of 500 ps. With the three multiplier cycles, the combination of the
+F_p2 products and the addition of d_j, one Horner step cannot close in eight
+cycles. The lane interleaves independent Horner chains, either two gathers in
+flight or the even and odd halves of a coset in z^2, so that each chain's loop
+may take up to 16 cycles. Seven dependent steps at 16 cycles take 112 cycles,
+which two gathers in flight cover in two frames.
 
 The lane holds an input register, an IDFT stage and double-buffered
 coefficient registers, so the IDFT of one gather overlaps the Horner passes of
@@ -407,7 +408,7 @@ the previous one.
 Frame schedule
 ~~~~~~~~~~~~~~
 
-The cycle-by-cycle frame table (issue slots, chain interleave, loop length and
+The cycle-by-cycle frame table (multiplier use, chain interleave, loop length and
 latency) is kept in the comments of the lane RTL. Its latency and loop length
 are entered here once the lane RTL is in the repository.
 
@@ -509,35 +510,37 @@ clock arrival.
 SRAM clock timing
 ~~~~~~~~~~~~~~~~~
 
-Each SRAM clock pin leads the clock of its bank-side registers by about 60 ps.
-The SRAMs need 50 ps of hold on every input, 55 ps with the 10% derate of a
-typical-only view, on about 2,500 input pins. A lead meets that hold without a
-buffer on each pin, and the address and write-data paths, which run only a
-few microns from the register beside the bank to the pin, pay for it in setup.
+The clock of each SRAM arrives about 60 ps before the clock of its bank-side
+registers. The SRAMs need 50 ps of hold on every input, 55 ps with the 10%
+derate of a typical-only view, on about 2,500 input pins. An early SRAM clock
+meets that hold without a buffer on each pin. The address and write-data
+paths, which run only a few microns from the register beside the bank to the
+pin, pay for it in setup.
 
-SRAM input hold, with the lag of the SRAM clock as s (negative for a lead),
-hold uncertainty 8 ps and register clock-to-output at a load of about 6 fF.
-The lag rows are before OCV and the lead rows use the 5% early derate.
+The table gives SRAM input hold with s as the delay of the SRAM clock after
+its registers' clock (negative when early), 8 ps of hold uncertainty and the
+register's clock-to-output at a load of about 6 fF. The late rows are before
+OCV and the early rows use the 5% early derate.
 
 ===========  ======  ========  ==========================  ===================  ===========
 arrangement  corner  s         needed (55 + 8 + s)         clock-to-output      slack
 ===========  ======  ========  ==========================  ===================  ===========
-lag          SS      +60 ps    123 ps                      76 to 90 ps          -33 to -47
-lag          FF      +33 ps    96 ps                       43 to 47 ps          about -50
-lead         SS      -110 ps   -47 ps (met by any path)    72 after derate      about +120
-lead         FF      -60 ps    3 ps                        41 ps after derate   about +35
+late         SS      +60 ps    123 ps                      76 to 90 ps          -33 to -47
+late         FF      +33 ps    96 ps                       43 to 47 ps          about -50
+early        SS      -110 ps   -47 ps (met by any path)    72 after derate      about +120
+early        FF      -60 ps    3 ps                        41 ps after derate   about +35
 ===========  ======  ========  ==========================  ===================  ===========
 
-A lag fails hold by at least 33 ps on every address, data and control pin, and
-its repair would take thousands of hold buffers in the 15 um channels. The
-lead passes at both corners.
+A late SRAM clock fails hold by at least 33 ps on every address, data and
+control pin, and its repair would take thousands of hold buffers in the 15 um
+channels. The early one passes at both corners.
 
-The lead is made by taking each SRAM's clock gate from the bank branch ahead of
-the bank-side register subtree. It scales with the tree, whose delays at FF are
-about 0.55 of those at SS, so we build it for 60 ps at FF, which gives about
-110 ps at SS. It must stay at least 45 ps at FF and at most 150 ps at SS.
+The advance is made by taking each SRAM's clock gate from the bank branch
+ahead of the bank-side register subtree. It scales with the tree, whose delays
+at FF are about 0.55 of those at SS, so we build it for 60 ps at FF, which
+gives about 110 ps at SS. It must stay at least 45 ps at FF and at most 150 ps at SS.
 
-SRAM setup and read paths at SS with a lead of 110 ps (5% OCV, SRAM figures
+SRAM setup and read paths at SS with an advance of 110 ps (5% OCV, SRAM figures
 with the 10% derate):
 
 ==============================  ==========================================  ========
@@ -551,9 +554,9 @@ SRAM to read data register      arrives -110 + 240 + 15 = 145 ps,           abou
                                 needed by 680 - 25 - 20 = 635 ps            +490 ps
 ==============================  ==========================================  ========
 
-The read path gains the lead. With a lag of 60 ps it would have about 320 ps of
-slack. These SRAM figures rest on the typical-only SRAM view and are
-estimates. The lead is measured on the placed design at both corners, per
+The read path gains the advance. With the SRAM clock 60 ps late it would have
+about 320 ps of slack. These SRAM figures rest on the typical-only SRAM view and are
+estimates. The advance is measured on the placed design at both corners, per
 bank, and the hold and setup checks at SS and FF are the proof.
 
 Timing budgets
@@ -569,7 +572,7 @@ period                                            680 ps
 clock-to-output (SDFHx1, LVT)                     76 to 90 ps
 setup                                             about 25 ps
 setup uncertainty                                 20 ps
-OCV (5% on data and on the unshared clock path)   about 35 ps
+OCV (5% on data and the non-common clock path)    about 35 ps
 left for logic and wire                           about 510 ps
 ================================================  ===========
 
@@ -638,7 +641,7 @@ Bank rows
 
 A bank is 16.72 um wide and 84 um tall, with all of its pins on its west edge
 (M4). Banks are placed in mirrored pairs, FN on the left and N on the right,
-whose pin edges face a shared channel of 15 um. The channel holds the
+whose pin edges face a common channel of 15 um. The channel holds the
 bank-side registers of both banks (about 530 flops, about 195 um2 of the
 1,260 um2) and the routing to 2 x 267 pins at a 0.31 um pitch.
 
@@ -694,7 +697,7 @@ Layers
 Power and IR drop
 -----------------
 
-The static IR limit of 3% per rail is shared between the levels, because their
+The static IR limit of 3% per rail is divided between the levels, because their
 drops add.
 
 =============  =========  ============  ==============================
@@ -760,8 +763,8 @@ lanes' idle slot count.
 Changes from the architecture plan
 ----------------------------------
 
-- The SRAM clocks lead their bank-side registers instead of lagging them,
-  because a lag fails hold on every SRAM input pin (see SRAM clock timing).
+- The SRAM clocks are early against their bank-side registers instead of late,
+  because a late SRAM clock fails hold on every SRAM input pin (see SRAM clock timing).
 - The two inverse memories of a slot hold alternate words of every round
   instead of one memory for round 1 and the other for rounds 2 and 3, because
   an INVERSES beat carries two words and beats may come on every edge.
