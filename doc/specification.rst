@@ -178,10 +178,11 @@ round  base  words per memory (at most)   worst case
 =====  ====  ===========================  =====================================
 1      0     128                          n = 2,048, arity 4: 256 words
 2      128   32                           n = 512, arity 4: 64 words
-3      160   8                            n = 128, arity 4: 16 words
+3      192   8                            n = 128, arity 4: 16 words
 =====  ====  ===========================  =====================================
 
-At most 168 of the 256 words of each memory are used. INVERSES are written only
+The bases are decoded from the round number alone (bit 7 for rounds 2 and 3,
+bit 6 for round 3). At most 168 of the 256 words of each memory are used. INVERSES are written only
 while the slot is CONFIGURED and read only while it is FOLDING, so reads and
 writes never meet.
 
