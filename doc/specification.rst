@@ -316,6 +316,9 @@ The queue never fills:
   waits at most one cycle.
 - The queue retires one write per cycle otherwise, so its occupancy stays at
   or below ``LANES`` + 1.
+- Split into two entries per lane, the same holds per lane: a result waits at
+  most ``LANES`` + 1 cycles, and the lane's next result after its second one
+  comes a frame later.
 
 An assertion flags an arrival at a full queue.
 
