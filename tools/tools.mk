@@ -1,0 +1,20 @@
+# Tool commands of the flow. Every other file calls these through the
+# variables below, so a change of tools stays in this folder.
+
+THREADS ?= 3
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# synthesis of one level: $(call synth_run,LEVEL,OUT)
+synth_run = DESIGN=$(1) FILE_LISTS="$($(1)_FILE_LISTS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	MACROS="$($(1)_MACROS)" SDC=constraints/$(1).sdc OUT=$(2) THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl
+
+# one layout stage of one level: $(call pnr_run,LEVEL,STAGE,OUT)
+pnr_run = LEVEL=$(1) BUILD_DIR=$(3) THREADS=$(THREADS) $(PNR) -exit flow/lib/$(2).tcl
+
+# versions that go into the content stamps
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
