@@ -1,0 +1,139 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD ?= build
+LEVELS := fold_lane carlow_fri
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+# ============================================================ MODEL
+-include model/model.mk
+
+# ============================================================ SIMULATION
+-include tools/sim.mk
+
+# ============================================================ LEVELS
+fold_lane_FILE_LISTS := rtl/fold_lane.f
+fold_lane_BLACKBOXES :=
+fold_lane_MACROS :=
+
+# The top reads the lane's sources only to see its ports. The lane stays a
+# black box and is placed as a hardened block.
+carlow_fri_FILE_LISTS := rtl/fold_lane.f rtl/carlow_fri.f
+carlow_fri_BLACKBOXES := fold_lane
+carlow_fri_MACROS := fakeram_256x128 fakeram_256x64
+
+# ============================================================ CONTENT STAMPS
+# A stage reruns only when the content of its inputs changed. Each stage
+# has a stamp file of input hashes that is rewritten only when it differs.
+FORCE:
+.PHONY: FORCE
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+sources_of = $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell grep -v '^\s*\(#\|//\|$$\)' $(list) 2>/dev/null))
+
+FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl
+
+# ============================================================ SYNTHESIS
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,tools/synth.tcl flow/lib/platform.tcl constraints/$*.sdc $(call sources_of,$*),$($*_BLACKBOXES) $($*_MACROS))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	$(call synth_run,$*,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log || true
+
+# ============================================================ LAYOUT STAGES
+# Stages of a level: floorplan (outline, scan swap, pins, taps, grid),
+# place (global placement, scan stitch, repair, legal placement), cts.
+# Each reads the previous stage's database and writes <stage>.odb, .def, .v.
+level_files = flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+
+.SECONDEXPANSION:
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(block_views_$$*) FORCE
+	$(call stamp,$(BUILD)/$*/synth.v constraints/$*.sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$*/pdn.tcl $(block_files_$*))
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place))
+
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$(BUILD)/$*/place.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(call pnr_run,$*,floorplan,$(@D)) > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
+	$(call pnr_run,$*,place,$(@D)) > $(@D)/place.log 2>&1 || { tail -30 $(@D)/place.log; exit 1; }
+	@cat $(@D)/reports/place_slack.rpt
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call pnr_run,$*,cts,$(@D)) > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+
+# BLOCK VIEWS
+# A hardened level's abstract and timing views, from its latest layout
+# stage. Until the lane has a clock tree they come from placement.
+VIEW_STAGE ?= place
+CORNERS := SS TT FF
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
+	$(call stamp,$(BUILD)/$*/$(VIEW_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/views.tcl,$(VIEW_STAGE))
+
+$(BUILD)/%/views.log: $(BUILD)/%/views.stamp
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) $(call pnr_run,$*,views,$(@D)) > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/views_*.log > $@
+
+# The top places the lane as a hardened block from its abstract and views.
+block_views_carlow_fri := $(BUILD)/fold_lane/views.log
+block_files_carlow_fri := $(BUILD)/fold_lane/fold_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/fold_lane/fold_lane_$(corner).lib)
+
+# ============================================================ TARGETS BY LEVEL
+define level_targets
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) views-$(1) check-floorplan-$(1) early-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+views-$(1): $(BUILD)/$(1)/views.log
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+
+check-floorplan-$(1): $(BUILD)/$(1)/place.odb
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/place.def BUILD_DIR=$(BUILD)/$(1) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/check_floorplan.log; exit 1; }
+	@tail -3 $(BUILD)/$(1)/check_floorplan.log
+
+early-$(1): $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# ============================================================ CHECKS
+.PHONY: help synth ci-flow
+help:
+	@echo "model, cases                      reference model checks and test cases"
+	@echo "sim, sim-poppy, sim-poppy-all     testbench runs"
+	@echo "synth-LEVEL, synth                synthesis of one level or of both"
+	@echo "floorplan-LEVEL, place-LEVEL      layout stages, with the stages before them"
+	@echo "cts-LEVEL, views-LEVEL            clock tree, block abstract and timing views"
+	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
+	@echo "early-LEVEL                       early sign-off on the placed design"
+	@echo "ci-flow                           both levels through placement, then both checks"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# Full size through placement at every level, then the early sign-off run
+# and the floorplan check on each placed design.
+ci-flow: place-fold_lane early-fold_lane check-floorplan-fold_lane \
+	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri

@@ -1,0 +1,20 @@
+# Block views: the abstract and one timing view per session and corner.
+# With several corners loaded the fast view takes the slow clock-to-output,
+# so each corner gets a session of its own. The constraints leave out the
+# driving cells, which would count the clock port's buffer into every arc.
+source flow/lib/common.tcl
+
+set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
+set ::env(SDC_DRIVERS) 0
+
+read_views $corner
+read_db $build_dir/$stage.odb
+read_constraints
+set_layers
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
