@@ -1,0 +1,226 @@
+// Pipelined Karatsuba product in F_p[Y]/(Y^2 - 11) on Montgomery residues.
+module fp2_mul #(
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 in_valid,
+  input  logic [30:0]          in_a0,
+  input  logic [30:0]          in_a1,
+  input  logic [30:0]          in_b0,
+  input  logic [30:0]          in_b1,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 out_valid,
+  output logic [30:0]          out_c0,
+  output logic [30:0]          out_c1,
+  output logic [TAG_WIDTH-1:0] out_tag
+);
+
+  localparam int STAGES = 7;
+  localparam logic [31:0] PRIME = 32'h7800_0001;
+
+  // VALID PIPELINE AND STAGE CLOCKS
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_clk;
+  logic [STAGES-1:0] stage_load;
+
+  assign stage_load = {valid[STAGES-2:0], in_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= '0;
+    else
+      valid <= stage_load;
+  end
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage] | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk[stage])
+    );
+  end
+
+  logic [TAG_WIDTH-1:0] tag [STAGES];
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_tag
+    logic [TAG_WIDTH-1:0] value;
+    if (stage == 0) begin : g_first
+      always_ff @(posedge stage_clk[stage])
+        value <= in_tag;
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage])
+        value <= tag[stage-1];
+    end
+    assign tag[stage] = value;
+  end
+
+  // STAGE 0: OPERANDS
+  logic [30:0] a0_s0, a1_s0, b0_s0, b1_s0;
+
+  always_ff @(posedge stage_clk[0]) begin
+    a0_s0 <= in_a0;
+    a1_s0 <= in_a1;
+    b0_s0 <= in_b0;
+    b1_s0 <= in_b1;
+  end
+
+  // STAGE 1: KARATSUBA SUMS
+  logic [30:0] a0_s1, a1_s1, b0_s1, b1_s1;
+  logic [31:0] a_sum_s1, b_sum_s1;
+
+  always_ff @(posedge stage_clk[1]) begin
+    a0_s1 <= a0_s0;
+    a1_s1 <= a1_s0;
+    b0_s1 <= b0_s0;
+    b1_s1 <= b1_s0;
+    a_sum_s1 <= {1'b0, a0_s0} + {1'b0, a1_s0};
+    b_sum_s1 <= {1'b0, b0_s0} + {1'b0, b1_s0};
+  end
+
+  // STAGE 2: PARTIAL PRODUCT TREES
+  logic [61:0] low_rows [31];
+  logic [61:0] high_rows [31];
+  logic [63:0] cross_rows [32];
+  logic [61:0] low_sum, low_carry, high_sum, high_carry;
+  logic [63:0] cross_sum, cross_carry;
+
+  for (genvar bit_index = 0; bit_index < 31; bit_index++) begin : g_rows
+    assign low_rows[bit_index] = b0_s1[bit_index] ? (62'(a0_s1) << bit_index) : '0;
+    assign high_rows[bit_index] = b1_s1[bit_index] ? (62'(a1_s1) << bit_index) : '0;
+  end
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_cross_rows
+    assign cross_rows[bit_index] = b_sum_s1[bit_index] ? (64'(a_sum_s1) << bit_index) : '0;
+  end
+
+  csa_tree #(.ROWS(31), .WIDTH(62)) u_low_tree (
+    .rows  (low_rows),
+    .sum   (low_sum),
+    .carry (low_carry)
+  );
+
+  csa_tree #(.ROWS(31), .WIDTH(62)) u_high_tree (
+    .rows  (high_rows),
+    .sum   (high_sum),
+    .carry (high_carry)
+  );
+
+  csa_tree #(.ROWS(32), .WIDTH(64)) u_cross_tree (
+    .rows  (cross_rows),
+    .sum   (cross_sum),
+    .carry (cross_carry)
+  );
+
+  logic [61:0] low_sum_s2, low_carry_s2, high_sum_s2, high_carry_s2;
+  logic [63:0] cross_sum_s2, cross_carry_s2;
+
+  always_ff @(posedge stage_clk[2]) begin
+    low_sum_s2 <= low_sum;
+    low_carry_s2 <= low_carry;
+    high_sum_s2 <= high_sum;
+    high_carry_s2 <= high_carry;
+    cross_sum_s2 <= cross_sum;
+    cross_carry_s2 <= cross_carry;
+  end
+
+  // STAGE 3: COMBINE BEFORE REDUCTION
+  // c0 = a0*b0 + 11*a1*b1 and c1 = (a0+a1)*(b0+b1) - a0*b0 - a1*b1 stay exact
+  // integers, so one Montgomery reduction serves each coefficient.
+  logic [65:0] even_rows [8];
+  logic [63:0] odd_rows [7];
+  logic [65:0] even_sum, even_carry;
+  logic [63:0] odd_sum, odd_carry;
+
+  assign even_rows[0] = 66'(low_sum_s2);
+  assign even_rows[1] = 66'(low_carry_s2);
+  assign even_rows[2] = 66'(high_sum_s2) << 3;
+  assign even_rows[3] = 66'(high_carry_s2) << 3;
+  assign even_rows[4] = 66'(high_sum_s2) << 1;
+  assign even_rows[5] = 66'(high_carry_s2) << 1;
+  assign even_rows[6] = 66'(high_sum_s2);
+  assign even_rows[7] = 66'(high_carry_s2);
+
+  // Four negated rows, each short of its two's complement by one
+  assign odd_rows[0] = cross_sum_s2;
+  assign odd_rows[1] = cross_carry_s2;
+  assign odd_rows[2] = ~64'(low_sum_s2);
+  assign odd_rows[3] = ~64'(low_carry_s2);
+  assign odd_rows[4] = ~64'(high_sum_s2);
+  assign odd_rows[5] = ~64'(high_carry_s2);
+  assign odd_rows[6] = 64'd4;
+
+  csa_tree #(.ROWS(8), .WIDTH(66)) u_even_tree (
+    .rows  (even_rows),
+    .sum   (even_sum),
+    .carry (even_carry)
+  );
+
+  csa_tree #(.ROWS(7), .WIDTH(64)) u_odd_tree (
+    .rows  (odd_rows),
+    .sum   (odd_sum),
+    .carry (odd_carry)
+  );
+
+  logic [65:0] even_s3;
+  logic [63:0] odd_s3;
+
+  always_ff @(posedge stage_clk[3]) begin
+    even_s3 <= even_sum + even_carry;
+    odd_s3 <= odd_sum + odd_carry;
+  end
+
+  // STAGE 4: MONTGOMERY QUOTIENT
+  // m = c * (-1/p) mod 2^32 with -1/p = 2^31 - 2^27 - 1
+  logic [31:0] even_quotient_s4, odd_quotient_s4;
+  logic [33:0] even_high_s4;
+  logic [31:0] odd_high_s4;
+  logic even_nonzero_s4, odd_nonzero_s4;
+
+  function automatic logic [31:0] montgomery_quotient(input logic [31:0] low);
+    return {low[0], 31'd0} - {low[4:0], 27'd0} - low;
+  endfunction
+
+  always_ff @(posedge stage_clk[4]) begin
+    even_quotient_s4 <= montgomery_quotient(even_s3[31:0]);
+    odd_quotient_s4 <= montgomery_quotient(odd_s3[31:0]);
+    even_high_s4 <= even_s3[65:32];
+    odd_high_s4 <= odd_s3[63:32];
+    even_nonzero_s4 <= |even_s3[31:0];
+    odd_nonzero_s4 <= |odd_s3[31:0];
+  end
+
+  // STAGE 5: MONTGOMERY SHIFT
+  // (c + m*p) / 2^32 = c_high + (m*p) / 2^32 + (c_low != 0), since the low
+  // halves of c and m*p add up to exactly 0 or 2^32.
+  logic [33:0] even_s5;
+  logic [31:0] odd_s5;
+
+  always_ff @(posedge stage_clk[5]) begin
+    even_s5 <= 34'(({even_high_s4, 32'd0} + {33'd0, even_nonzero_s4, 32'd0}
+                    + {3'd0, even_quotient_s4, 31'd0} - {7'd0, even_quotient_s4, 27'd0}
+                    + 66'(even_quotient_s4)) >> 32);
+    odd_s5 <= 32'(({2'd0, odd_high_s4, 32'd0} + {33'd0, odd_nonzero_s4, 32'd0}
+                   + {3'd0, odd_quotient_s4, 31'd0} - {7'd0, odd_quotient_s4, 27'd0}
+                   + 66'(odd_quotient_s4)) >> 32);
+  end
+
+  // STAGE 6: CANONICAL OUTPUT
+  logic [30:0] even_result;
+
+  mod_reduce u_even_reduce (
+    .value  ({1'b0, even_s5}),
+    .result (even_result)
+  );
+
+  always_ff @(posedge stage_clk[6]) begin
+    out_c0 <= even_result;
+    out_c1 <= (odd_s5 >= PRIME) ? 31'(odd_s5 - PRIME) : odd_s5[30:0];
+  end
+
+  assign out_valid = valid[STAGES-1];
+  assign out_tag = tag[STAGES-1];
+
+endmodule
