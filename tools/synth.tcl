@@ -1,6 +1,6 @@
 # Synthesis of one level with gatesyn, run from the repository root as
 #   gatesyn tools/synth.tcl
-# with DESIGN, FILE_LISTS, BLACKBOXES, MACROS, SDC, OUT and THREADS in the environment.
+# with DESIGN, FILE_LISTS, FILES, BLACKBOXES, MACROS, SDC, OUT and THREADS in the environment.
 
 source flow/lib/platform.tcl
 
@@ -18,13 +18,14 @@ read_lef $tech_lef
 read_lef $cell_lefs
 
 # SOURCES
-set sources {}
+# A file named twice, as a wrapper shared by two lists, is read once.
+set sources $::env(FILES)
 foreach list $::env(FILE_LISTS) {
   set handle [open $list]
   foreach line [split [read $handle] \n] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
-    lappend sources $line
+    if {$line ni $sources} { lappend sources $line }
   }
   close $handle
 }

@@ -9,7 +9,7 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 # synthesis of one level: $(call synth_run,LEVEL,OUT)
-synth_run = DESIGN=$(1) FILE_LISTS="$($(1)_FILE_LISTS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+synth_run = DESIGN=$(1) FILE_LISTS="$($(1)_FILE_LISTS)" FILES="$($(1)_FILES)" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	MACROS="$($(1)_MACROS)" SDC=constraints/$(1).sdc OUT=$(2) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl
 
