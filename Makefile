@@ -18,7 +18,9 @@ include tools/tools.mk
 -include tools/sim.mk
 
 # ============================================================ LEVELS
+# The lane's list leaves out the shared clock gate wrapper.
 fold_lane_FILE_LISTS := rtl/fold_lane.f
+fold_lane_FILES := rtl/clock_gate.sv
 fold_lane_BLACKBOXES :=
 fold_lane_MACROS :=
 
@@ -40,7 +42,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-sources_of = $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell grep -v '^\s*\(#\|//\|$$\)' $(list) 2>/dev/null))
+sources_of = $($(1)_FILES) $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell grep -v '^\s*\(#\|//\|$$\)' $(list) 2>/dev/null))
 
 FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl
 

@@ -65,11 +65,19 @@ proc save_stage {stage} {
 }
 
 # AREA
-proc cell_area {} {
+# Standard cells, macros (kit SRAMs) and hardened blocks, in um2.
+proc cell_area {{kind cells}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set group [expr {$name in $::blocks ? "blocks" : "macros"}]
+    } else {
+      set group cells
+    }
+    if {$group ne $kind} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area
@@ -93,8 +101,10 @@ proc report_stage {stage} {
   set handle [open $dir/${stage}_area.rpt w]
   puts $handle [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
   puts $handle [format "cell_area_um2 %.1f" $area]
+  puts $handle [format "macro_area_um2 %.1f" [cell_area macros]]
+  puts $handle [format "block_area_um2 %.1f" [cell_area blocks]]
   puts $handle [format "row_area_um2 %.1f" $core]
-  puts $handle [format "utilization %.3f" [expr {$area / $core}]]
+  puts $handle [format "row_utilization %.3f" [expr {$area / $core}]]
   close $handle
   report_cell_usage > $dir/${stage}_cells.rpt
 }
