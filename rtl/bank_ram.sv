@@ -1,0 +1,31 @@
+// Slice bank SRAM with its own clock gate.
+module bank_ram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         access,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic ram_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (access | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (ram_clk)
+  );
+
+  fakeram_256x128 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (ram_clk),
+    .ce_in   (access)
+  );
+
+endmodule

@@ -1,0 +1,117 @@
+// Gather control pipeline and the merge register shared by all lanes.
+module gather_crossbar #(
+  parameter int LANES = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // GATHER ISSUE REGISTER
+  input  logic               issue_valid,
+  input  logic               issue_slot,
+  input  logic [1:0]         issue_lane,
+  input  logic [1:0]         issue_round,
+  input  logic               issue_arity8,
+  input  logic [23:0]        issue_tag,
+
+  // BANK AND INVERSE READ REGISTERS
+  input  logic [15:0][127:0] read_data,
+  input  logic [63:0]        inverse,
+
+  // CHALLENGE OF THE GATHER
+  output logic               beta_slot,
+  output logic [1:0]         beta_round,
+  input  logic [127:0]       beta,
+
+  // MERGE REGISTER
+  output logic [LANES-1:0]   gather_valid,
+  output logic [1023:0]      gather_data,
+  output logic               gather_arity8,
+  output logic [127:0]       gather_beta,
+  output logic [63:0]        gather_inverse,
+  output logic [23:0]        gather_tag
+);
+
+  // CONTROL PIPELINE
+  // Stages follow the bank address register (edge t), the SRAM read (t+1) and the read data register (t+2)
+  localparam int FIELDS = 30;
+
+  logic [2:0]             stage_valid;
+  logic [2:0][FIELDS-1:0] stage_fields;
+  logic [FIELDS-1:0]      issue_fields;
+
+  assign issue_fields = {issue_slot, issue_lane, issue_round, issue_arity8, issue_tag};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage_valid <= 3'b000;
+    else
+      stage_valid <= {stage_valid[1:0], issue_valid};
+  end
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    logic              stage_clk;
+    logic              load;
+    logic [FIELDS-1:0] fields_in;
+    logic [FIELDS-1:0] fields;
+
+    if (stage == 0) begin : g_first
+      assign load = issue_valid;
+      assign fields_in = issue_fields;
+    end else begin : g_next
+      assign load = stage_valid[stage - 1];
+      assign fields_in = stage_fields[stage - 1];
+    end
+
+    assign stage_fields[stage] = fields;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      fields <= fields_in;
+    end
+  end
+
+  // MERGE REGISTER
+  logic        merge_slot;
+  logic [1:0]  merge_lane;
+  logic [1:0]  merge_round;
+  logic        merge_arity8;
+  logic [23:0] merge_tag;
+  logic        merge_clk;
+
+  assign {merge_slot, merge_lane, merge_round, merge_arity8, merge_tag} = stage_fields[2];
+  assign beta_slot = merge_slot;
+  assign beta_round = merge_round;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n)
+        gather_valid[lane] <= 1'b0;
+      else
+        gather_valid[lane] <= stage_valid[2] & (merge_lane == 2'(lane));
+    end
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2] | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (merge_clk)
+  );
+
+  // The slot select is the only logic between the read data registers and the merge register
+  always_ff @(posedge merge_clk) begin
+    gather_data <= merge_slot ? read_data[15:8] : read_data[7:0];
+    gather_arity8 <= merge_arity8;
+    gather_beta <= beta;
+    gather_inverse <= inverse;
+    gather_tag <= merge_tag;
+  end
+
+endmodule

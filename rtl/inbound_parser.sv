@@ -1,0 +1,279 @@
+// Inbound stream port register and packet parser.
+module inbound_parser
+  import carlow_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            rst_sync_n,
+  input  logic            units_ready,
+  input  logic            scan_en,
+
+  // INBOUND STREAM
+  input  logic            in_valid,
+  output logic            in_ready,
+  input  logic [127:0]    in_data,
+  input  logic            in_last,
+
+  // SLOT VIEW
+  input  logic [1:0][2:0] slot_state,
+  input  logic [1:0][3:0] slot_log_length,
+  input  logic [1:0][1:0] slot_rounds,
+  input  logic [1:0][2:0] slot_arity8,
+  input  logic [1:0][2:0] slot_inverses,
+  input  logic [1:0][2:0] slot_challenges,
+
+  // SLOT REQUESTS
+  output logic            config_write,
+  output logic [3:0]      config_log_length,
+  output logic [1:0]      config_rounds,
+  output logic [2:0]      config_arity8,
+  output logic            inverses_done,
+  output logic            challenge_write,
+  output logic            load_start,
+  output logic            load_done,
+  output logic            drop_free,
+  output logic            packet_slot,
+  output logic [1:0]      packet_round,
+  output logic [127:0]    beat_data,
+
+  // PAYLOAD WRITES
+  output logic            load_write,
+  output logic [3:0]      load_bank,
+  output logic [7:0]      load_address,
+  output logic            inverse_write,
+  output logic [7:0]      inverse_address,
+
+  output logic            drop_pulse
+);
+
+  // PORT REGISTERS
+  logic beat_valid;
+  logic beat_last;
+  logic port_clk;
+
+  always_ff @(posedge clk) begin
+    in_ready <= rst_sync_n & units_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= in_valid & in_ready;
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (in_valid | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    beat_data <= in_data;
+    beat_last <= in_last;
+  end
+
+  // PACKET REGISTERS
+  logic        in_packet;
+  logic [3:0]  packet_type;
+  logic        packet_ok;
+  logic        body_slot;
+  logic [15:0] remaining;
+  logic [7:0]  count_address;
+  logic [2:0]  count_bank;
+  logic [7:0]  address_mask;
+  logic [7:0]  address_base;
+
+  logic beat_fire;
+  logic head_fire;
+  logic body_fire;
+
+  assign beat_fire = beat_valid & rst_n;
+  assign head_fire = beat_fire & ~in_packet;
+  assign body_fire = beat_fire & in_packet;
+
+  // HEADER FIELDS
+  logic [3:0]  head_type;
+  logic        head_slot;
+  logic [1:0]  head_round;
+  logic [15:0] head_length;
+  logic [3:0]  head_log_length;
+  logic [1:0]  head_rounds;
+  logic [2:0]  head_arity8;
+
+  assign head_type = beat_data[3:0];
+  assign head_slot = beat_data[4];
+  assign head_round = beat_data[6:5];
+  assign head_length = beat_data[31:16];
+  assign head_log_length = beat_data[35:32];
+  assign head_rounds = beat_data[37:36];
+  assign head_arity8 = beat_data[40:38];
+
+  // HEADER CHECKS
+  logic [2:0]  head_state;
+  logic [3:0]  head_slot_log_length;
+  logic [1:0]  head_slot_rounds;
+  logic [2:0]  head_slot_arity8;
+  logic        round_in_range;
+  logic        round_arity8;
+  logic [3:0]  round_log_length;
+  logic [3:0]  inverse_log_length;
+  logic [2:0]  rounds_mask;
+  logic        all_inverses;
+  logic [4:0]  config_least;
+  logic        config_legal;
+  logic        header_ok;
+
+  assign head_state = slot_state[head_slot];
+  assign head_slot_log_length = slot_log_length[head_slot];
+  assign head_slot_rounds = slot_rounds[head_slot];
+  assign head_slot_arity8 = slot_arity8[head_slot];
+
+  assign round_in_range = head_round < head_slot_rounds;
+  assign round_arity8 = round_bit(head_slot_arity8, head_round);
+  assign round_log_length = round_log_size(head_slot_log_length, head_slot_arity8[1:0], head_round);
+
+  // INVERSES carries four inverses a beat at arity 8 and two cosets of a gather at arity 4
+  always_comb begin
+    if (round_arity8)
+      inverse_log_length = (round_log_length > 4'd5) ? round_log_length - 4'd5 : 4'd0;
+    else
+      inverse_log_length = (round_log_length > 4'd4) ? round_log_length - 4'd4 : 4'd0;
+  end
+
+  assign rounds_mask = {head_slot_rounds == 2'd3, head_slot_rounds[1], 1'b1};
+  assign all_inverses = &(slot_inverses[head_slot] | ~rounds_mask);
+
+  // Smallest log_length for which every configured round reads at least eight elements
+  always_comb begin
+    config_least = 5'd3;
+    if (head_rounds >= 2'd2)
+      config_least = config_least + {1'b0, arity_log(head_arity8[0])};
+    if (head_rounds == 2'd3)
+      config_least = config_least + {1'b0, arity_log(head_arity8[1])};
+  end
+
+  assign config_legal = (head_rounds != 2'd0) & (head_log_length <= 4'd11) & ({1'b0, head_log_length} >= config_least);
+
+  always_comb begin
+    case (head_type)
+      TYPE_CONFIG:
+        header_ok = (head_state == SLOT_FREE) & config_legal & (head_length == 16'd0);
+      TYPE_INVERSES:
+        header_ok = (head_state == SLOT_CONFIGURED) & round_in_range & (head_length == (16'd1 << inverse_log_length));
+      TYPE_CHALLENGE:
+        header_ok = round_in_range & (head_length == 16'd1);
+      TYPE_DATA:
+        header_ok = (head_state == SLOT_CONFIGURED) & all_inverses & (head_length == (16'd1 << head_slot_log_length));
+      default:
+        header_ok = 1'b0;
+    endcase
+  end
+
+  // PAYLOAD CHECKS
+  logic noncanonical;
+  logic body_end;
+  logic body_commit;
+  logic challenge_open;
+  logic head_drop;
+  logic body_drop;
+
+  assign noncanonical = element_noncanonical(beat_data);
+  assign body_end = remaining == 16'd1;
+  assign body_commit = body_fire & beat_last & packet_ok & ~noncanonical & body_end;
+
+  // The state and the present flag are read on the beta beat because the sequencer can move the slot after the header
+  assign challenge_open = (slot_state[body_slot] != SLOT_FREE) & ~round_bit(slot_challenges[body_slot], packet_round);
+
+  // SLOT REQUESTS
+  assign config_write = head_fire & beat_last & (head_type == TYPE_CONFIG) & header_ok;
+  assign config_log_length = head_log_length;
+  assign config_rounds = head_rounds;
+  assign config_arity8 = head_arity8;
+
+  assign inverses_done = body_commit & (packet_type == TYPE_INVERSES);
+  assign challenge_write = body_commit & (packet_type == TYPE_CHALLENGE) & challenge_open;
+  assign load_done = body_commit & (packet_type == TYPE_DATA);
+  assign load_start = head_fire & ~beat_last & (head_type == TYPE_DATA) & header_ok;
+
+  assign head_drop = head_fire & beat_last & ~config_write;
+  assign body_drop = body_fire & beat_last & ~(inverses_done | challenge_write | load_done);
+  assign drop_free = head_drop | body_drop;
+  assign packet_slot = in_packet ? body_slot : head_slot;
+
+  // PAYLOAD WRITES
+  assign load_write = body_fire & packet_ok & (packet_type == TYPE_DATA);
+  assign load_bank = {body_slot, count_bank};
+  assign load_address = count_address;
+  assign inverse_write = body_fire & packet_ok & (packet_type == TYPE_INVERSES);
+  assign inverse_address = address_base | count_address;
+
+  // PACKET STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      packet_ok <= 1'b0;
+    end else if (head_fire) begin
+      in_packet <= ~beat_last;
+      packet_ok <= header_ok & (head_length != 16'd0);
+    end else if (body_fire) begin
+      in_packet <= ~beat_last;
+      packet_ok <= packet_ok & ~noncanonical & ~body_end;
+    end
+  end
+
+  // Header fields are held for the packet, counters move on every beat
+  logic header_clk;
+  logic count_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (head_fire | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (header_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (beat_fire | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (count_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (head_fire) begin
+      packet_type <= head_type;
+      body_slot <= head_slot;
+      packet_round <= head_round;
+      address_base <= (head_type == TYPE_INVERSES) ? inverse_base(head_round) : 8'd0;
+      address_mask <= (head_type == TYPE_DATA) ? ~(8'hff << (head_slot_log_length - 4'd3)) : 8'hff;
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (head_fire) begin
+      remaining <= head_length;
+      count_address <= 8'd0;
+      count_bank <= 3'd0;
+    end else if (body_fire) begin
+      if (remaining != 16'd0)
+        remaining <= remaining - 16'd1;
+      if (count_address == address_mask) begin
+        count_address <= 8'd0;
+        count_bank <= count_bank + 3'd1;
+      end else begin
+        count_address <= count_address + 8'd1;
+      end
+    end
+  end
+
+  // DROP FLAG
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_pulse <= 1'b0;
+    else
+      drop_pulse <= drop_free;
+  end
+
+endmodule

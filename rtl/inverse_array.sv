@@ -1,0 +1,122 @@
+// Coset-shift inverse memories of both slots and the inverse read register.
+module inverse_array (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // INVERSES PAYLOAD
+  input  logic         load_write,
+  input  logic         load_slot,
+  input  logic [7:0]   load_address,
+  input  logic [127:0] load_data,
+
+  // GATHER READS
+  input  logic         gather_read,
+  input  logic         gather_slot,
+  input  logic         gather_memory,
+  input  logic [7:0]   gather_address,
+  input  logic         gather_half,
+
+  output logic [63:0]  inverse
+);
+
+  // SELECT PIPELINE
+  logic       select_valid;
+  logic [1:0] select_memory;
+  logic       select_half;
+  logic       pending_valid;
+  logic [1:0] pending_memory;
+  logic       pending_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      select_valid <= gather_read;
+      pending_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_memory <= {gather_slot, gather_memory};
+    select_half <= gather_half;
+    pending_memory <= select_memory;
+    pending_half <= select_half;
+  end
+
+  // MEMORIES
+  // Memory 2s+h of slot s holds the words of half h of every INVERSES beat
+  logic [3:0][63:0] ram_data;
+
+  for (genvar memory = 0; memory < 4; memory++) begin : g_memory
+    logic        read_next;
+    logic        write_next;
+    logic        access;
+    logic        write;
+    logic [7:0]  address;
+    logic [63:0] write_data;
+    logic        write_clk;
+
+    assign read_next = gather_read & ({gather_slot, gather_memory} == 2'(memory));
+    assign write_next = load_write & (load_slot == 1'(memory / 2));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        access <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        access <= read_next | write_next;
+        write <= write_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      address <= read_next ? gather_address : load_address;
+    end
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_next | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data <= load_data[64 * (memory % 2) +: 64];
+    end
+
+    inverse_ram u_inverse (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .access     (access),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (ram_data[memory])
+    );
+
+    // Inverses are written only while the slot is CONFIGURED, so never during its gathers
+    no_collision: assert property (@(posedge clk) disable iff (!rst_n) !(read_next & write_next));
+  end
+
+  // INVERSE READ REGISTER
+  // An arity-8 gather takes the odd coset from the upper half of the word
+  logic [63:0] word;
+  logic        read_clk;
+
+  assign word = ram_data[pending_memory];
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (pending_valid | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    inverse <= pending_half ? {word[63:32], word[63:32]} : word;
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// Slot states, round contexts and the lane gather schedule.
+module round_sequencer
+  import carlow_pkg::*;
+#(
+  parameter int LANES = 3
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // PARSER REQUESTS
+  input  logic            config_write,
+  input  logic [3:0]      config_log_length,
+  input  logic [1:0]      config_rounds,
+  input  logic [2:0]      config_arity8,
+  input  logic            inverses_done,
+  input  logic            challenge_write,
+  input  logic            load_start,
+  input  logic            load_done,
+  input  logic            drop_free,
+  input  logic            packet_slot,
+  input  logic [1:0]      packet_round,
+  input  logic [127:0]    challenge_beta,
+
+  // SLOT VIEW
+  output logic [1:0][2:0] slot_state,
+  output logic [1:0][3:0] slot_log_length,
+  output logic [1:0][1:0] slot_rounds,
+  output logic [1:0][2:0] slot_arity8,
+  output logic [1:0][2:0] slot_inverses,
+  output logic [1:0][2:0] slot_challenges,
+
+  // GATHER ISSUE REGISTER
+  output logic            issue_valid,
+  output logic            issue_slot,
+  output logic [1:0]      issue_lane,
+  output logic [1:0]      issue_round,
+  output logic            issue_arity8,
+  output logic [7:0]      issue_address,
+  output logic [23:0]     issue_tag,
+  output logic            issue_inverse_memory,
+  output logic [7:0]      issue_inverse_address,
+  output logic            issue_inverse_half,
+
+  // BETA OF A GATHER
+  input  logic            beta_slot,
+  input  logic [1:0]      beta_round,
+  output logic [127:0]    beta,
+
+  // SCATTER WRITES
+  input  logic            write_fire,
+  input  logic            write_slot,
+  input  logic [7:0]      write_address,
+
+  // DRAIN
+  output logic [1:0]      round_finish,
+  output logic [1:0][1:0] slot_round,
+  output logic [1:0][3:0] slot_output_log,
+  output logic [1:0][2:0] slot_shift,
+  input  logic            drain_done,
+  input  logic            drain_slot
+);
+
+  // FRAME AND LANE SLOTS
+  logic [5:0] frame;
+  logic       lane_hit;
+  logic [1:0] hit_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame <= 6'd0;
+    else
+      frame <= frame + 6'd1;
+  end
+
+  always_comb begin
+    lane_hit = 1'b0;
+    hit_lane = 2'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (frame == 6'((lane * 64) / LANES)) begin
+        lane_hit = 1'b1;
+        hit_lane = 2'(lane);
+      end
+    end
+  end
+
+  // SLOT SELECTION
+  logic [1:0] eligible;
+  logic       elder;
+  logic       pick;
+  logic       issue_next;
+
+  assign pick = (eligible[0] & eligible[1]) ? elder : eligible[1];
+  assign issue_next = lane_hit & (eligible != 2'b00);
+
+  // SLOT CONTEXTS
+  logic [1:0]      slot_arity8_now;
+  logic [1:0][8:0] slot_gathers;
+  logic [1:0][8:0] gathers_issued;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [2:0] state;
+    logic [3:0] log_length;
+    logic [1:0] rounds;
+    logic [2:0] arity8;
+    logic [2:0] inverses;
+    logic [2:0] challenges;
+    logic [1:0] round;
+    logic       round_arity8;
+    logic [3:0] output_log;
+    logic [2:0] shift;
+    logic [8:0] gathers;
+    logic [8:0] issued;
+    logic [9:0] left;
+
+    logic       mine;
+    logic       picked;
+    logic       finish;
+    logic       enter;
+    logic       last_round;
+    logic [1:0] entry_round;
+    logic [3:0] entry_log_size;
+    logic       entry_arity8;
+    logic [3:0] entry_output_log;
+    logic [2:0] state_next;
+    logic       context_clk;
+
+    assign slot_state[slot] = state;
+    assign slot_log_length[slot] = log_length;
+    assign slot_rounds[slot] = rounds;
+    assign slot_arity8[slot] = arity8;
+    assign slot_inverses[slot] = inverses;
+    assign slot_challenges[slot] = challenges;
+    assign slot_round[slot] = round;
+    assign slot_output_log[slot] = output_log;
+    assign slot_shift[slot] = shift;
+    assign slot_arity8_now[slot] = round_arity8;
+    assign slot_gathers[slot] = gathers;
+    assign gathers_issued[slot] = issued;
+    assign round_finish[slot] = finish;
+
+    assign mine = packet_slot == 1'(slot);
+    assign picked = issue_next & (pick == 1'(slot));
+    assign last_round = {1'b0, round} == {1'b0, rounds} - 3'd1;
+    assign finish = (state == SLOT_FOLDING) & write_fire & (write_slot == 1'(slot)) & (left == 10'd1);
+    assign eligible[slot] = ((state == SLOT_READY) | (state == SLOT_FOLDING)) & round_bit(challenges, round) & (issued != gathers);
+
+    // Next state
+    always_comb begin
+      state_next = state;
+      enter = 1'b0;
+      case (state)
+        SLOT_FREE:
+          if (config_write & mine)
+            state_next = SLOT_CONFIGURED;
+        SLOT_CONFIGURED:
+          if (load_start & mine)
+            state_next = SLOT_LOADING;
+          else if (drop_free & mine)
+            state_next = SLOT_FREE;
+        SLOT_LOADING:
+          if (load_done & mine) begin
+            state_next = SLOT_READY;
+            enter = 1'b1;
+          end else if (drop_free & mine) begin
+            state_next = SLOT_FREE;
+          end
+        SLOT_READY:
+          if (picked)
+            state_next = SLOT_FOLDING;
+        SLOT_FOLDING:
+          if (finish)
+            state_next = SLOT_DRAINING;
+        SLOT_DRAINING:
+          if (drain_done & (drain_slot == 1'(slot))) begin
+            state_next = last_round ? SLOT_FREE : SLOT_READY;
+            enter = ~last_round;
+          end
+        default:
+          state_next = SLOT_FREE;
+      endcase
+    end
+
+    // Context of the round being entered
+    assign entry_round = (state == SLOT_LOADING) ? 2'd0 : round + 2'd1;
+    assign entry_log_size = round_log_size(log_length, arity8[1:0], entry_round);
+    assign entry_arity8 = round_bit(arity8, entry_round);
+    assign entry_output_log = entry_log_size - arity_log(entry_arity8);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= SLOT_FREE;
+        inverses <= 3'b000;
+        challenges <= 3'b000;
+      end else begin
+        state <= state_next;
+        if (state_next == SLOT_FREE) begin
+          inverses <= 3'b000;
+          challenges <= 3'b000;
+        end else begin
+          if (inverses_done & mine)
+            inverses[packet_round] <= 1'b1;
+          if (challenge_write & mine)
+            challenges[packet_round] <= 1'b1;
+        end
+      end
+    end
+
+    // Configuration and round context load together at CONFIG and at round entry
+    clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      ((config_write & mine) | enter | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      if (config_write & mine) begin
+        log_length <= config_log_length;
+        rounds <= config_rounds;
+        arity8 <= config_arity8;
+      end
+      if (enter) begin
+        round <= entry_round;
+        round_arity8 <= entry_arity8;
+        output_log <= entry_output_log;
+        shift <= (entry_output_log > 4'd3) ? 3'(entry_output_log - 4'd3) : 3'd0;
+        gathers <= 9'd1 << (entry_log_size - 4'd3);
+      end
+    end
+
+    // Round counters
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issued <= 9'd0;
+        left <= 10'd0;
+      end else if (enter) begin
+        issued <= 9'd0;
+        left <= 10'd1 << entry_output_log;
+      end else begin
+        if (picked)
+          issued <= issued + 9'd1;
+        if (write_fire & (write_slot == 1'(slot)))
+          left <= left - 10'd1;
+      end
+    end
+  end
+
+  // ELDER SLICE
+  // The slice that finished loading first keeps the lanes, so the younger one fills only the idle lane slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      elder <= 1'b0;
+    end else if (load_done) begin
+      if ((slot_state[~packet_slot] == SLOT_READY) | (slot_state[~packet_slot] == SLOT_FOLDING) | (slot_state[~packet_slot] == SLOT_DRAINING))
+        elder <= ~packet_slot;
+      else
+        elder <= packet_slot;
+    end
+  end
+
+  // ISSUE FIELDS
+  logic [7:0] pick_address;
+  logic [8:0] pick_gathers;
+  logic [2:0] pick_shift;
+  logic       pick_arity8;
+  logic [1:0] pick_round;
+  logic [8:0] first_coset;
+  logic [8:0] second_coset;
+  logic [8:0] offset_mask;
+
+  assign pick_address = gathers_issued[pick][7:0];
+  assign pick_gathers = slot_gathers[pick];
+  assign pick_shift = slot_shift[pick];
+  assign pick_arity8 = slot_arity8_now[pick];
+  assign pick_round = slot_round[pick];
+  assign first_coset = {1'b0, pick_address};
+  assign second_coset = {1'b0, pick_address} | pick_gathers;
+  assign offset_mask = ~(9'h1ff << pick_shift);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue_valid <= 1'b0;
+    else
+      issue_valid <= issue_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_next) begin
+      issue_slot <= pick;
+      issue_lane <= hit_lane;
+      issue_round <= pick_round;
+      issue_arity8 <= pick_arity8;
+      issue_address <= pick_address;
+      issue_tag[11:0] <= {pick, 3'(first_coset >> pick_shift), 8'(first_coset & offset_mask)};
+      issue_tag[23:12] <= pick_arity8 ? 12'd0 : {pick, 3'(second_coset >> pick_shift), 8'(second_coset & offset_mask)};
+      issue_inverse_memory <= pick_arity8 ? pick_address[1] : pick_address[0];
+      issue_inverse_address <= inverse_base(pick_round) | (pick_arity8 ? {2'b00, pick_address[7:2]} : {1'b0, pick_address[7:1]});
+      issue_inverse_half <= pick_arity8 & pick_address[0];
+    end
+  end
+
+  // CHALLENGES
+  logic [1:0][2:0][127:0] beta_store;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_beta_slot
+    for (genvar round = 0; round < 3; round++) begin : g_beta_round
+      logic [127:0] value;
+      logic         beta_clk;
+      logic         beta_load;
+
+      assign beta_store[slot][round] = value;
+
+      assign beta_load = challenge_write & (packet_slot == 1'(slot)) & (packet_round == 2'(round));
+
+      clock_gate u_beta_gate (
+        .clk         (clk),
+        .enable      (beta_load | ~rst_n),
+        .test_enable (scan_en),
+        .clk_gated   (beta_clk)
+      );
+
+      always_ff @(posedge beta_clk) begin
+        if (beta_load)
+          value <= challenge_beta;
+      end
+    end
+  end
+
+  always_comb begin
+    case (beta_round)
+      2'd0: beta = beta_store[beta_slot][0];
+      2'd1: beta = beta_store[beta_slot][1];
+      default: beta = beta_store[beta_slot][2];
+    endcase
+  end
+
+  // ORDER CHECK
+  // Every write must land on an address that its slot has already gathered in the round
+  write_order: assert property (@(posedge clk) disable iff (!rst_n) write_fire |-> (slot_state[write_slot] == SLOT_FOLDING) && ({1'b0, write_address} < gathers_issued[write_slot]));
+
+endmodule
