@@ -1,0 +1,21 @@
+include = "signoff/fold_lane.limits.toml"
+design = "designs/fold_lane.json"
+
+[files]
+synth = "build/fold_lane/synth.v"
+def = "build/fold_lane/route.def"
+gds = "build/fold_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fold_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fold_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
