@@ -131,12 +131,8 @@ module fold_lane (
   logic       frame_start;
   logic       a_valid;
   logic       b_valid;
-  logic [1:0] period;
-  logic [3:0] offset;
 
   assign frame_start = gather_valid | (phase == 6'd63);
-  assign period = phase[5:4];
-  assign offset = phase[3:0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -168,6 +164,21 @@ module fold_lane (
     b_tag <= in_tag;
   end
 
+  // Control is decoded one cycle ahead from the predicted phase. Gathers are
+  // 64 cycles apart, and nothing issues at phase 0, so a gather that restarts
+  // the frame never finds a wrong prediction.
+  logic [5:0] next_phase;
+  logic [1:0] next_period;
+  logic [3:0] next_offset;
+  logic       next_b_valid;
+  logic       next_b_arity8;
+
+  assign next_phase = phase + 6'd1;
+  assign next_period = next_phase[5:4];
+  assign next_offset = next_phase[3:0];
+  assign next_b_valid = (phase == 6'd63) ? a_valid : b_valid;
+  assign next_b_arity8 = (phase == 6'd63) ? in_arity8 : b_arity8;
+
   // PRODUCT UNIT
   logic  mul_in_valid;
   pair_t mul_a;
@@ -176,21 +187,25 @@ module fold_lane (
   logic  mul_valid;
   pair_t mul_result;
   tag_t  mul_tag;
+  logic  early_valid;
+  tag_t  early_tag;
 
   fp2_mul #(.TAG_WIDTH($bits(tag_t))) u_mul (
-    .clk       (clk),
-    .rst_n     (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (mul_in_valid),
-    .in_a0     (mul_a[30:0]),
-    .in_a1     (mul_a[61:31]),
-    .in_b0     (mul_b[30:0]),
-    .in_b1     (mul_b[61:31]),
-    .in_tag    (mul_in_tag),
-    .out_valid (mul_valid),
-    .out_c0    (mul_result[30:0]),
-    .out_c1    (mul_result[61:31]),
-    .out_tag   (mul_tag)
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .in_valid    (mul_in_valid),
+    .in_a0       (mul_a[30:0]),
+    .in_a1       (mul_a[61:31]),
+    .in_b0       (mul_b[30:0]),
+    .in_b1       (mul_b[61:31]),
+    .in_tag      (mul_in_tag),
+    .out_valid   (mul_valid),
+    .out_c0      (mul_result[30:0]),
+    .out_c1      (mul_result[61:31]),
+    .out_tag     (mul_tag),
+    .early_valid (early_valid),
+    .early_tag   (early_tag)
   );
 
   // STAGE A: BUTTERFLIES
@@ -200,10 +215,26 @@ module fold_lane (
   pair_t position [8][2];
   pair_t pending [8][2];
 
+  logic  bf_plan;
   logic  bf_active;
   logic  bf_second;
   logic [1:0] bf_op;
   logic  bf_half;
+
+  assign bf_plan = a_valid
+                && ((next_phase >= PHASE_PASS1 && next_phase < PHASE_PASS1 + 6'd8)
+                 || (in_arity8 && next_phase >= PHASE_PASS2 && next_phase < PHASE_PASS2 + 6'd8));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      bf_active <= 1'b0;
+    else
+      bf_active <= bf_plan;
+    bf_second <= next_phase[4];
+    bf_op <= next_phase[2:1];
+    bf_half <= next_phase[0];
+  end
+
   logic [1:0] bf_pair;
   logic [1:0] bf_lane;
   element_t bf_left_element;
@@ -213,12 +244,6 @@ module fold_lane (
   pair_t bf_sum;
   pair_t bf_difference;
 
-  assign bf_active = a_valid
-                   && ((phase >= PHASE_PASS1 && phase < PHASE_PASS1 + 6'd8)
-                    || (in_arity8 && phase >= PHASE_PASS2 && phase < PHASE_PASS2 + 6'd8));
-  assign bf_second = phase[4];
-  assign bf_op = phase[2:1];
-  assign bf_half = phase[0];
   assign bf_lane = bf_op + 2'd1;
   assign bf_pair = {bf_op[1], ~bf_op[0]};
 
@@ -348,40 +373,151 @@ module fold_lane (
     end
   end
 
-  // STAGE A AND B: PRODUCT ISSUE
-  op_t        op;
-  logic [1:0] step;
+  // ISSUE PLAN
+  // Slots by period of 16 cycles: chain L at offsets 0-2, chain H at 3-5,
+  // the squares z^2 and z^4 at 6-8 of periods 0 and 1, the final product
+  // H * z^4 + L at 48-50, the next gather's chain starts at 51-56. Stage A
+  // takes twiddles at 9-14, 25, 26, 29 and 30 and z at 40-43.
+  localparam logic [2:0] FROM_ZERO     = 3'd0;
+  localparam logic [2:0] FROM_ACC_LOW  = 3'd1;
+  localparam logic [2:0] FROM_ACC_HIGH = 3'd2;
+  localparam logic [2:0] FROM_ZED0     = 3'd3;
+  localparam logic [2:0] FROM_POWER    = 3'd4;
+  localparam logic [1:0] BY_ZED0       = 2'd0;
+  localparam logic [1:0] BY_ZED1       = 2'd1;
+  localparam logic [1:0] BY_POWER      = 2'd2;
+
+  op_t        plan_op;
+  logic [1:0] plan_step;
+  logic [2:0] plan_a;
+  logic [1:0] plan_b;
+  logic       plan_twiddle;
+
+  assign plan_twiddle = bf_active && (bf_second ? !bf_op[0] : bf_op != 2'd3);
 
   always_comb begin
-    op = OP_NONE;
-    step = 2'd0;
-    if (b_valid && period != 2'd3 && offset < 4'd3) begin
-      op = OP_CHAIN_LOW;
-      step = offset[1:0];
-    end else if (b_valid && period != 2'd3 && offset >= 4'd3 && offset < 4'd6) begin
-      op = OP_CHAIN_HIGH;
-      step = 2'(offset - 4'd3);
-    end else if (b_valid && b_arity8 && !period[1] && offset >= 4'd6 && offset < 4'd9) begin
-      op = OP_SQUARE;
-      step = 2'(offset - 4'd6);
-    end else if (b_valid && b_arity8 && period == 2'd3 && offset < 4'd3) begin
-      op = OP_FINAL;
-      step = offset[1:0];
-    end else if (a_valid && period == 2'd3 && offset >= 4'd3 && offset < 4'd6) begin
-      op = OP_INIT_LOW;
-      step = 2'(offset - 4'd3);
-    end else if (a_valid && period == 2'd3 && offset >= 4'd6 && offset < 4'd9) begin
-      op = OP_INIT_HIGH;
-      step = 2'(offset - 4'd6);
-    end else if (twiddle_issue) begin
-      op = OP_TWIDDLE;
-      step = {1'b0, bf_half_q};
-    end else if (a_valid && phase >= PHASE_ZED && phase < PHASE_ZED + (in_arity8 ? 6'd2 : 6'd4)) begin
-      op = OP_ZED;
-      step = {1'b0, phase[0]};
+    plan_op = OP_NONE;
+    plan_step = 2'd0;
+    plan_a = FROM_ZERO;
+    plan_b = BY_ZED0;
+    if (next_b_valid && next_period != 2'd3 && next_offset < 4'd3) begin
+      plan_op = OP_CHAIN_LOW;
+      plan_step = next_offset[1:0];
+      plan_a = FROM_ACC_LOW;
+    end else if (next_b_valid && next_period != 2'd3 && next_offset >= 4'd3 && next_offset < 4'd6) begin
+      plan_op = OP_CHAIN_HIGH;
+      plan_step = 2'(next_offset - 4'd3);
+      plan_a = FROM_ACC_HIGH;
+      plan_b = next_b_arity8 ? BY_ZED0 : BY_ZED1;
+    end else if (next_b_valid && next_b_arity8 && !next_period[1] && next_offset >= 4'd6 && next_offset < 4'd9) begin
+      plan_op = OP_SQUARE;
+      plan_step = 2'(next_offset - 4'd6);
+      plan_a = next_period[0] ? FROM_POWER : FROM_ZED0;
+      plan_b = next_period[0] ? BY_POWER : BY_ZED0;
+    end else if (next_b_valid && next_b_arity8 && next_period == 2'd3 && next_offset < 4'd3) begin
+      plan_op = OP_FINAL;
+      plan_step = next_offset[1:0];
+      plan_a = FROM_ACC_HIGH;
+      plan_b = BY_POWER;
+    end else if (a_valid && next_period == 2'd3 && next_offset >= 4'd3 && next_offset < 4'd6) begin
+      plan_op = OP_INIT_LOW;
+      plan_step = 2'(next_offset - 4'd3);
+    end else if (a_valid && next_period == 2'd3 && next_offset >= 4'd6 && next_offset < 4'd9) begin
+      plan_op = OP_INIT_HIGH;
+      plan_step = 2'(next_offset - 4'd6);
+    end else if (plan_twiddle) begin
+      plan_op = OP_TWIDDLE;
+      plan_step = {1'b0, bf_half};
+    end else if (a_valid && next_phase >= PHASE_ZED && next_phase < PHASE_ZED + (in_arity8 ? 6'd2 : 6'd4)) begin
+      plan_op = OP_ZED;
+      plan_step = {1'b0, next_phase[0]};
     end
   end
 
+  // Coefficient pairs by period: pair j holds positions 2j and 2j+1
+  logic [1:0] chain_pair;
+  logic       chain_negate;
+
+  always_comb begin
+    if (next_b_arity8) begin
+      case (next_period)
+        2'd0:    chain_pair = 2'd0;
+        2'd1:    chain_pair = 2'd3;
+        default: chain_pair = 2'd1;
+      endcase
+      chain_negate = (plan_op == OP_CHAIN_HIGH);
+    end else begin
+      case (next_period)
+        2'd1:    chain_pair = (plan_op == OP_CHAIN_HIGH) ? 2'd3 : 2'd2;
+        default: chain_pair = (plan_op == OP_CHAIN_HIGH) ? 2'd1 : 2'd0;
+      endcase
+      chain_negate = (next_period == 2'd0);
+    end
+  end
+
+  tag_t plan_tag;
+
+  always_comb begin
+    plan_tag = '0;
+    plan_tag.step = plan_step;
+    plan_tag.addend = ADD_NONE;
+    case (plan_op)
+      OP_CHAIN_LOW, OP_CHAIN_HIGH: begin
+        plan_tag.extension = 1'b1;
+        if (!next_b_arity8 && next_period == 2'd2)
+          plan_tag.target = (plan_op == OP_CHAIN_HIGH) ? 3'(RESULT1) : 3'(RESULT0);
+        else
+          plan_tag.target = (plan_op == OP_CHAIN_HIGH) ? 3'(ACC_HIGH) : 3'(ACC_LOW);
+        plan_tag.addend = ADD_PAIR;
+        plan_tag.pair = chain_pair;
+        plan_tag.negate = chain_negate;
+      end
+      OP_SQUARE: begin
+        plan_tag.extension = 1'b1;
+        plan_tag.target = 3'(POWER);
+      end
+      OP_FINAL: begin
+        plan_tag.extension = 1'b1;
+        plan_tag.target = 3'(RESULT0);
+        plan_tag.addend = ADD_LOW;
+      end
+      OP_INIT_LOW: begin
+        plan_tag.extension = 1'b1;
+        plan_tag.target = 3'(ACC_LOW);
+        plan_tag.addend = ADD_PAIR;
+        plan_tag.pair = 2'd2;
+        plan_tag.negate = !in_arity8;
+      end
+      OP_INIT_HIGH: begin
+        plan_tag.extension = 1'b1;
+        plan_tag.target = 3'(ACC_HIGH);
+        plan_tag.addend = ADD_PAIR;
+        plan_tag.pair = in_arity8 ? 2'd2 : 2'd3;
+        plan_tag.negate = 1'b1;
+      end
+      OP_ZED:  plan_tag.target = next_phase[1] ? TO_ZED1 : TO_ZED0;
+      default: plan_tag.target = '0;
+    endcase
+  end
+
+  op_t        op;
+  logic [1:0] step;
+  logic [2:0] a_select;
+  logic [1:0] b_select;
+  tag_t       issue_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      op <= OP_NONE;
+    else
+      op <= plan_op;
+    step <= plan_step;
+    a_select <= plan_a;
+    b_select <= plan_b;
+    issue_tag <= plan_tag;
+  end
+
+  // PRODUCT ISSUE
   pair_t    work [5][2];
   pair_t    zed [2][2];
   element_t a_element;
@@ -390,17 +526,17 @@ module fold_lane (
   pair_t    b_sum;
 
   always_comb begin
-    case (op)
-      OP_CHAIN_LOW:           a_element = {work[ACC_LOW][1], work[ACC_LOW][0]};
-      OP_CHAIN_HIGH, OP_FINAL: a_element = {work[ACC_HIGH][1], work[ACC_HIGH][0]};
-      OP_SQUARE:              a_element = period[0] ? {work[POWER][1], work[POWER][0]} : {zed[0][1], zed[0][0]};
-      default:                a_element = '0;
+    case (a_select)
+      FROM_ACC_LOW:  a_element = {work[ACC_LOW][1], work[ACC_LOW][0]};
+      FROM_ACC_HIGH: a_element = {work[ACC_HIGH][1], work[ACC_HIGH][0]};
+      FROM_ZED0:     a_element = {zed[0][1], zed[0][0]};
+      FROM_POWER:    a_element = {work[POWER][1], work[POWER][0]};
+      default:       a_element = '0;
     endcase
-    case (op)
-      OP_CHAIN_HIGH:          b_element = b_arity8 ? {zed[0][1], zed[0][0]} : {zed[1][1], zed[1][0]};
-      OP_SQUARE:              b_element = a_element;
-      OP_FINAL:               b_element = {work[POWER][1], work[POWER][0]};
-      default:                b_element = {zed[0][1], zed[0][0]};
+    case (b_select)
+      BY_ZED1:  b_element = {zed[1][1], zed[1][0]};
+      BY_POWER: b_element = {work[POWER][1], work[POWER][0]};
+      default:  b_element = {zed[0][1], zed[0][0]};
     endcase
   end
 
@@ -418,22 +554,18 @@ module fold_lane (
     );
   end
 
-  logic  in_coset;
-  pair_t beta_half;
-
-  assign in_coset = phase[1];
-  assign beta_half = phase[0] ? in_beta[123:62] : in_beta[61:0];
-
   always_comb begin
     mul_in_valid = (op != OP_NONE);
+    mul_in_tag = issue_tag;
     case (op)
       OP_TWIDDLE: begin
         mul_a = bf_difference_q;
         mul_b = {31'd0, twiddle};
+        mul_in_tag.target = twiddle_target;
       end
       OP_ZED: begin
-        mul_a = beta_half;
-        mul_b = {31'd0, in_inverse[in_coset]};
+        mul_a = step[0] ? in_beta[123:62] : in_beta[61:0];
+        mul_b = {31'd0, in_inverse[issue_tag.target == TO_ZED1]};
       end
       default: begin
         case (step)
@@ -450,76 +582,11 @@ module fold_lane (
     endcase
   end
 
-  // Coefficient pairs by period: pair j holds positions 2j and 2j+1
-  logic [1:0] chain_pair;
-  logic       chain_negate;
-
-  always_comb begin
-    if (b_arity8) begin
-      case (period)
-        2'd0:    chain_pair = 2'd0;
-        2'd1:    chain_pair = 2'd3;
-        default: chain_pair = 2'd1;
-      endcase
-      chain_negate = (op == OP_CHAIN_HIGH);
-    end else begin
-      case (period)
-        2'd1:    chain_pair = (op == OP_CHAIN_HIGH) ? 2'd3 : 2'd2;
-        default: chain_pair = (op == OP_CHAIN_HIGH) ? 2'd1 : 2'd0;
-      endcase
-      chain_negate = (period == 2'd0);
-    end
-  end
-
-  always_comb begin
-    mul_in_tag = '0;
-    mul_in_tag.step = step;
-    mul_in_tag.addend = ADD_NONE;
-    case (op)
-      OP_CHAIN_LOW, OP_CHAIN_HIGH: begin
-        mul_in_tag.extension = 1'b1;
-        if (!b_arity8 && period == 2'd2)
-          mul_in_tag.target = (op == OP_CHAIN_HIGH) ? 3'(RESULT1) : 3'(RESULT0);
-        else
-          mul_in_tag.target = (op == OP_CHAIN_HIGH) ? 3'(ACC_HIGH) : 3'(ACC_LOW);
-        mul_in_tag.addend = ADD_PAIR;
-        mul_in_tag.pair = chain_pair;
-        mul_in_tag.negate = chain_negate;
-      end
-      OP_SQUARE: begin
-        mul_in_tag.extension = 1'b1;
-        mul_in_tag.target = 3'(POWER);
-      end
-      OP_FINAL: begin
-        mul_in_tag.extension = 1'b1;
-        mul_in_tag.target = 3'(RESULT0);
-        mul_in_tag.addend = ADD_LOW;
-      end
-      OP_INIT_LOW: begin
-        mul_in_tag.extension = 1'b1;
-        mul_in_tag.target = 3'(ACC_LOW);
-        mul_in_tag.addend = ADD_PAIR;
-        mul_in_tag.pair = 2'd2;
-        mul_in_tag.negate = !in_arity8;
-      end
-      OP_INIT_HIGH: begin
-        mul_in_tag.extension = 1'b1;
-        mul_in_tag.target = 3'(ACC_HIGH);
-        mul_in_tag.addend = ADD_PAIR;
-        mul_in_tag.pair = in_arity8 ? 2'd2 : 2'd3;
-        mul_in_tag.negate = 1'b1;
-      end
-      OP_TWIDDLE: mul_in_tag.target = twiddle_target;
-      OP_ZED:     mul_in_tag.target = in_coset ? TO_ZED1 : TO_ZED0;
-      default:    mul_in_tag.target = '0;
-    endcase
-  end
-
-  // Twiddle results that land while the butterfly also writes always hit
-  // other positions; the assertion guards the schedule.
+  // A twiddle issues in the cycle after its butterfly, in a slot that no
+  // other issue takes
   always_ff @(posedge clk) begin
     if (reset_n)
-      assert (!(twiddle_issue && op != OP_TWIDDLE));
+      assert (twiddle_issue == (op == OP_TWIDDLE));
   end
 
   // POSITION REGISTERS
@@ -608,7 +675,8 @@ module fold_lane (
 
   // EXTENSION COMBINE
   // Products P0, P1, P01 arrive on consecutive cycles; the result is
-  // (P0 + Y*P1 + x +- y, P01 - P0 - P1 + x +- y), one half a cycle.
+  // (P0 + Y*P1 + d, P01 - P0 - P1 + d), one half a cycle, where the addend d
+  // is x + y or x - y of a coefficient pair, or the low chain.
   logic  extension_valid;
   logic  clk_hold0;
   logic  clk_hold1;
@@ -637,66 +705,79 @@ module fold_lane (
   always_ff @(posedge clk_hold1)
     hold1 <= mul_result;
 
-  logic  combine_load;
-  logic  combine_half;
+  // Addend, formed a cycle ahead from the tag of the coming result
+  logic  addend_load;
+  logic  addend_half;
   pair_t addend_x;
   pair_t addend_y;
-  logic  addend_negate;
+  pair_t addend_sum;
+  pair_t addend_difference;
+  pair_t addend_next;
+
+  assign addend_load = early_valid && early_tag.extension && early_tag.step != 2'd0;
+  assign addend_half = (early_tag.step == 2'd2);
+  assign addend_x = pending[{early_tag.pair, 1'b0}][addend_half];
+  assign addend_y = pending[{early_tag.pair, 1'b1}][addend_half];
+
+  for (genvar part = 0; part < 2; part++) begin : g_addend
+    mod_add u_add (
+      .left   (addend_x[31*part +: 31]),
+      .right  (addend_y[31*part +: 31]),
+      .result (addend_sum[31*part +: 31])
+    );
+    mod_sub u_sub (
+      .left   (addend_x[31*part +: 31]),
+      .right  (addend_y[31*part +: 31]),
+      .result (addend_difference[31*part +: 31])
+    );
+  end
+
+  always_comb begin
+    case (early_tag.addend)
+      ADD_PAIR: addend_next = early_tag.negate ? addend_difference : addend_sum;
+      ADD_LOW:  addend_next = work[ACC_LOW][addend_half];
+      default:  addend_next = '0;
+    endcase
+  end
+
+  logic  clk_addend;
+  pair_t addend;
+
+  clock_gate u_addend_gate (
+    .clk         (clk),
+    .enable      (addend_load | ~reset_n),
+    .test_enable (scan_en),
+    .clk_gated   (clk_addend)
+  );
+
+  always_ff @(posedge clk_addend)
+    addend <= addend_next;
+
+  logic  combine_load;
+  logic  combine_half;
   logic [34:0] combined [2];
 
   assign combine_load = extension_valid && mul_tag.step != 2'd0;
   assign combine_half = (mul_tag.step == 2'd2);
 
-  always_comb begin
-    addend_x = '0;
-    addend_y = '0;
-    addend_negate = 1'b0;
-    case (mul_tag.addend)
-      ADD_PAIR: begin
-        addend_x = pending[{mul_tag.pair, 1'b0}][combine_half];
-        addend_y = pending[{mul_tag.pair, 1'b1}][combine_half];
-        addend_negate = mul_tag.negate;
-      end
-      ADD_LOW:  addend_x = work[ACC_LOW][combine_half];
-      default:  addend_x = '0;
-    endcase
-  end
-
-  // Subtracted terms enter as ~t, and each adds 1 + p back; the sum is exact
+  // Subtracted terms enter as ~t and each adds 1 + p back; the sum is exact
   // modulo 2^35 and below 16p.
   localparam logic [34:0] NEGATE_BIAS = 35'h0_7800_0002;
 
   for (genvar part = 0; part < 2; part++) begin : g_combine
-    logic [34:0] first_term;
-    logic [34:0] second_term;
-    logic [34:0] third_term;
-    logic [34:0] y_term;
-    logic [34:0] bias;
-    base_t       product;
-    base_t       other;
+    base_t product;
+    base_t other;
 
     assign product = mul_result[31*part +: 31];
     assign other = mul_result[31*(1-part) +: 31];
 
     always_comb begin
-      if (!combine_half) begin
-        first_term = 35'(hold0[31*part +: 31]);
-        second_term = (part == 0) ? 35'(other) * 35'd11 : 35'(other);
-        third_term = '0;
-        bias = '0;
-      end else begin
-        first_term = 35'(product);
-        second_term = ~35'(hold0[31*part +: 31]);
-        third_term = ~35'(hold1[31*part +: 31]);
-        bias = NEGATE_BIAS + NEGATE_BIAS;
-      end
-      if (addend_negate) begin
-        y_term = ~35'(addend_y[31*part +: 31]);
-        bias = bias + NEGATE_BIAS;
-      end else begin
-        y_term = 35'(addend_y[31*part +: 31]);
-      end
-      combined[part] = first_term + second_term + third_term + 35'(addend_x[31*part +: 31]) + y_term + bias;
+      if (!combine_half)
+        combined[part] = 35'(hold0[31*part +: 31]) + ((part == 0) ? 35'(other) * 35'd11 : 35'(other))
+                       + 35'(addend[31*part +: 31]);
+      else
+        combined[part] = 35'(product) + ~35'(hold0[31*part +: 31]) + ~35'(hold1[31*part +: 31])
+                       + 35'(addend[31*part +: 31]) + NEGATE_BIAS + NEGATE_BIAS;
     end
   end
 
@@ -768,8 +849,16 @@ module fold_lane (
   element_t taken;
   element_t scaled;
 
-  assign take_first = b_valid && phase == PHASE_FIRST;
-  assign take_second = b_valid && !b_arity8 && phase == PHASE_SECOND;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_first <= 1'b0;
+      take_second <= 1'b0;
+    end else begin
+      take_first <= next_b_valid && next_phase == PHASE_FIRST;
+      take_second <= next_b_valid && !next_b_arity8 && next_phase == PHASE_SECOND;
+    end
+  end
+
   assign take = take_first | take_second;
   assign taken = take_second ? {work[RESULT1][1], work[RESULT1][0]} : {work[RESULT0][1], work[RESULT0][0]};
 
@@ -824,9 +913,10 @@ module fold_lane (
     end
   end
 
-  // Scan chains are stitched by the flow
-  logic unused_scan;
+  // Scan chains are stitched by the flow. The addend fields of the tag are
+  // read a cycle before the result, the target with the result.
+  logic unused_inputs;
 
-  assign unused_scan = ^scan_in;
+  assign unused_inputs = ^{scan_in, mul_tag.addend, mul_tag.pair, mul_tag.negate, early_tag.target};
 
 endmodule

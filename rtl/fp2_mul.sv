@@ -14,7 +14,9 @@ module fp2_mul #(
   output logic                 out_valid,
   output logic [30:0]          out_c0,
   output logic [30:0]          out_c1,
-  output logic [TAG_WIDTH-1:0] out_tag
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic                 early_valid,
+  output logic [TAG_WIDTH-1:0] early_tag
 );
 
   localparam int STAGES = 7;
@@ -81,40 +83,33 @@ module fp2_mul #(
   end
 
   // STAGE 2: PARTIAL PRODUCT TREES
-  logic [61:0] low_rows [31];
-  logic [61:0] high_rows [31];
-  logic [63:0] cross_rows [32];
-  logic [61:0] low_sum, low_carry, high_sum, high_carry;
+  // Booth rows wrap, so each pair of rows sums to its product only modulo
+  // 2^WIDTH; the trees are as wide as the combine that reads them.
+  logic [65:0] low_sum, low_carry, high_sum, high_carry;
   logic [63:0] cross_sum, cross_carry;
 
-  for (genvar bit_index = 0; bit_index < 31; bit_index++) begin : g_rows
-    assign low_rows[bit_index] = b0_s1[bit_index] ? (62'(a0_s1) << bit_index) : '0;
-    assign high_rows[bit_index] = b1_s1[bit_index] ? (62'(a1_s1) << bit_index) : '0;
-  end
-
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_cross_rows
-    assign cross_rows[bit_index] = b_sum_s1[bit_index] ? (64'(a_sum_s1) << bit_index) : '0;
-  end
-
-  csa_tree #(.ROWS(31), .WIDTH(62)) u_low_tree (
-    .rows  (low_rows),
+  booth_product #(.A_WIDTH(31), .B_WIDTH(31), .WIDTH(66)) u_low (
+    .a     (a0_s1),
+    .b     (b0_s1),
     .sum   (low_sum),
     .carry (low_carry)
   );
 
-  csa_tree #(.ROWS(31), .WIDTH(62)) u_high_tree (
-    .rows  (high_rows),
+  booth_product #(.A_WIDTH(31), .B_WIDTH(31), .WIDTH(66)) u_high (
+    .a     (a1_s1),
+    .b     (b1_s1),
     .sum   (high_sum),
     .carry (high_carry)
   );
 
-  csa_tree #(.ROWS(32), .WIDTH(64)) u_cross_tree (
-    .rows  (cross_rows),
+  booth_product #(.A_WIDTH(32), .B_WIDTH(32), .WIDTH(64)) u_cross (
+    .a     (a_sum_s1),
+    .b     (b_sum_s1),
     .sum   (cross_sum),
     .carry (cross_carry)
   );
 
-  logic [61:0] low_sum_s2, low_carry_s2, high_sum_s2, high_carry_s2;
+  logic [65:0] low_sum_s2, low_carry_s2, high_sum_s2, high_carry_s2;
   logic [63:0] cross_sum_s2, cross_carry_s2;
 
   always_ff @(posedge stage_clk[2]) begin
@@ -134,22 +129,22 @@ module fp2_mul #(
   logic [65:0] even_sum, even_carry;
   logic [63:0] odd_sum, odd_carry;
 
-  assign even_rows[0] = 66'(low_sum_s2);
-  assign even_rows[1] = 66'(low_carry_s2);
-  assign even_rows[2] = 66'(high_sum_s2) << 3;
-  assign even_rows[3] = 66'(high_carry_s2) << 3;
-  assign even_rows[4] = 66'(high_sum_s2) << 1;
-  assign even_rows[5] = 66'(high_carry_s2) << 1;
-  assign even_rows[6] = 66'(high_sum_s2);
-  assign even_rows[7] = 66'(high_carry_s2);
+  assign even_rows[0] = low_sum_s2;
+  assign even_rows[1] = low_carry_s2;
+  assign even_rows[2] = high_sum_s2 << 3;
+  assign even_rows[3] = high_carry_s2 << 3;
+  assign even_rows[4] = high_sum_s2 << 1;
+  assign even_rows[5] = high_carry_s2 << 1;
+  assign even_rows[6] = high_sum_s2;
+  assign even_rows[7] = high_carry_s2;
 
   // Four negated rows, each short of its two's complement by one
   assign odd_rows[0] = cross_sum_s2;
   assign odd_rows[1] = cross_carry_s2;
-  assign odd_rows[2] = ~64'(low_sum_s2);
-  assign odd_rows[3] = ~64'(low_carry_s2);
-  assign odd_rows[4] = ~64'(high_sum_s2);
-  assign odd_rows[5] = ~64'(high_carry_s2);
+  assign odd_rows[2] = ~low_sum_s2[63:0];
+  assign odd_rows[3] = ~low_carry_s2[63:0];
+  assign odd_rows[4] = ~high_sum_s2[63:0];
+  assign odd_rows[5] = ~high_carry_s2[63:0];
   assign odd_rows[6] = 64'd4;
 
   csa_tree #(.ROWS(8), .WIDTH(66)) u_even_tree (
@@ -164,32 +159,41 @@ module fp2_mul #(
     .carry (odd_carry)
   );
 
-  logic [65:0] even_s3;
-  logic [63:0] odd_s3;
+  logic [65:0] even_sum_s3, even_carry_s3;
+  logic [63:0] odd_sum_s3, odd_carry_s3;
 
   always_ff @(posedge stage_clk[3]) begin
-    even_s3 <= even_sum + even_carry;
-    odd_s3 <= odd_sum + odd_carry;
+    even_sum_s3 <= even_sum;
+    even_carry_s3 <= even_carry;
+    odd_sum_s3 <= odd_sum;
+    odd_carry_s3 <= odd_carry;
   end
 
   // STAGE 4: MONTGOMERY QUOTIENT
-  // m = c * (-1/p) mod 2^32 with -1/p = 2^31 - 2^27 - 1
+  // m = c * (-1/p) mod 2^32 with -1/p = 2^31 - 2^27 - 1, taken straight from
+  // the two carry-save rows while the full sum settles beside it.
+  logic [65:0] even_s4_total;
+  logic [63:0] odd_s4_total;
   logic [31:0] even_quotient_s4, odd_quotient_s4;
   logic [33:0] even_high_s4;
   logic [31:0] odd_high_s4;
   logic even_nonzero_s4, odd_nonzero_s4;
 
-  function automatic logic [31:0] montgomery_quotient(input logic [31:0] low);
-    return {low[0], 31'd0} - {low[4:0], 27'd0} - low;
+  function automatic logic [31:0] montgomery_quotient(input logic [31:0] first, input logic [31:0] second);
+    return {first[0], 31'd0} + ~{first[4:0], 27'd0} + ~first
+         + {second[0], 31'd0} + ~{second[4:0], 27'd0} + ~second + 32'd4;
   endfunction
 
+  assign even_s4_total = even_sum_s3 + even_carry_s3;
+  assign odd_s4_total = odd_sum_s3 + odd_carry_s3;
+
   always_ff @(posedge stage_clk[4]) begin
-    even_quotient_s4 <= montgomery_quotient(even_s3[31:0]);
-    odd_quotient_s4 <= montgomery_quotient(odd_s3[31:0]);
-    even_high_s4 <= even_s3[65:32];
-    odd_high_s4 <= odd_s3[63:32];
-    even_nonzero_s4 <= |even_s3[31:0];
-    odd_nonzero_s4 <= |odd_s3[31:0];
+    even_quotient_s4 <= montgomery_quotient(even_sum_s3[31:0], even_carry_s3[31:0]);
+    odd_quotient_s4 <= montgomery_quotient(odd_sum_s3[31:0], odd_carry_s3[31:0]);
+    even_high_s4 <= even_s4_total[65:32];
+    odd_high_s4 <= odd_s4_total[63:32];
+    even_nonzero_s4 <= |even_s4_total[31:0];
+    odd_nonzero_s4 <= |odd_s4_total[31:0];
   end
 
   // STAGE 5: MONTGOMERY SHIFT
@@ -222,5 +226,9 @@ module fp2_mul #(
 
   assign out_valid = valid[STAGES-1];
   assign out_tag = tag[STAGES-1];
+
+  // The tag of the result due next cycle
+  assign early_valid = valid[STAGES-2];
+  assign early_tag = tag[STAGES-2];
 
 endmodule
