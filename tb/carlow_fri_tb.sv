@@ -108,6 +108,7 @@ module carlow_fri_tb;
   int           expect_index = -1;
   int           beat_position = 0;
   longint       round1_headers [$];
+  real          round1_times [$];
   int           case_resets = 0;
   bit           case_running = 1'b0;
   bit           case_aborted = 1'b0;
@@ -271,8 +272,10 @@ module carlow_fri_tb;
       end else begin
         expect_index = slot == 0 ? expect_queue0.pop_front() : expect_queue1.pop_front();
         packets_popped[slot]++;
-        if (out_data[6:5] == 2'd0)
+        if (out_data[6:5] == 2'd0) begin
           round1_headers.push_back(cycle);
+          round1_times.push_back($realtime);
+        end
       end
     end
 
@@ -294,24 +297,23 @@ module carlow_fri_tb;
       packet_bad = 1'b1;
     end
 
-    // a packet that ends early or late has failed above; follow it to its own out_last
-    if (line[128] || out_last === 1'b1) begin
-      if (line[128])
-        packets_done[packet_slot]++;
+    // a packet that ends early or late has failed above; a late one is followed to its own out_last
+    if (line[128]) begin
+      packets_done[packet_slot]++;
+      if (out_last === 1'b1) begin
+        in_packet = 1'b0;
+        beat_position = 0;
+      end else begin
+        expect_index = -1;
+        beat_position++;
+      end
+    end else if (out_last === 1'b1) begin
       in_packet = 1'b0;
       beat_position = 0;
-      if (out_last !== 1'b1)
-        in_packet_overrun();
     end else begin
       expect_index++;
       beat_position++;
     end
-  endfunction
-
-  function automatic void in_packet_overrun();
-    in_packet = 1'b1;
-    expect_index = -1;
-    beat_position++;
   endfunction
 
   function automatic int beat_round();
@@ -419,6 +421,7 @@ module carlow_fri_tb;
     packets_started = 0;
     dropped_packet = -1;
     round1_headers.delete();
+    round1_times.delete();
   endtask
 
   // INBOUND DRIVER
@@ -553,7 +556,8 @@ module carlow_fri_tb;
   endtask
 
   // FIGURES
-  task automatic report_fold_rate(input string figure, input int cosets, input int gathers, input real goal);
+  // The window between the first and last round-1 headers is also printed in ns, as the span of sustained activity
+  task automatic report_fold_rate(input string figure, input string window, input int cosets, input int gathers, input real goal);
     longint span;
     int slices;
     real coset_cycles;
@@ -568,6 +572,8 @@ module carlow_fri_tb;
     coset_cycles = real'(span) * LANES / (real'(cosets) * (slices - 1));
     idle_frames = real'(span) * LANES / 64.0 - real'(gathers) * (slices - 1);
     $display("FIGURE %s %0.1f", figure, coset_cycles);
+    $display("FIGURE %s_from_ns %0.3f", window, round1_times[0]);
+    $display("FIGURE %s_to_ns %0.3f", window, round1_times[slices - 1]);
     $display("%s: %0d slices, round-1 headers at edges %0d and %0d, lane-idle frames %0.1f",
              figure, slices, round1_headers[0], round1_headers[slices - 1], idle_frames);
     if (coset_cycles > goal)
@@ -578,9 +584,9 @@ module carlow_fri_tb;
   task automatic run_workload();
     watchdog_cycles = 200000;
     run_case("workload8");
-    report_fold_rate("arity8_coset_cycles", 292, 292, 66.0);
+    report_fold_rate("arity8_coset_cycles", "arity8", 292, 292, 66.0);
     run_case("workload4");
-    report_fold_rate("arity4_coset_cycles", 672, 336, 33.0);
+    report_fold_rate("arity4_coset_cycles", "arity4", 672, 336, 33.0);
   endtask
 
   task automatic run_random();
