@@ -8,7 +8,7 @@ SIM_SEEDS ?= 11 12 13
 SIM_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=backpressure \
             test=errors test=reload test=reset test=reset_min
 
-SIM_LISTS ?= $(wildcard rtl/fold_lane.f) rtl/carlow_fri.f
+SIM_LISTS ?= rtl/carlow_fri.f $(wildcard rtl/fold_lane.f)
 SIM_SOURCES = $(shell cat $(SIM_LISTS) | awk 'NF && !seen[$$0]++') \
               $(wildcard sim/models/*.sv) tb/carlow_fri_tb.sv
 
