@@ -690,19 +690,23 @@ module carlow_fri_tb;
       cut_count++;
     end
 
-    // cut at every beat of both outbound packets
+    // cut at every beat of both outbound packets, with out_ready high and then random
     for (int packet = 0; packet < 2; packet++) begin
       for (int position = 0; position < (packet == 0 ? 9 : 3); position++) begin
-        send_unknown_packet();
-        check_status = 1'b0;
-        fork
+        for (int pattern = READY_HIGH; pattern <= READY_RANDOM; pattern++) begin
+          send_unknown_packet();
+          check_status = 1'b0;
+          ready_mode = pattern;
+          fork
+            run_case("short");
+            cut_outbound(packet, position);
+          join
+          ready_mode = READY_HIGH;
+          check_status = 1'b1;
+          await_release();
           run_case("short");
-          cut_outbound(packet, position);
-        join
-        check_status = 1'b1;
-        await_release();
-        run_case("short");
-        cut_count++;
+          cut_count++;
+        end
       end
     end
     $display("reset sweep: %0d cuts", cut_count);
