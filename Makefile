@@ -98,7 +98,7 @@ $(BUILD)/%/views.log: $(BUILD)/%/views.stamp
 
 # The top places the lane as a hardened block from its abstract and views.
 block_views_carlow_fri := $(BUILD)/fold_lane/views.log
-block_files_carlow_fri := $(BUILD)/fold_lane/fold_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/fold_lane/fold_lane_$(corner).lib)
+block_files_carlow_fri := $(BUILD)/fold_lane/views/fold_lane.lef $(foreach corner,ss tt ff,$(BUILD)/fold_lane/views/fold_lane_$(corner).lib)
 
 # ============================================================ TARGETS BY LEVEL
 define level_targets
@@ -121,7 +121,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # ============================================================ CHECKS
-.PHONY: help synth ci-flow
+.PHONY: help synth ci ci-flow ci-signoff
 help:
 	@echo "model, cases                      reference model checks and test cases"
 	@echo "sim, sim-poppy, sim-poppy-all     testbench runs"
@@ -131,6 +131,7 @@ help:
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
 	@echo "ci-flow                           both levels through placement, then both checks"
+	@echo "ci                                sign-off lock, design and bench at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -139,3 +140,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # and the floorplan check on each placed design.
 ci-flow: place-fold_lane early-fold_lane check-floorplan-fold_lane \
 	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri
+
+ci-signoff:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench --out $(BUILD)/signoff/$(level).ci &&) true
+
+ci: ci-signoff ci-flow

@@ -46,7 +46,7 @@ proc result {name ok text} {
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macros { read_lef [macro_lef $macro] }
-foreach block $blocks { read_lef build/$block/$block.lef }
+foreach block $blocks { read_lef [file dirname $build_dir]/$block/views/$block.lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $blocks} { incr lanes }
 }
 foreach name $blocks {
-  set used [expr {$used + $lanes * [reported build/$name/reports/floorplan_area.rpt cell_area_um2]}]
+  set used [expr {$used + $lanes * [reported [file dirname $build_dir]/$name/reports/floorplan_area.rpt cell_area_um2]}]
 }
 set start_utilization [expr {$used / $core_area}]
 lassign $utilization low high

@@ -17,16 +17,20 @@ set scan_inner_only {}
 source flow/$level/setup.tcl
 
 # KIT, MACROS AND HARDENED BLOCKS
-# A hardened block brings its abstract and its slow view from its own
-# level's build folder.
+# A hardened block brings its abstract and its timing view of the corner
+# from its own level's build folder.
 proc read_views {{corner SS}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }
   foreach macro $::macros { read_lef [macro_lef $macro] }
-  foreach block $::blocks { read_lef build/$block/$block.lef }
+  foreach block $::blocks { read_lef [file dirname $::build_dir]/$block/views/$block.lef }
   foreach lib [kit_libs $corner] { read_liberty $lib }
   foreach macro $::macros { read_liberty [macro_lib $macro] }
-  foreach block $::blocks { read_liberty build/$block/${block}_$corner.lib }
+  foreach block $::blocks { read_liberty [block_lib $block $corner] }
+}
+
+proc block_lib {block corner} {
+  return [file dirname $::build_dir]/$block/views/${block}_[string tolower $corner].lib
 }
 
 # CONSTRAINTS AND WIRES

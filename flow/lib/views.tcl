@@ -14,7 +14,8 @@ read_constraints
 set_layers
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+file mkdir $build_dir/views
+write_timing_model -library_name ${design}_$corner [block_lib $design $corner]
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }
