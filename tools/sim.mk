@@ -50,7 +50,8 @@ sim-run: $(SIM_VERILATOR_BIN)
 # POPPY
 # The four-state run shows that no control output is unknown once reset has acted, and the
 # random-start runs start the block from random two-state contents before a minimum reset.
-SIM_POPPY = poppy sim $(SIM_SOURCES) --top $(SIM_TOP) --build-threads $(SIM_JOBS)
+SIM_POPPY_OPTIONS ?=
+SIM_POPPY = poppy sim $(SIM_POPPY_OPTIONS) $(SIM_SOURCES) --top $(SIM_TOP) --build-threads $(SIM_JOBS)
 
 sim-poppy:
 	@mkdir -p $(SIM_DIR)/poppy
@@ -64,7 +65,7 @@ sim-poppy:
 	  $(SIM_POPPY) $$options +test=reset_min +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    result=PASS; else result=FAIL; status=1; fi; \
-	  printf '%-22s %s  %s\n' "reset_min $$mode" $$result "$$(grep -m1 -E 'BENCH FAIL|error' $$log | cut -c1-150)"; \
+	  printf '%-22s %s  %s\n' "reset_min $$mode" $$result "$$(grep -m1 -E 'BENCH FAIL|ERROR|: error' $$log | cut -c1-150)"; \
 	done; \
 	exit $$status
 
@@ -77,6 +78,6 @@ sim-poppy-all:
 	  $(SIM_POPPY) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 	    result=PASS; else result=FAIL; status=1; fi; \
-	  printf '%-22s %s  %s\n' "$$run" $$result "$$(grep -m1 -E 'BENCH FAIL|error' $$log | cut -c1-150)"; \
+	  printf '%-22s %s  %s\n' "$$run" $$result "$$(grep -m1 -E 'BENCH FAIL|ERROR|: error' $$log | cut -c1-150)"; \
 	done; \
 	exit $$status
