@@ -124,7 +124,8 @@ module carlow_fri #(
   logic [1:0]      issue_round;
   logic            issue_arity8;
   logic [7:0]      issue_address;
-  logic [23:0]     issue_tag;
+  logic [8:0]      issue_gathers;
+  logic [2:0]      issue_shift;
   logic            issue_inverse_memory;
   logic [7:0]      issue_inverse_address;
   logic            issue_inverse_half;
@@ -172,7 +173,8 @@ module carlow_fri #(
     .issue_round           (issue_round),
     .issue_arity8          (issue_arity8),
     .issue_address         (issue_address),
-    .issue_tag             (issue_tag),
+    .issue_gathers         (issue_gathers),
+    .issue_shift           (issue_shift),
     .issue_inverse_memory  (issue_inverse_memory),
     .issue_inverse_address (issue_inverse_address),
     .issue_inverse_half    (issue_inverse_half),
@@ -255,7 +257,9 @@ module carlow_fri #(
     .issue_lane     (issue_lane),
     .issue_round    (issue_round),
     .issue_arity8   (issue_arity8),
-    .issue_tag      (issue_tag),
+    .issue_address  (issue_address),
+    .issue_gathers  (issue_gathers),
+    .issue_shift    (issue_shift),
     .read_data      (read_data),
     .inverse        (inverse),
     .beta_slot      (beta_slot),

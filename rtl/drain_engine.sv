@@ -144,28 +144,46 @@ module drain_engine
       stage_valid <= {stage_valid[1:0], issue_header | drain_read};
   end
 
+  // The last stage keeps no bank, which the select register below carries instead
   always_ff @(posedge clk) begin
-    stage_fields <= {stage_fields[1:0], issue_fields};
+    stage_fields[0] <= issue_fields;
+    stage_fields[1] <= stage_fields[0];
+    stage_fields[2] <= {stage_fields[1][FIELDS-1:FIELDS-3], 3'd0, stage_fields[1][5:0]};
   end
 
   // SKID BUFFER
+  // The bank select is decoded a stage early, so the read data pass a plain AND-OR into the buffer
   logic        fill_header;
   logic        fill_last;
   logic        fill_slot;
-  logic [2:0]  fill_bank;
   logic [1:0]  fill_round;
   logic [3:0]  fill_output_log;
+  logic [15:0] fill_select;
   logic [15:0] fill_count;
+  logic [127:0] fill_data;
   logic [128:0] fill_entry;
 
-  assign {fill_header, fill_last, fill_slot, fill_bank, fill_round, fill_output_log} = stage_fields[2];
+  assign {fill_header, fill_last, fill_slot} = stage_fields[2][FIELDS-1:FIELDS-3];
+  assign {fill_round, fill_output_log} = stage_fields[2][5:0];
   assign fill_count = 16'd1 << fill_output_log;
+
+  always_ff @(posedge clk) begin
+    fill_select <= stage_fields[1][FIELDS-1] ? 16'd0 : 16'd1 << stage_fields[1][FIELDS-3:FIELDS-6];
+  end
+
+  always_comb begin
+    fill_data = '0;
+    for (int bank_index = 0; bank_index < 16; bank_index++) begin
+      if (fill_select[bank_index])
+        fill_data = fill_data | read_data[bank_index];
+    end
+  end
 
   always_comb begin
     if (fill_header)
       fill_entry = {1'b0, 96'd0, fill_count, 9'd0, fill_round, fill_slot, TYPE_RESULT};
     else
-      fill_entry = {fill_last, read_data[{fill_slot, fill_bank}]};
+      fill_entry = {fill_last, fill_data};
   end
 
   logic [DEPTH-1:0][128:0] entry;

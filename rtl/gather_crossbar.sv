@@ -12,7 +12,9 @@ module gather_crossbar #(
   input  logic [1:0]         issue_lane,
   input  logic [1:0]         issue_round,
   input  logic               issue_arity8,
-  input  logic [23:0]        issue_tag,
+  input  logic [7:0]         issue_address,
+  input  logic [8:0]         issue_gathers,
+  input  logic [2:0]         issue_shift,
 
   // BANK AND INVERSE READ REGISTERS
   input  logic [15:0][127:0] read_data,
@@ -39,6 +41,19 @@ module gather_crossbar #(
   logic [2:0]             stage_valid;
   logic [2:0][FIELDS-1:0] stage_fields;
   logic [FIELDS-1:0]      issue_fields;
+
+  // Destinations of the two results
+  // Coset c of an output of n' elements goes to bank c / (n'/8) at address c mod (n'/8), or to bank c when n' < 8
+  logic [8:0]  first_coset;
+  logic [8:0]  second_coset;
+  logic [8:0]  offset_mask;
+  logic [23:0] issue_tag;
+
+  assign first_coset = {1'b0, issue_address};
+  assign second_coset = {1'b0, issue_address} | issue_gathers;
+  assign offset_mask = ~(9'h1ff << issue_shift);
+  assign issue_tag[11:0] = {issue_slot, 3'(first_coset >> issue_shift), 8'(first_coset & offset_mask)};
+  assign issue_tag[23:12] = issue_arity8 ? 12'd0 : {issue_slot, 3'(second_coset >> issue_shift), 8'(second_coset & offset_mask)};
 
   assign issue_fields = {issue_slot, issue_lane, issue_round, issue_arity8, issue_tag};
 

@@ -111,39 +111,43 @@ module inbound_parser
   assign head_arity8 = beat_data[40:38];
 
   // HEADER CHECKS
-  logic [2:0]  head_state;
-  logic [3:0]  head_slot_log_length;
-  logic [1:0]  head_slot_rounds;
-  logic [2:0]  head_slot_arity8;
-  logic        round_in_range;
-  logic        round_arity8;
-  logic [3:0]  round_log_length;
-  logic [3:0]  inverse_log_length;
-  logic [2:0]  rounds_mask;
-  logic        all_inverses;
-  logic [4:0]  config_least;
-  logic        config_legal;
-  logic        header_ok;
+  // Each slot is checked on its own and the header's slot bit picks the result late
+  logic [1:0] config_ok;
+  logic [1:0] inverses_ok;
+  logic [1:0] challenge_ok;
+  logic [1:0] data_ok;
+  logic [4:0] config_least;
+  logic       config_legal;
+  logic       header_ok;
 
-  assign head_state = slot_state[head_slot];
-  assign head_slot_log_length = slot_log_length[head_slot];
-  assign head_slot_rounds = slot_rounds[head_slot];
-  assign head_slot_arity8 = slot_arity8[head_slot];
+  for (genvar slot = 0; slot < 2; slot++) begin : g_check
+    logic       round_in_range;
+    logic       round_arity8;
+    logic [3:0] round_log_length;
+    logic [3:0] inverse_log_length;
+    logic [2:0] rounds_mask;
+    logic       all_inverses;
 
-  assign round_in_range = head_round < head_slot_rounds;
-  assign round_arity8 = round_bit(head_slot_arity8, head_round);
-  assign round_log_length = round_log_size(head_slot_log_length, head_slot_arity8[1:0], head_round);
+    assign round_in_range = head_round < slot_rounds[slot];
+    assign round_arity8 = round_bit(slot_arity8[slot], head_round);
+    assign round_log_length = round_log_size(slot_log_length[slot], slot_arity8[slot][1:0], head_round);
 
-  // INVERSES carries four inverses a beat at arity 8 and two cosets of a gather at arity 4
-  always_comb begin
-    if (round_arity8)
-      inverse_log_length = (round_log_length > 4'd5) ? round_log_length - 4'd5 : 4'd0;
-    else
-      inverse_log_length = (round_log_length > 4'd4) ? round_log_length - 4'd4 : 4'd0;
+    // INVERSES carries four inverses a beat at arity 8 and two cosets of a gather at arity 4
+    always_comb begin
+      if (round_arity8)
+        inverse_log_length = (round_log_length > 4'd5) ? round_log_length - 4'd5 : 4'd0;
+      else
+        inverse_log_length = (round_log_length > 4'd4) ? round_log_length - 4'd4 : 4'd0;
+    end
+
+    assign rounds_mask = {slot_rounds[slot] == 2'd3, slot_rounds[slot][1], 1'b1};
+    assign all_inverses = &(slot_inverses[slot] | ~rounds_mask);
+
+    assign config_ok[slot] = slot_state[slot] == SLOT_FREE;
+    assign inverses_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & round_in_range & (head_length == (16'd1 << inverse_log_length));
+    assign challenge_ok[slot] = round_in_range;
+    assign data_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & all_inverses & (head_length == (16'd1 << slot_log_length[slot]));
   end
-
-  assign rounds_mask = {head_slot_rounds == 2'd3, head_slot_rounds[1], 1'b1};
-  assign all_inverses = &(slot_inverses[head_slot] | ~rounds_mask);
 
   // Smallest log_length for which every configured round reads at least eight elements
   always_comb begin
@@ -159,13 +163,13 @@ module inbound_parser
   always_comb begin
     case (head_type)
       TYPE_CONFIG:
-        header_ok = (head_state == SLOT_FREE) & config_legal & (head_length == 16'd0);
+        header_ok = config_ok[head_slot] & config_legal & (head_length == 16'd0);
       TYPE_INVERSES:
-        header_ok = (head_state == SLOT_CONFIGURED) & round_in_range & (head_length == (16'd1 << inverse_log_length));
+        header_ok = inverses_ok[head_slot];
       TYPE_CHALLENGE:
-        header_ok = round_in_range & (head_length == 16'd1);
+        header_ok = challenge_ok[head_slot] & (head_length == 16'd1);
       TYPE_DATA:
-        header_ok = (head_state == SLOT_CONFIGURED) & all_inverses & (head_length == (16'd1 << head_slot_log_length));
+        header_ok = data_ok[head_slot];
       default:
         header_ok = 1'b0;
     endcase
@@ -247,7 +251,7 @@ module inbound_parser
       body_slot <= head_slot;
       packet_round <= head_round;
       address_base <= (head_type == TYPE_INVERSES) ? inverse_base(head_round) : 8'd0;
-      address_mask <= (head_type == TYPE_DATA) ? ~(8'hff << (head_slot_log_length - 4'd3)) : 8'hff;
+      address_mask <= (head_type == TYPE_DATA) ? ~(8'hff << (slot_log_length[head_slot] - 4'd3)) : 8'hff;
     end
   end
 

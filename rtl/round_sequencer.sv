@@ -37,7 +37,8 @@ module round_sequencer
   output logic [1:0]      issue_round,
   output logic            issue_arity8,
   output logic [7:0]      issue_address,
-  output logic [23:0]     issue_tag,
+  output logic [8:0]      issue_gathers,
+  output logic [2:0]      issue_shift,
   output logic            issue_inverse_memory,
   output logic [7:0]      issue_inverse_address,
   output logic            issue_inverse_half,
@@ -62,29 +63,31 @@ module round_sequencer
 );
 
   // FRAME AND LANE SLOTS
+  // The slot of lane l comes at frame cycle l * 64 / LANES, decoded one cycle ahead
   logic [5:0] frame;
   logic       lane_hit;
   logic [1:0] hit_lane;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       frame <= 6'd0;
-    else
+      lane_hit <= 1'b0;
+      hit_lane <= 2'd0;
+    end else begin
       frame <= frame + 6'd1;
-  end
-
-  always_comb begin
-    lane_hit = 1'b0;
-    hit_lane = 2'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (frame == 6'((lane * 64) / LANES)) begin
-        lane_hit = 1'b1;
-        hit_lane = 2'(lane);
+      lane_hit <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frame + 6'd1 == 6'((lane * 64) / LANES)) begin
+          lane_hit <= 1'b1;
+          hit_lane <= 2'(lane);
+        end
       end
     end
   end
 
   // SLOT SELECTION
+  // Eligibility is registered and cleared for the cycle after a gather, so a count is never read stale
+  // at a lane slot, which come at least 16 cycles apart
   logic [1:0] eligible;
   logic       elder;
   logic       pick;
@@ -92,6 +95,22 @@ module round_sequencer
 
   assign pick = (eligible[0] & eligible[1]) ? elder : eligible[1];
   assign issue_next = lane_hit & (eligible != 2'b00);
+
+  // SCATTER WRITES
+  // Results are counted one cycle after their write, which only delays the drain
+  logic       counted_write;
+  logic       counted_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      counted_write <= 1'b0;
+    else
+      counted_write <= write_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    counted_slot <= write_slot;
+  end
 
   // SLOT CONTEXTS
   logic [1:0]      slot_arity8_now;
@@ -123,6 +142,9 @@ module round_sequencer
     logic       entry_arity8;
     logic [3:0] entry_output_log;
     logic [2:0] state_next;
+    logic       counted;
+    logic       waiting;
+    logic       config_clk;
     logic       context_clk;
 
     assign slot_state[slot] = state;
@@ -142,8 +164,17 @@ module round_sequencer
     assign mine = packet_slot == 1'(slot);
     assign picked = issue_next & (pick == 1'(slot));
     assign last_round = {1'b0, round} == {1'b0, rounds} - 3'd1;
-    assign finish = (state == SLOT_FOLDING) & write_fire & (write_slot == 1'(slot)) & (left == 10'd1);
-    assign eligible[slot] = ((state == SLOT_READY) | (state == SLOT_FOLDING)) & round_bit(challenges, round) & (issued != gathers);
+    assign counted = counted_write & (counted_slot == 1'(slot));
+    assign finish = (state == SLOT_FOLDING) & counted & (left == 10'd1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        waiting <= 1'b0;
+      else
+        waiting <= ((state == SLOT_READY) | (state == SLOT_FOLDING)) & round_bit(challenges, round) & (issued != gathers) & ~picked;
+    end
+
+    assign eligible[slot] = waiting;
 
     // Next state
     always_comb begin
@@ -206,27 +237,34 @@ module round_sequencer
       end
     end
 
-    // Configuration and round context load together at CONFIG and at round entry
+    // Configuration registers
+    clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      ((config_write & mine) | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      log_length <= config_log_length;
+      rounds <= config_rounds;
+      arity8 <= config_arity8;
+    end
+
+    // Round context, loaded as a round is entered
     clock_gate u_context_gate (
       .clk         (clk),
-      .enable      ((config_write & mine) | enter | ~rst_n),
+      .enable      (enter | ~rst_n),
       .test_enable (scan_en),
       .clk_gated   (context_clk)
     );
 
     always_ff @(posedge context_clk) begin
-      if (config_write & mine) begin
-        log_length <= config_log_length;
-        rounds <= config_rounds;
-        arity8 <= config_arity8;
-      end
-      if (enter) begin
-        round <= entry_round;
-        round_arity8 <= entry_arity8;
-        output_log <= entry_output_log;
-        shift <= (entry_output_log > 4'd3) ? 3'(entry_output_log - 4'd3) : 3'd0;
-        gathers <= 9'd1 << (entry_log_size - 4'd3);
-      end
+      round <= entry_round;
+      round_arity8 <= entry_arity8;
+      output_log <= entry_output_log;
+      shift <= (entry_output_log > 4'd3) ? 3'(entry_output_log - 4'd3) : 3'd0;
+      gathers <= 9'd1 << (entry_log_size - 4'd3);
     end
 
     // Round counters
@@ -240,7 +278,7 @@ module round_sequencer
       end else begin
         if (picked)
           issued <= issued + 9'd1;
-        if (write_fire & (write_slot == 1'(slot)))
+        if (counted)
           left <= left - 10'd1;
       end
     end
@@ -259,24 +297,14 @@ module round_sequencer
     end
   end
 
-  // ISSUE FIELDS
+  // ISSUE REGISTER
   logic [7:0] pick_address;
-  logic [8:0] pick_gathers;
-  logic [2:0] pick_shift;
   logic       pick_arity8;
   logic [1:0] pick_round;
-  logic [8:0] first_coset;
-  logic [8:0] second_coset;
-  logic [8:0] offset_mask;
 
   assign pick_address = gathers_issued[pick][7:0];
-  assign pick_gathers = slot_gathers[pick];
-  assign pick_shift = slot_shift[pick];
   assign pick_arity8 = slot_arity8_now[pick];
   assign pick_round = slot_round[pick];
-  assign first_coset = {1'b0, pick_address};
-  assign second_coset = {1'b0, pick_address} | pick_gathers;
-  assign offset_mask = ~(9'h1ff << pick_shift);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -292,8 +320,8 @@ module round_sequencer
       issue_round <= pick_round;
       issue_arity8 <= pick_arity8;
       issue_address <= pick_address;
-      issue_tag[11:0] <= {pick, 3'(first_coset >> pick_shift), 8'(first_coset & offset_mask)};
-      issue_tag[23:12] <= pick_arity8 ? 12'd0 : {pick, 3'(second_coset >> pick_shift), 8'(second_coset & offset_mask)};
+      issue_gathers <= slot_gathers[pick];
+      issue_shift <= slot_shift[pick];
       issue_inverse_memory <= pick_arity8 ? pick_address[1] : pick_address[0];
       issue_inverse_address <= inverse_base(pick_round) | (pick_arity8 ? {2'b00, pick_address[7:2]} : {1'b0, pick_address[7:1]});
       issue_inverse_half <= pick_arity8 & pick_address[0];
