@@ -1,4 +1,5 @@
 rtl/csa_tree.sv
+rtl/booth_encode.sv
 rtl/booth_product.sv
 rtl/mod_add.sv
 rtl/mod_sub.sv

@@ -30,8 +30,9 @@ module fold_lane (
   // Frame phases; the issue slots of the two stages never coincide
   localparam logic [5:0] PHASE_PASS1  = 6'd8;
   localparam logic [5:0] PHASE_PASS2  = 6'd24;
+  localparam logic [5:0] PHASE_PASS3  = 6'd40;
   localparam logic [5:0] PHASE_ZED    = 6'd40;
-  localparam logic [5:0] PHASE_COPY   = 6'd49;
+  localparam logic [5:0] PHASE_COPY   = 6'd50;
   localparam logic [5:0] PHASE_FIRST  = 6'd60;
   localparam logic [5:0] PHASE_SECOND = 6'd62;
 
@@ -59,8 +60,8 @@ module fold_lane (
     logic [1:0] step;        // Karatsuba index, or the half of a plain product
     logic [2:0] target;
     logic [1:0] addend;
-    logic [1:0] pair;        // coefficient pair (positions 2j and 2j+1)
-    logic       negate;
+    logic [1:0] pair;        // coefficient pair j
+    logic       negate;      // x - y of the pair rather than x + y
   } tag_t;
 
   typedef enum logic [3:0] {
@@ -210,27 +211,28 @@ module fold_lane (
 
   // STAGE A: BUTTERFLIES
   // Pass 1 forms v_l +- v_(l+4) for l = 1, 2, 3, 0; pass 2 (arity 8 only)
-  // works in place on the positions. The positions end up holding the
-  // coefficient pairs that the Horner stage adds as x + y and x - y.
+  // works in place on the positions; pass 3 turns each pair of positions
+  // (x, y) into the coefficients x + y and x - y that the Horner stage adds.
   pair_t position [8][2];
   pair_t pending [8][2];
 
   logic  bf_plan;
   logic  bf_active;
-  logic  bf_second;
+  logic [1:0] bf_pass;
   logic [1:0] bf_op;
   logic  bf_half;
 
   assign bf_plan = a_valid
                 && ((next_phase >= PHASE_PASS1 && next_phase < PHASE_PASS1 + 6'd8)
-                 || (in_arity8 && next_phase >= PHASE_PASS2 && next_phase < PHASE_PASS2 + 6'd8));
+                 || (in_arity8 && next_phase >= PHASE_PASS2 && next_phase < PHASE_PASS2 + 6'd8)
+                 || (next_phase >= PHASE_PASS3 && next_phase < PHASE_PASS3 + 6'd8));
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       bf_active <= 1'b0;
     else
       bf_active <= bf_plan;
-    bf_second <= next_phase[4];
+    bf_pass <= next_phase[5:4];
     bf_op <= next_phase[2:1];
     bf_half <= next_phase[0];
   end
@@ -248,7 +250,7 @@ module fold_lane (
   assign bf_pair = {bf_op[1], ~bf_op[0]};
 
   always_comb begin
-    if (bf_second) begin
+    if (bf_pass != 2'd0) begin
       bf_left = position[{bf_pair, 1'b0}][bf_half];
       bf_right = position[{bf_pair, 1'b1}][bf_half];
       bf_left_element = '0;
@@ -261,22 +263,52 @@ module fold_lane (
     end
   end
 
+  logic  clk_operand;
+  logic  bf_operand_valid;
+  logic [1:0] bf_operand_pass;
+  logic [1:0] bf_operand_op;
+  logic  bf_operand_half;
+  pair_t bf_left_q;
+  pair_t bf_right_q;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (bf_active | ~reset_n),
+    .test_enable (scan_en),
+    .clk_gated   (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
+    bf_left_q <= bf_left;
+    bf_right_q <= bf_right;
+    bf_operand_pass <= bf_pass;
+    bf_operand_op <= bf_op;
+    bf_operand_half <= bf_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      bf_operand_valid <= 1'b0;
+    else
+      bf_operand_valid <= bf_active;
+  end
+
   for (genvar part = 0; part < 2; part++) begin : g_butterfly
     mod_add u_add (
-      .left   (bf_left[31*part +: 31]),
-      .right  (bf_right[31*part +: 31]),
+      .left   (bf_left_q[31*part +: 31]),
+      .right  (bf_right_q[31*part +: 31]),
       .result (bf_sum[31*part +: 31])
     );
     mod_sub u_sub (
-      .left   (bf_left[31*part +: 31]),
-      .right  (bf_right[31*part +: 31]),
+      .left   (bf_left_q[31*part +: 31]),
+      .right  (bf_right_q[31*part +: 31]),
       .result (bf_difference[31*part +: 31])
     );
   end
 
   logic  clk_butterfly;
   logic  bf_valid_q;
-  logic  bf_second_q;
+  logic [1:0] bf_pass_q;
   logic [1:0] bf_op_q;
   logic  bf_half_q;
   pair_t bf_sum_q;
@@ -284,7 +316,7 @@ module fold_lane (
 
   clock_gate u_butterfly_gate (
     .clk         (clk),
-    .enable      (bf_active | ~reset_n),
+    .enable      (bf_operand_valid | ~reset_n),
     .test_enable (scan_en),
     .clk_gated   (clk_butterfly)
   );
@@ -292,16 +324,16 @@ module fold_lane (
   always_ff @(posedge clk_butterfly) begin
     bf_sum_q <= bf_sum;
     bf_difference_q <= bf_difference;
-    bf_second_q <= bf_second;
-    bf_op_q <= bf_op;
-    bf_half_q <= bf_half;
+    bf_pass_q <= bf_operand_pass;
+    bf_op_q <= bf_operand_op;
+    bf_half_q <= bf_operand_half;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       bf_valid_q <= 1'b0;
     else
-      bf_valid_q <= bf_active;
+      bf_valid_q <= bf_operand_valid;
   end
 
   // Butterfly write-back: the sum goes to a position; the difference goes to
@@ -322,7 +354,7 @@ module fold_lane (
     twiddle_issue = 1'b0;
     twiddle_target = TO_P1;
     twiddle = OMEGA2;
-    if (!bf_second_q) begin
+    if (bf_pass_q == 2'd0) begin
       case (bf_op_q)
         2'd0: begin
           sum_target = 3'd2;
@@ -347,7 +379,7 @@ module fold_lane (
           difference_target = 3'd4;
         end
       endcase
-    end else begin
+    end else if (bf_pass_q == 2'd1) begin
       case (bf_op_q)
         2'd0: begin
           sum_target = 3'd3;
@@ -370,6 +402,10 @@ module fold_lane (
           difference_target = 3'd4;
         end
       endcase
+    end else begin
+      sum_target = {bf_op_q[1], ~bf_op_q[0], 1'b0};
+      difference_write = bf_valid_q;
+      difference_target = {bf_op_q[1], ~bf_op_q[0], 1'b1};
     end
   end
 
@@ -377,7 +413,7 @@ module fold_lane (
   // Slots by period of 16 cycles: chain L at offsets 0-2, chain H at 3-5,
   // the squares z^2 and z^4 at 6-8 of periods 0 and 1, the final product
   // H * z^4 + L at 48-50, the next gather's chain starts at 51-56. Stage A
-  // takes twiddles at 9-14, 25, 26, 29 and 30 and z at 40-43.
+  // takes twiddles at 10-15, 26, 27, 30 and 31 and z at 40-43.
   localparam logic [2:0] FROM_ZERO     = 3'd0;
   localparam logic [2:0] FROM_ACC_LOW  = 3'd1;
   localparam logic [2:0] FROM_ACC_HIGH = 3'd2;
@@ -393,7 +429,8 @@ module fold_lane (
   logic [1:0] plan_b;
   logic       plan_twiddle;
 
-  assign plan_twiddle = bf_active && (bf_second ? !bf_op[0] : bf_op != 2'd3);
+  assign plan_twiddle = bf_operand_valid
+                     && (bf_operand_pass == 2'd0 ? bf_operand_op != 2'd3 : bf_operand_pass == 2'd1 && !bf_operand_op[0]);
 
   always_comb begin
     plan_op = OP_NONE;
@@ -427,14 +464,15 @@ module fold_lane (
       plan_step = 2'(next_offset - 4'd6);
     end else if (plan_twiddle) begin
       plan_op = OP_TWIDDLE;
-      plan_step = {1'b0, bf_half};
+      plan_step = {1'b0, bf_operand_half};
     end else if (a_valid && next_phase >= PHASE_ZED && next_phase < PHASE_ZED + (in_arity8 ? 6'd2 : 6'd4)) begin
       plan_op = OP_ZED;
       plan_step = {1'b0, next_phase[0]};
     end
   end
 
-  // Coefficient pairs by period: pair j holds positions 2j and 2j+1
+  // Coefficient pairs by period: pair j holds x + y at position 2j and
+  // x - y at 2j+1
   logic [1:0] chain_pair;
   logic       chain_negate;
 
@@ -582,8 +620,8 @@ module fold_lane (
     endcase
   end
 
-  // A twiddle issues in the cycle after its butterfly, in a slot that no
-  // other issue takes
+  // A twiddle issues two cycles after its butterfly reads its operands, in a
+  // slot that no other issue takes
   always_ff @(posedge clk) begin
     if (reset_n)
       assert (twiddle_issue == (op == OP_TWIDDLE));
@@ -676,7 +714,7 @@ module fold_lane (
   // EXTENSION COMBINE
   // Products P0, P1, P01 arrive on consecutive cycles; the result is
   // (P0 + Y*P1 + d, P01 - P0 - P1 + d), one half a cycle, where the addend d
-  // is x + y or x - y of a coefficient pair, or the low chain.
+  // is a coefficient or the low chain.
   logic  extension_valid;
   logic  clk_hold0;
   logic  clk_hold1;
@@ -705,36 +743,17 @@ module fold_lane (
   always_ff @(posedge clk_hold1)
     hold1 <= mul_result;
 
-  // Addend, formed a cycle ahead from the tag of the coming result
+  // Addend, read a cycle ahead by the tag of the coming result
   logic  addend_load;
   logic  addend_half;
-  pair_t addend_x;
-  pair_t addend_y;
-  pair_t addend_sum;
-  pair_t addend_difference;
   pair_t addend_next;
 
   assign addend_load = early_valid && early_tag.extension && early_tag.step != 2'd0;
   assign addend_half = (early_tag.step == 2'd2);
-  assign addend_x = pending[{early_tag.pair, 1'b0}][addend_half];
-  assign addend_y = pending[{early_tag.pair, 1'b1}][addend_half];
-
-  for (genvar part = 0; part < 2; part++) begin : g_addend
-    mod_add u_add (
-      .left   (addend_x[31*part +: 31]),
-      .right  (addend_y[31*part +: 31]),
-      .result (addend_sum[31*part +: 31])
-    );
-    mod_sub u_sub (
-      .left   (addend_x[31*part +: 31]),
-      .right  (addend_y[31*part +: 31]),
-      .result (addend_difference[31*part +: 31])
-    );
-  end
 
   always_comb begin
     case (early_tag.addend)
-      ADD_PAIR: addend_next = early_tag.negate ? addend_difference : addend_sum;
+      ADD_PAIR: addend_next = pending[{early_tag.pair, early_tag.negate}][addend_half];
       ADD_LOW:  addend_next = work[ACC_LOW][addend_half];
       default:  addend_next = '0;
     endcase

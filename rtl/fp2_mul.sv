@@ -69,17 +69,54 @@ module fp2_mul #(
     b1_s0 <= in_b1;
   end
 
-  // STAGE 1: KARATSUBA SUMS
-  logic [30:0] a0_s1, a1_s1, b0_s1, b1_s1;
-  logic [31:0] a_sum_s1, b_sum_s1;
+  // STAGE 1: KARATSUBA SUMS AND BOOTH DIGITS
+  logic [30:0] a0_s1, a1_s1;
+  logic [31:0] a_sum_s1;
+  logic [31:0] b_sum;
+  logic [15:0] low_negative, low_single, low_double;
+  logic [15:0] high_negative, high_single, high_double;
+  logic [16:0] cross_negative, cross_single, cross_double;
+
+  assign b_sum = {1'b0, b0_s0} + {1'b0, b1_s0};
+
+  booth_encode #(.B_WIDTH(31)) u_low_digits (
+    .b        (b0_s0),
+    .negative (low_negative),
+    .single   (low_single),
+    .double   (low_double)
+  );
+
+  booth_encode #(.B_WIDTH(31)) u_high_digits (
+    .b        (b1_s0),
+    .negative (high_negative),
+    .single   (high_single),
+    .double   (high_double)
+  );
+
+  booth_encode #(.B_WIDTH(32)) u_cross_digits (
+    .b        (b_sum),
+    .negative (cross_negative),
+    .single   (cross_single),
+    .double   (cross_double)
+  );
+
+  logic [15:0] low_negative_s1, low_single_s1, low_double_s1;
+  logic [15:0] high_negative_s1, high_single_s1, high_double_s1;
+  logic [16:0] cross_negative_s1, cross_single_s1, cross_double_s1;
 
   always_ff @(posedge stage_clk[1]) begin
     a0_s1 <= a0_s0;
     a1_s1 <= a1_s0;
-    b0_s1 <= b0_s0;
-    b1_s1 <= b1_s0;
     a_sum_s1 <= {1'b0, a0_s0} + {1'b0, a1_s0};
-    b_sum_s1 <= {1'b0, b0_s0} + {1'b0, b1_s0};
+    low_negative_s1 <= low_negative;
+    low_single_s1 <= low_single;
+    low_double_s1 <= low_double;
+    high_negative_s1 <= high_negative;
+    high_single_s1 <= high_single;
+    high_double_s1 <= high_double;
+    cross_negative_s1 <= cross_negative;
+    cross_single_s1 <= cross_single;
+    cross_double_s1 <= cross_double;
   end
 
   // STAGE 2: PARTIAL PRODUCT TREES
@@ -88,25 +125,31 @@ module fp2_mul #(
   logic [65:0] low_sum, low_carry, high_sum, high_carry;
   logic [63:0] cross_sum, cross_carry;
 
-  booth_product #(.A_WIDTH(31), .B_WIDTH(31), .WIDTH(66)) u_low (
-    .a     (a0_s1),
-    .b     (b0_s1),
-    .sum   (low_sum),
-    .carry (low_carry)
+  booth_product #(.A_WIDTH(31), .DIGITS(16), .WIDTH(66)) u_low (
+    .a        (a0_s1),
+    .negative (low_negative_s1),
+    .single   (low_single_s1),
+    .double   (low_double_s1),
+    .sum      (low_sum),
+    .carry    (low_carry)
   );
 
-  booth_product #(.A_WIDTH(31), .B_WIDTH(31), .WIDTH(66)) u_high (
-    .a     (a1_s1),
-    .b     (b1_s1),
-    .sum   (high_sum),
-    .carry (high_carry)
+  booth_product #(.A_WIDTH(31), .DIGITS(16), .WIDTH(66)) u_high (
+    .a        (a1_s1),
+    .negative (high_negative_s1),
+    .single   (high_single_s1),
+    .double   (high_double_s1),
+    .sum      (high_sum),
+    .carry    (high_carry)
   );
 
-  booth_product #(.A_WIDTH(32), .B_WIDTH(32), .WIDTH(64)) u_cross (
-    .a     (a_sum_s1),
-    .b     (b_sum_s1),
-    .sum   (cross_sum),
-    .carry (cross_carry)
+  booth_product #(.A_WIDTH(32), .DIGITS(17), .WIDTH(64)) u_cross (
+    .a        (a_sum_s1),
+    .negative (cross_negative_s1),
+    .single   (cross_single_s1),
+    .double   (cross_double_s1),
+    .sum      (cross_sum),
+    .carry    (cross_carry)
   );
 
   logic [65:0] low_sum_s2, low_carry_s2, high_sum_s2, high_carry_s2;
