@@ -149,6 +149,13 @@ module fold_lane (
     end
   end
 
+  // A gather that finds work in flight lands on a frame boundary, because
+  // gathers to one lane come a multiple of 64 cycles apart
+  always_ff @(posedge clk) begin
+    if (reset_n && gather_valid)
+      assert (phase == 6'd63 || (!a_valid && !b_valid));
+  end
+
   logic       clk_meta;
   logic       b_arity8;
   logic [23:0] b_tag;
