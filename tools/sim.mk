@@ -19,9 +19,10 @@ SIM_VERILATOR_BIN = $(SIM_DIR)/verilator/V$(SIM_TOP)
 # VERILATOR
 sim-build: $(SIM_VERILATOR_BIN)
 
-$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_LISTS)
+# The RTL's own assertions stay live in every run
+$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_LISTS) tools/sim.mk
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal --top-module $(SIM_TOP) \
+	verilator --binary --timing --assert -Wno-fatal --top-module $(SIM_TOP) \
 	  -j $(SIM_JOBS) --Mdir $(SIM_DIR)/verilator $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
 
