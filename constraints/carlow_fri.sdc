@@ -65,6 +65,13 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival clk] -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 
+# In mission mode scan_en holds every scan flop on its D input, so the
+# chains' last flops drive the scan outputs with data that nothing reads.
+# Those paths cross the whole die and are false in that mode only.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports scan_out*]
+}
+
 # RESET
 # rst_n is asynchronous at the pin and reaches only the first stage of the
 # two-flop synchronizer. Its path is bounded to one period so that the

@@ -248,22 +248,27 @@ proc next_on_chain {net {depth 0}} {
   return {}
 }
 
+# Flops whose pin is reached from a net through buffers and inverters alone.
+proc buffered_loads {net pin {depth 0}} {
+  set found {}
+  foreach term [sinks_of $net] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$term getMTerm] getName] eq $pin} { lappend found $inst }
+    if {[regexp {^(BUF|HB|INV)} $master] && $depth < 32} {
+      set out [[$inst getFirstOutput] getNet]
+      if {$out ne "NULL"} { lappend found {*}[buffered_loads $out $pin [expr {$depth + 1}]] }
+    }
+  }
+  return $found
+}
+
 # The synchronizer's first stage is the flop whose D comes from rst_n.
 set sync_first {}
 set reset_port [$block findBTerm rst_n]
 if {$level eq "carlow_fri" && $reset_port ne "NULL"} {
-  set net [$reset_port getNet]
-  for {set depth 0} {$depth < 8 && $sync_first eq ""} {incr depth} {
-    set next ""
-    foreach term [sinks_of $net] {
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "D"} { set sync_first [$inst getName] }
-      if {[regexp {^BUF} $master]} { set next [[$inst getFirstOutput] getNet] }
-    }
-    if {$next eq ""} break
-    set net $next
-  }
+  set loads [buffered_loads [$reset_port getNet] D]
+  if {[llength $loads] == 1} { set sync_first [[lindex $loads 0] getName] }
   result sync-found [expr {$sync_first ne ""}] "synchronizer first stage: $sync_first"
 }
 
@@ -306,14 +311,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set port [$block findBTerm scan_in\[[expr {$own_chains + 8 * $index + $bit}]\]]
     set pin [$inst findITerm scan_in\[$bit\]]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-    for {set depth 0} {$depth < 8 && $net ne "NULL" && $net ne [$pin getNet]} {incr depth} {
+    set targets [list [$pin getNet]]
+    for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ni $targets} {incr depth} {
       set next "NULL"
       foreach term [sinks_of $net] {
-        if {[regexp {^BUF} [[[$term getInst] getMaster] getName]]} { set next [[[$term getInst] getFirstOutput] getNet] }
+        if {[regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} { set next [[[$term getInst] getFirstOutput] getNet] }
       }
       set net $next
     }
-    if {$net eq "NULL" || $net ne [$pin getNet]} { lappend block_faults "[$inst getName] scan_in\[$bit\]" }
+    if {$net eq "NULL" || $net ni $targets} { lappend block_faults "[$inst getName] scan_in\[$bit\]" }
   }
   incr index
 }
