@@ -77,7 +77,7 @@ module carlow_fri #(
   logic [1:0][2:0] slot_state;
   logic [1:0][3:0] slot_log_length;
   logic [1:0][1:0] slot_rounds;
-  logic [1:0][2:0] slot_arity8;
+  logic [1:0][11:0] slot_inverse_logs;
   logic [1:0][2:0] slot_inverses;
   logic [1:0][2:0] slot_challenges;
 
@@ -94,7 +94,7 @@ module carlow_fri #(
     .slot_state        (slot_state),
     .slot_log_length   (slot_log_length),
     .slot_rounds       (slot_rounds),
-    .slot_arity8       (slot_arity8),
+    .slot_inverse_logs (slot_inverse_logs),
     .slot_inverses     (slot_inverses),
     .slot_challenges   (slot_challenges),
     .config_write      (config_write),
@@ -129,8 +129,9 @@ module carlow_fri #(
   logic            issue_inverse_memory;
   logic [7:0]      issue_inverse_address;
   logic            issue_inverse_half;
-  logic            beta_slot;
-  logic [1:0]      beta_round;
+  logic            next_issue;
+  logic            next_slot;
+  logic [5:0]      beta_select;
   logic [127:0]    beta;
   logic            scatter_write;
   logic [3:0]      scatter_bank;
@@ -164,7 +165,7 @@ module carlow_fri #(
     .slot_state            (slot_state),
     .slot_log_length       (slot_log_length),
     .slot_rounds           (slot_rounds),
-    .slot_arity8           (slot_arity8),
+    .slot_inverse_logs     (slot_inverse_logs),
     .slot_inverses         (slot_inverses),
     .slot_challenges       (slot_challenges),
     .issue_valid           (issue_valid),
@@ -178,8 +179,9 @@ module carlow_fri #(
     .issue_inverse_memory  (issue_inverse_memory),
     .issue_inverse_address (issue_inverse_address),
     .issue_inverse_half    (issue_inverse_half),
-    .beta_slot             (beta_slot),
-    .beta_round            (beta_round),
+    .next_issue            (next_issue),
+    .next_slot             (next_slot),
+    .beta_select           (beta_select),
     .beta                  (beta),
     .write_fire            (scatter_write),
     .write_slot            (scatter_bank[3]),
@@ -262,8 +264,7 @@ module carlow_fri #(
     .issue_shift    (issue_shift),
     .read_data      (read_data),
     .inverse        (inverse),
-    .beta_slot      (beta_slot),
-    .beta_round     (beta_round),
+    .beta_select    (beta_select),
     .beta           (beta),
     .gather_valid   (gather_valid),
     .gather_data    (gather_data),
@@ -307,8 +308,8 @@ module carlow_fri #(
     .fold_valid    (fold_valid),
     .fold_data     (fold_data),
     .fold_tag      (fold_tag),
-    .read_valid    (issue_valid),
-    .read_slot     (issue_slot),
+    .read_valid    (next_issue),
+    .read_slot     (next_slot),
     .write         (scatter_write),
     .write_bank    (scatter_bank),
     .write_address (scatter_address),

@@ -51,6 +51,14 @@ package carlow_pkg;
     return size;
   endfunction
 
+  // log2 of the INVERSES length of a round: four inverses a beat at arity 8, the two cosets of two gathers at arity 4
+  function automatic logic [3:0] inverse_log_length(input logic [3:0] log_size, input logic arity8);
+    if (arity8)
+      return (log_size > 4'd5) ? log_size - 4'd5 : 4'd0;
+    else
+      return (log_size > 4'd4) ? log_size - 4'd4 : 4'd0;
+  endfunction
+
   // Inverse memory base of a round (round index 0 to 2)
   function automatic logic [7:0] inverse_base(input logic [1:0] round);
     return {round != 2'd0, round == 2'd2, 6'd0};

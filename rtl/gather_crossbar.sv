@@ -21,8 +21,7 @@ module gather_crossbar #(
   input  logic [63:0]        inverse,
 
   // CHALLENGE OF THE GATHER
-  output logic               beta_slot,
-  output logic [1:0]         beta_round,
+  output logic [5:0]         beta_select,
   input  logic [127:0]       beta,
 
   // MERGE REGISTER
@@ -95,14 +94,20 @@ module gather_crossbar #(
   // MERGE REGISTER
   logic        merge_slot;
   logic [1:0]  merge_lane;
-  logic [1:0]  merge_round;
   logic        merge_arity8;
   logic [23:0] merge_tag;
   logic        merge_clk;
 
-  assign {merge_slot, merge_lane, merge_round, merge_arity8, merge_tag} = stage_fields[2];
-  assign beta_slot = merge_slot;
-  assign beta_round = merge_round;
+  assign {merge_slot, merge_lane} = stage_fields[2][FIELDS-1:FIELDS-3];
+  assign {merge_arity8, merge_tag} = stage_fields[2][24:0];
+  // The challenge select is decoded a stage early, so the merge register sees a plain AND-OR
+  logic [1:0] select_round;
+
+  assign select_round = stage_fields[1][FIELDS-4:FIELDS-5];
+
+  always_ff @(posedge clk) begin
+    beta_select <= 6'd1 << (stage_fields[1][FIELDS-1] ? 3'd3 + {1'b0, select_round} : {1'b0, select_round});
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin

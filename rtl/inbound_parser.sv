@@ -18,7 +18,7 @@ module inbound_parser
   input  logic [1:0][2:0] slot_state,
   input  logic [1:0][3:0] slot_log_length,
   input  logic [1:0][1:0] slot_rounds,
-  input  logic [1:0][2:0] slot_arity8,
+  input  logic [1:0][11:0] slot_inverse_logs,
   input  logic [1:0][2:0] slot_inverses,
   input  logic [1:0][2:0] slot_challenges,
 
@@ -47,9 +47,10 @@ module inbound_parser
 );
 
   // PORT REGISTERS
-  logic beat_valid;
-  logic beat_last;
-  logic port_clk;
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         port_last;
+  logic         port_clk;
 
   always_ff @(posedge clk) begin
     in_ready <= rst_sync_n & units_ready;
@@ -57,9 +58,9 @@ module inbound_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      beat_valid <= 1'b0;
+      port_valid <= 1'b0;
     else
-      beat_valid <= in_valid & in_ready;
+      port_valid <= in_valid & in_ready;
   end
 
   clock_gate u_port_gate (
@@ -70,8 +71,72 @@ module inbound_parser
   );
 
   always_ff @(posedge port_clk) begin
-    beat_data <= in_data;
-    beat_last <= in_last;
+    port_data <= in_data;
+    port_last <= in_last;
+  end
+
+  // DECODE REGISTERS
+  // Checks that need only the beat itself are registered here, so the stage that meets the slot
+  // states starts from flags
+  logic       beat_valid;
+  logic       beat_last;
+  logic       beat_noncanonical;
+  logic       length_zero;
+  logic       length_one;
+  logic       length_single;
+  logic [3:0] length_log;
+  logic       config_legal;
+  logic       decode_clk;
+  logic [3:0] port_log;
+  logic [4:0] config_least;
+  logic [3:0] port_log_length;
+  logic [1:0] port_rounds;
+  logic [1:0] port_arity8;
+
+  assign port_log_length = port_data[35:32];
+  assign port_rounds = port_data[37:36];
+  assign port_arity8 = port_data[39:38];
+
+  always_comb begin
+    port_log = 4'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (port_data[16 + position])
+        port_log = 4'(position);
+    end
+  end
+
+  // Smallest log_length for which every configured round reads at least eight elements
+  always_comb begin
+    config_least = 5'd3;
+    if (port_rounds >= 2'd2)
+      config_least = config_least + {1'b0, arity_log(port_arity8[0])};
+    if (port_rounds == 2'd3)
+      config_least = config_least + {1'b0, arity_log(port_arity8[1])};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= port_valid;
+  end
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (port_valid | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    beat_data <= port_data;
+    beat_last <= port_last;
+    beat_noncanonical <= element_noncanonical(port_data);
+    length_zero <= port_data[31:16] == 16'd0;
+    length_one <= port_data[31:16] == 16'd1;
+    length_single <= (port_data[31:16] != 16'd0) & ((port_data[31:16] & (port_data[31:16] - 16'd1)) == 16'd0);
+    length_log <= port_log;
+    config_legal <= (port_rounds != 2'd0) & (port_log_length <= 4'd11) & ({1'b0, port_log_length} >= config_least);
   end
 
   // PACKET REGISTERS
@@ -111,65 +176,48 @@ module inbound_parser
   assign head_arity8 = beat_data[40:38];
 
   // HEADER CHECKS
-  // Each slot is checked on its own and the header's slot bit picks the result late
+  // Every legal length is a power of two, so lengths are compared as exponents. Each slot is checked
+  // on its own and the header's slot bit picks the result late.
   logic [1:0] config_ok;
   logic [1:0] inverses_ok;
   logic [1:0] challenge_ok;
   logic [1:0] data_ok;
-  logic [4:0] config_least;
-  logic       config_legal;
   logic       header_ok;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_check
     logic       round_in_range;
-    logic       round_arity8;
-    logic [3:0] round_log_length;
-    logic [3:0] inverse_log_length;
+    logic [3:0] inverse_log;
     logic [2:0] rounds_mask;
     logic       all_inverses;
 
     assign round_in_range = head_round < slot_rounds[slot];
-    assign round_arity8 = round_bit(slot_arity8[slot], head_round);
-    assign round_log_length = round_log_size(slot_log_length[slot], slot_arity8[slot][1:0], head_round);
-
-    // INVERSES carries four inverses a beat at arity 8 and two cosets of a gather at arity 4
     always_comb begin
-      if (round_arity8)
-        inverse_log_length = (round_log_length > 4'd5) ? round_log_length - 4'd5 : 4'd0;
-      else
-        inverse_log_length = (round_log_length > 4'd4) ? round_log_length - 4'd4 : 4'd0;
+      case (head_round)
+        2'd0: inverse_log = slot_inverse_logs[slot][3:0];
+        2'd1: inverse_log = slot_inverse_logs[slot][7:4];
+        default: inverse_log = slot_inverse_logs[slot][11:8];
+      endcase
     end
 
     assign rounds_mask = {slot_rounds[slot] == 2'd3, slot_rounds[slot][1], 1'b1};
     assign all_inverses = &(slot_inverses[slot] | ~rounds_mask);
 
     assign config_ok[slot] = slot_state[slot] == SLOT_FREE;
-    assign inverses_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & round_in_range & (head_length == (16'd1 << inverse_log_length));
+    assign inverses_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & round_in_range & (length_log == inverse_log);
     assign challenge_ok[slot] = round_in_range;
-    assign data_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & all_inverses & (head_length == (16'd1 << slot_log_length[slot]));
+    assign data_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & all_inverses & (length_log == slot_log_length[slot]);
   end
-
-  // Smallest log_length for which every configured round reads at least eight elements
-  always_comb begin
-    config_least = 5'd3;
-    if (head_rounds >= 2'd2)
-      config_least = config_least + {1'b0, arity_log(head_arity8[0])};
-    if (head_rounds == 2'd3)
-      config_least = config_least + {1'b0, arity_log(head_arity8[1])};
-  end
-
-  assign config_legal = (head_rounds != 2'd0) & (head_log_length <= 4'd11) & ({1'b0, head_log_length} >= config_least);
 
   always_comb begin
     case (head_type)
       TYPE_CONFIG:
-        header_ok = config_ok[head_slot] & config_legal & (head_length == 16'd0);
+        header_ok = config_ok[head_slot] & config_legal & length_zero;
       TYPE_INVERSES:
-        header_ok = inverses_ok[head_slot];
+        header_ok = inverses_ok[head_slot] & length_single;
       TYPE_CHALLENGE:
-        header_ok = challenge_ok[head_slot] & (head_length == 16'd1);
+        header_ok = challenge_ok[head_slot] & length_one;
       TYPE_DATA:
-        header_ok = data_ok[head_slot];
+        header_ok = data_ok[head_slot] & length_single;
       default:
         header_ok = 1'b0;
     endcase
@@ -183,7 +231,7 @@ module inbound_parser
   logic head_drop;
   logic body_drop;
 
-  assign noncanonical = element_noncanonical(beat_data);
+  assign noncanonical = beat_noncanonical;
   assign body_end = remaining == 16'd1;
   assign body_commit = body_fire & beat_last & packet_ok & ~noncanonical & body_end;
 
@@ -220,7 +268,7 @@ module inbound_parser
       packet_ok <= 1'b0;
     end else if (head_fire) begin
       in_packet <= ~beat_last;
-      packet_ok <= header_ok & (head_length != 16'd0);
+      packet_ok <= header_ok & ~length_zero;
     end else if (body_fire) begin
       in_packet <= ~beat_last;
       packet_ok <= packet_ok & ~noncanonical & ~body_end;

@@ -26,7 +26,7 @@ module round_sequencer
   output logic [1:0][2:0] slot_state,
   output logic [1:0][3:0] slot_log_length,
   output logic [1:0][1:0] slot_rounds,
-  output logic [1:0][2:0] slot_arity8,
+  output logic [1:0][11:0] slot_inverse_logs,
   output logic [1:0][2:0] slot_inverses,
   output logic [1:0][2:0] slot_challenges,
 
@@ -43,9 +43,12 @@ module round_sequencer
   output logic [7:0]      issue_inverse_address,
   output logic            issue_inverse_half,
 
+  // NEXT GATHER
+  output logic            next_issue,
+  output logic            next_slot,
+
   // BETA OF A GATHER
-  input  logic            beta_slot,
-  input  logic [1:0]      beta_round,
+  input  logic [5:0]      beta_select,
   output logic [127:0]    beta,
 
   // SCATTER WRITES
@@ -95,6 +98,8 @@ module round_sequencer
 
   assign pick = (eligible[0] & eligible[1]) ? elder : eligible[1];
   assign issue_next = lane_hit & (eligible != 2'b00);
+  assign next_issue = issue_next;
+  assign next_slot = pick;
 
   // SCATTER WRITES
   // Results are counted one cycle after their write, which only delays the drain
@@ -112,6 +117,22 @@ module round_sequencer
     counted_slot <= write_slot;
   end
 
+  // LOAD START
+  // A DATA header moves its slot to LOADING one cycle late, which no packet can observe
+  logic loading;
+  logic loading_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      loading <= 1'b0;
+    else
+      loading <= load_start;
+  end
+
+  always_ff @(posedge clk) begin
+    loading_slot <= packet_slot;
+  end
+
   // SLOT CONTEXTS
   logic [1:0]      slot_arity8_now;
   logic [1:0][8:0] slot_gathers;
@@ -122,6 +143,8 @@ module round_sequencer
     logic [3:0] log_length;
     logic [1:0] rounds;
     logic [2:0] arity8;
+    logic [11:0] inverse_logs;
+    logic [11:0] round_logs;
     logic [2:0] inverses;
     logic [2:0] challenges;
     logic [1:0] round;
@@ -130,7 +153,8 @@ module round_sequencer
     logic [2:0] shift;
     logic [8:0] gathers;
     logic [8:0] issued;
-    logic [9:0] left;
+    logic [9:0] results;
+    logic [9:0] last_result;
 
     logic       mine;
     logic       picked;
@@ -150,7 +174,7 @@ module round_sequencer
     assign slot_state[slot] = state;
     assign slot_log_length[slot] = log_length;
     assign slot_rounds[slot] = rounds;
-    assign slot_arity8[slot] = arity8;
+    assign slot_inverse_logs[slot] = inverse_logs;
     assign slot_inverses[slot] = inverses;
     assign slot_challenges[slot] = challenges;
     assign slot_round[slot] = round;
@@ -165,7 +189,7 @@ module round_sequencer
     assign picked = issue_next & (pick == 1'(slot));
     assign last_round = {1'b0, round} == {1'b0, rounds} - 3'd1;
     assign counted = counted_write & (counted_slot == 1'(slot));
-    assign finish = (state == SLOT_FOLDING) & counted & (left == 10'd1);
+    assign finish = (state == SLOT_FOLDING) & counted & (results == last_result);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -185,10 +209,10 @@ module round_sequencer
           if (config_write & mine)
             state_next = SLOT_CONFIGURED;
         SLOT_CONFIGURED:
-          if (load_start & mine)
-            state_next = SLOT_LOADING;
-          else if (drop_free & mine)
+          if (drop_free & mine)
             state_next = SLOT_FREE;
+          else if (loading & (loading_slot == 1'(slot)))
+            state_next = SLOT_LOADING;
         SLOT_LOADING:
           if (load_done & mine) begin
             state_next = SLOT_READY;
@@ -214,7 +238,14 @@ module round_sequencer
 
     // Context of the round being entered
     assign entry_round = (state == SLOT_LOADING) ? 2'd0 : round + 2'd1;
-    assign entry_log_size = round_log_size(log_length, arity8[1:0], entry_round);
+    always_comb begin
+      case (entry_round)
+        2'd0: entry_log_size = round_logs[3:0];
+        2'd1: entry_log_size = round_logs[7:4];
+        default: entry_log_size = round_logs[11:8];
+      endcase
+    end
+
     assign entry_arity8 = round_bit(arity8, entry_round);
     assign entry_output_log = entry_log_size - arity_log(entry_arity8);
 
@@ -225,7 +256,7 @@ module round_sequencer
         challenges <= 3'b000;
       end else begin
         state <= state_next;
-        if (state_next == SLOT_FREE) begin
+        if (state == SLOT_FREE) begin
           inverses <= 3'b000;
           challenges <= 3'b000;
         end else begin
@@ -249,6 +280,10 @@ module round_sequencer
       log_length <= config_log_length;
       rounds <= config_rounds;
       arity8 <= config_arity8;
+      for (int index = 0; index < 3; index++) begin
+        round_logs[4 * index +: 4] <= round_log_size(config_log_length, config_arity8[1:0], 2'(index));
+        inverse_logs[4 * index +: 4] <= inverse_log_length(round_log_size(config_log_length, config_arity8[1:0], 2'(index)), config_arity8[index]);
+      end
     end
 
     // Round context, loaded as a round is entered
@@ -265,21 +300,20 @@ module round_sequencer
       output_log <= entry_output_log;
       shift <= (entry_output_log > 4'd3) ? 3'(entry_output_log - 4'd3) : 3'd0;
       gathers <= 9'd1 << (entry_log_size - 4'd3);
+      last_result <= ~(10'h3ff << entry_output_log);
     end
 
     // Round counters
+    // Both counts rest at zero outside READY and FOLDING, so a round always starts from zero
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n || ((state != SLOT_READY) & (state != SLOT_FOLDING))) begin
         issued <= 9'd0;
-        left <= 10'd0;
-      end else if (enter) begin
-        issued <= 9'd0;
-        left <= 10'd1 << entry_output_log;
+        results <= 10'd0;
       end else begin
         if (picked)
           issued <= issued + 9'd1;
         if (counted)
-          left <= left - 10'd1;
+          results <= results + 10'd1;
       end
     end
   end
@@ -313,19 +347,26 @@ module round_sequencer
       issue_valid <= issue_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_next) begin
-      issue_slot <= pick;
-      issue_lane <= hit_lane;
-      issue_round <= pick_round;
-      issue_arity8 <= pick_arity8;
-      issue_address <= pick_address;
-      issue_gathers <= slot_gathers[pick];
-      issue_shift <= slot_shift[pick];
-      issue_inverse_memory <= pick_arity8 ? pick_address[1] : pick_address[0];
-      issue_inverse_address <= inverse_base(pick_round) | (pick_arity8 ? {2'b00, pick_address[7:2]} : {1'b0, pick_address[7:1]});
-      issue_inverse_half <= pick_arity8 & pick_address[0];
-    end
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_next | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_slot <= pick;
+    issue_lane <= hit_lane;
+    issue_round <= pick_round;
+    issue_arity8 <= pick_arity8;
+    issue_address <= pick_address;
+    issue_gathers <= slot_gathers[pick];
+    issue_shift <= slot_shift[pick];
+    issue_inverse_memory <= pick_arity8 ? pick_address[1] : pick_address[0];
+    issue_inverse_address <= inverse_base(pick_round) | (pick_arity8 ? {2'b00, pick_address[7:2]} : {1'b0, pick_address[7:1]});
+    issue_inverse_half <= pick_arity8 & pick_address[0];
   end
 
   // CHALLENGES
@@ -349,22 +390,22 @@ module round_sequencer
       );
 
       always_ff @(posedge beta_clk) begin
-        if (beta_load)
-          value <= challenge_beta;
+        value <= challenge_beta;
       end
     end
   end
 
+  // One-hot select, slot-major
   always_comb begin
-    case (beta_round)
-      2'd0: beta = beta_store[beta_slot][0];
-      2'd1: beta = beta_store[beta_slot][1];
-      default: beta = beta_store[beta_slot][2];
-    endcase
+    beta = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (beta_select[index])
+        beta = beta | beta_store[index / 3][index % 3];
+    end
   end
 
   // ORDER CHECK
   // Every write must land on an address that its slot has already gathered in the round
-  write_order: assert property (@(posedge clk) disable iff (!rst_n) write_fire |-> (slot_state[write_slot] == SLOT_FOLDING) && ({1'b0, write_address} < gathers_issued[write_slot]));
+  write_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_fire |-> (slot_state[write_slot] == SLOT_FOLDING) && ({1'b0, write_address} < gathers_issued[write_slot]));
 
 endmodule

@@ -11,7 +11,7 @@ module scatter_queue #(
   input  logic [LANES-1:0][127:0] fold_data,
   input  logic [LANES-1:0][11:0]  fold_tag,
 
-  // GATHER READ AT THE NEXT EDGE
+  // GATHER ISSUED AT THE NEXT EDGE
   input  logic                    read_valid,
   input  logic                    read_slot,
 
@@ -75,7 +75,7 @@ module scatter_queue #(
     end
 
     // A lane sends at most two results a frame, at least two cycles apart, and each leaves within a few cycles
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n) fold_valid[lane] |-> (count != 2'(DEPTH)) || grant[lane]);
+    no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fold_valid[lane] |-> (count != 2'(DEPTH)) || grant[lane]);
   end
 
   // ARBITER
@@ -98,9 +98,27 @@ module scatter_queue #(
     end
   end
 
-  assign write = waiting != '0;
-  assign write_bank = chosen[139:136];
-  assign write_address = chosen[135:128];
-  assign write_data = chosen[127:0];
+  // WRITE REGISTER
+  // A result leaves the queue one edge before its bank address register loads, so it yields to a
+  // gather whose issue register loads on that edge
+  logic write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write <= 1'b0;
+    else
+      write <= waiting != '0;
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((waiting != '0) | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    {write_bank, write_address, write_data} <= chosen;
+  end
 
 endmodule
