@@ -130,7 +130,7 @@ module bank_array (
     assign read_data[bank] = data;
 
     // The sequencer, the drain and the write queue never meet on one bank
-    single_source: assert property (@(posedge clk) disable iff (!rst_n) !(read_gather & (read_drain | write_scatter | write_load)) && !(read_drain & (write_scatter | write_load)) && !(write_scatter & write_load));
+    single_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_gather & (read_drain | write_scatter | write_load)) && !(read_drain & (write_scatter | write_load)) && !(write_scatter & write_load));
   end
 
 endmodule

@@ -239,6 +239,6 @@ module drain_engine
     end
   end
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head_valid);
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
 
 endmodule

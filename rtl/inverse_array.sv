@@ -98,7 +98,7 @@ module inverse_array (
     );
 
     // Inverses are written only while the slot is CONFIGURED, so never during its gathers
-    no_collision: assert property (@(posedge clk) disable iff (!rst_n) !(read_next & write_next));
+    no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_next & write_next));
   end
 
   // INVERSE READ REGISTER
