@@ -29,11 +29,16 @@ module outbound_port (
   assign load = ~out_valid | out_ready;
   assign head_pop = load & head_valid;
 
+  // out_last is a control output, so it is reset with out_valid and never unknown
   always_ff @(posedge clk) begin
-    if (!rst_sync_n)
+    if (!rst_sync_n) begin
       out_valid <= 1'b0;
-    else if (load)
+      out_last <= 1'b0;
+    end else if (load) begin
       out_valid <= head_valid;
+      if (head_valid)
+        out_last <= head_last;
+    end
   end
 
   clock_gate u_data_gate (
@@ -45,7 +50,6 @@ module outbound_port (
 
   always_ff @(posedge data_clk) begin
     out_data <= head_data;
-    out_last <= head_last;
   end
 
   // ERROR FLAG
