@@ -70,6 +70,15 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
 	$(call stamp,$(BUILD)/$*/place.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
 
+# An ECO works on the level's latest database, now its clock tree stage.
+ECO_STAGE ?= cts
+
+$(BUILD)/%/eco.stamp: $(BUILD)/%/$(ECO_STAGE).odb FORCE
+	$(call stamp,$(BUILD)/$*/$(ECO_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(ECO_STAGE))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	ECO_STAGE=$(ECO_STAGE) $(call pnr_run,$*,eco,$(@D)) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call pnr_run,$*,floorplan,$(@D)) > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
 
@@ -102,12 +111,13 @@ block_files_carlow_fri := $(BUILD)/fold_lane/views/fold_lane.lef $(foreach corne
 
 # ============================================================ TARGETS BY LEVEL
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) views-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) eco-$(1) views-$(1) check-floorplan-$(1) early-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 views-$(1): $(BUILD)/$(1)/views.log
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) DEF=$(BUILD)/$(1)/place.def BUILD_DIR=$(BUILD)/$(1) \
@@ -127,7 +137,7 @@ help:
 	@echo "sim, sim-poppy, sim-poppy-all     testbench runs"
 	@echo "synth-LEVEL, synth                synthesis of one level or of both"
 	@echo "floorplan-LEVEL, place-LEVEL      layout stages, with the stages before them"
-	@echo "cts-LEVEL, views-LEVEL            clock tree, block abstract and timing views"
+	@echo "cts-LEVEL, eco-LEVEL, views-LEVEL clock tree, ECO, block abstract and timing views"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
 	@echo "ci-flow                           both levels through placement, then both checks"

@@ -46,3 +46,10 @@ set_input_delay {*}[at_mean_arrival clk] -max $outside $data_inputs
 set_input_delay {*}[at_mean_arrival clk] -min 0 $data_inputs
 set_output_delay {*}[at_mean_arrival clk] -max $outside $outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $outputs
+
+# In mission mode scan_en holds every scan flop on its D input, so the
+# chains' last flops drive the scan outputs with data that nothing reads.
+# Those paths start anywhere in the lane and are false in that mode only.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports scan_out*]
+}
