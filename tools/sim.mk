@@ -14,6 +14,9 @@ SIM_SOURCES = $(shell cat $(SIM_LISTS) | awk 'NF && !seen[$$0]++') \
 
 SIM_VERILATOR_BIN = $(SIM_DIR)/verilator/V$(SIM_TOP)
 
+# A run passes when it exits cleanly, its log ends with BENCH PASS and no check or assertion failed
+SIM_PASSED = grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|ERROR:' $$log
+
 .PHONY: sim sim-build sim-run sim-poppy sim-poppy-all
 
 # VERILATOR
@@ -26,7 +29,6 @@ $(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_LISTS) tools/sim.mk
 	  -j $(SIM_JOBS) --Mdir $(SIM_DIR)/verilator $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
 
-# Each run passes only when its log ends with BENCH PASS.
 sim: $(SIM_VERILATOR_BIN)
 	@mkdir -p $(SIM_DIR)/logs
 	@status=0; total_start=$$(date +%s.%N); \
@@ -34,12 +36,12 @@ sim: $(SIM_VERILATOR_BIN)
 	  args=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
 	  log=$(SIM_DIR)/logs/$$(echo "$$run" | tr '=,' '_-').log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_VERILATOR_BIN) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_VERILATOR_BIN) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
-	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	  if [ $$code -eq 0 ] && $(SIM_PASSED); then \
 	    result=PASS; else result=FAIL; status=1; fi; \
 	  printf '%-22s %s %6.2f s  %s\n' "$$run" $$result $$seconds \
-	    "$$(grep -m1 'BENCH FAIL' $$log | cut -c1-150)"; \
+	    "$$(grep -m1 -E 'BENCH FAIL|%Error|ERROR:' $$log | cut -c1-150)"; \
 	done; \
 	printf 'all runs %.2f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
 	exit $$status
@@ -63,8 +65,8 @@ sim-poppy:
 	    random_*) options="--two-state=random:$${mode#random_} --two-state-module carlow_fri" ;; \
 	  esac; \
 	  log=$(SIM_DIR)/poppy/reset_min_$$mode.log; \
-	  $(SIM_POPPY) $$options +test=reset_min +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	  $(SIM_POPPY) $$options +test=reset_min +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && $(SIM_PASSED); then \
 	    result=PASS; else result=FAIL; status=1; fi; \
 	  printf '%-22s %s  %s\n' "reset_min $$mode" $$result "$$(grep -m1 -E 'BENCH FAIL|ERROR|: error' $$log | cut -c1-150)"; \
 	done; \
@@ -76,8 +78,8 @@ sim-poppy-all:
 	for run in $(SIM_RUNS); do \
 	  args=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
 	  log=$(SIM_DIR)/poppy/$$(echo "$$run" | tr '=,' '_-').log; \
-	  $(SIM_POPPY) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
-	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	  $(SIM_POPPY) $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && $(SIM_PASSED); then \
 	    result=PASS; else result=FAIL; status=1; fi; \
 	  printf '%-22s %s  %s\n' "$$run" $$result "$$(grep -m1 -E 'BENCH FAIL|ERROR|: error' $$log | cut -c1-150)"; \
 	done; \
