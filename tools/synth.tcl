@@ -46,8 +46,9 @@ set ::env(SDC_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # BUILD
-# SLVT counts as twice its area, which holds it to about a third of the cells.
-set_layout_estimate -figures {leak_price 1.0}
+# SLVT counts as 1.3 times its area, which keeps it to a few percent of the
+# cells where the clock is in reach.
+set_layout_estimate -figures {leak_price 0.3}
 synthesize -effort high -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
