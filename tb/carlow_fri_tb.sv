@@ -549,10 +549,13 @@ module carlow_fri_tb;
     await_release();
   endtask
 
-  // an unknown packet type, dropped, so that status_error is high ahead of a reset
+  // An unknown packet type is dropped, so status_error must be high by the fourth edge after its beat
   task automatic send_unknown_packet();
     send_beat({112'h0, 16'h000F}, 1'b1);
     in_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    if (status_error !== 1'b1)
+      fail("status_error is not high four edges after a dropped packet");
   endtask
 
   // FIGURES
