@@ -21,6 +21,7 @@ module bank_array (
   input  logic [127:0]      scatter_data,
 
   // LOAD WRITES
+  input  logic [1:0]        slot_loading,
   input  logic              load_write,
   input  logic [3:0]        load_bank,
   input  logic [7:0]        load_address,
@@ -31,11 +32,12 @@ module bank_array (
 );
 
   // WRITE BUS PER SLOT
-  // A slot is never loading and folding at once, so each slot needs one write bus
+  // A slot is never loading and folding at once, so each slot needs one write bus, steered by the
+  // registered LOADING state
   logic [1:0][127:0] slot_write_data;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_write_bus
-    assign slot_write_data[slot] = (load_write & (load_bank[3] == 1'(slot))) ? load_data : scatter_data;
+    assign slot_write_data[slot] = slot_loading[slot] ? load_data : scatter_data;
   end
 
   // BANKS
@@ -129,7 +131,8 @@ module bank_array (
 
     assign read_data[bank] = data;
 
-    // The sequencer, the drain and the write queue never meet on one bank
+    // The sequencer, the drain, the write queue and the parser never meet on one bank
+    load_steered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_load |-> slot_loading[bank / 8]);
     single_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_gather & (read_drain | write_scatter | write_load)) && !(read_drain & (write_scatter | write_load)) && !(write_scatter & write_load));
   end
 

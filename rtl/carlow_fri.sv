@@ -55,94 +55,81 @@ module carlow_fri #(
   assign units_ready = rst_parser_n & rst_sequencer_n & rst_banks_n & rst_drain_n & (&rst_lane_n);
 
   // INBOUND PARSER
-  logic            config_write;
-  logic [3:0]      config_log_length;
-  logic [1:0]      config_rounds;
-  logic [2:0]      config_arity8;
-  logic            inverses_done;
-  logic            challenge_write;
-  logic            load_start;
-  logic            load_done;
-  logic            drop_free;
-  logic            packet_slot;
-  logic [1:0]      packet_round;
-  logic [127:0]    beat_data;
-  logic            load_write;
-  logic [3:0]      load_bank;
-  logic [7:0]      load_address;
-  logic            inverse_write;
-  logic [7:0]      inverse_address;
-  logic            drop_pulse;
-
-  logic [1:0][2:0] slot_state;
-  logic [1:0][3:0] slot_log_length;
-  logic [1:0][1:0] slot_rounds;
-  logic [1:0][11:0] slot_inverse_logs;
-  logic [1:0][2:0] slot_inverses;
-  logic [1:0][2:0] slot_challenges;
+  logic             challenge_write;
+  logic             packet_slot;
+  logic [1:0]       packet_round;
+  logic [127:0]     beat_data;
+  logic [1:0]       slot_loading;
+  logic             load_write;
+  logic [3:0]       load_bank;
+  logic [7:0]       load_address;
+  logic             inverse_write;
+  logic [7:0]       inverse_address;
+  logic             drop_pulse;
+  logic             handoff;
+  logic             handoff_slot;
+  logic [1:0]       slot_freed;
+  logic [1:0][1:0]  slot_rounds;
+  logic [1:0][2:0]  slot_arity8;
+  logic [1:0][11:0] slot_round_logs;
+  logic [1:0][2:0]  slot_challenges;
 
   inbound_parser u_parser (
-    .clk               (clk),
-    .rst_n             (rst_parser_n),
-    .rst_sync_n        (rst_sync_n),
-    .units_ready       (units_ready),
-    .scan_en           (scan_en),
-    .in_valid          (in_valid),
-    .in_ready          (in_ready),
-    .in_data           (in_data),
-    .in_last           (in_last),
-    .slot_state        (slot_state),
-    .slot_log_length   (slot_log_length),
-    .slot_rounds       (slot_rounds),
-    .slot_inverse_logs (slot_inverse_logs),
-    .slot_inverses     (slot_inverses),
-    .slot_challenges   (slot_challenges),
-    .config_write      (config_write),
-    .config_log_length (config_log_length),
-    .config_rounds     (config_rounds),
-    .config_arity8     (config_arity8),
-    .inverses_done     (inverses_done),
-    .challenge_write   (challenge_write),
-    .load_start        (load_start),
-    .load_done         (load_done),
-    .drop_free         (drop_free),
-    .packet_slot       (packet_slot),
-    .packet_round      (packet_round),
-    .beat_data         (beat_data),
-    .load_write        (load_write),
-    .load_bank         (load_bank),
-    .load_address      (load_address),
-    .inverse_write     (inverse_write),
-    .inverse_address   (inverse_address),
-    .drop_pulse        (drop_pulse)
+    .clk             (clk),
+    .rst_n           (rst_parser_n),
+    .rst_sync_n      (rst_sync_n),
+    .units_ready     (units_ready),
+    .scan_en         (scan_en),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_data         (in_data),
+    .in_last         (in_last),
+    .slot_freed      (slot_freed),
+    .slot_rounds     (slot_rounds),
+    .slot_arity8     (slot_arity8),
+    .slot_round_logs (slot_round_logs),
+    .slot_challenges (slot_challenges),
+    .handoff         (handoff),
+    .handoff_slot    (handoff_slot),
+    .challenge_write (challenge_write),
+    .packet_slot     (packet_slot),
+    .packet_round    (packet_round),
+    .beat_data       (beat_data),
+    .slot_loading    (slot_loading),
+    .load_write      (load_write),
+    .load_bank       (load_bank),
+    .load_address    (load_address),
+    .inverse_write   (inverse_write),
+    .inverse_address (inverse_address),
+    .drop_pulse      (drop_pulse)
   );
 
   // ROUND SEQUENCER
-  logic            issue_valid;
-  logic            issue_slot;
-  logic [1:0]      issue_lane;
-  logic [1:0]      issue_round;
-  logic            issue_arity8;
-  logic [7:0]      issue_address;
-  logic [8:0]      issue_gathers;
-  logic [2:0]      issue_shift;
-  logic            issue_inverse_memory;
-  logic [7:0]      issue_inverse_address;
-  logic            issue_inverse_half;
-  logic            next_issue;
-  logic            next_slot;
-  logic [5:0]      beta_select;
-  logic [127:0]    beta;
-  logic            scatter_write;
-  logic [3:0]      scatter_bank;
-  logic [7:0]      scatter_address;
-  logic [127:0]    scatter_data;
-  logic [1:0]      round_finish;
-  logic [1:0][1:0] slot_round;
-  logic [1:0][3:0] slot_output_log;
-  logic [1:0][2:0] slot_shift;
-  logic            drain_done;
-  logic            drain_slot;
+  logic             issue_valid;
+  logic             issue_slot;
+  logic [1:0]       issue_lane;
+  logic [1:0]       issue_round;
+  logic             issue_arity8;
+  logic [7:0]       issue_address;
+  logic [8:0]       issue_gathers;
+  logic [2:0]       issue_shift;
+  logic             issue_inverse_memory;
+  logic [7:0]       issue_inverse_address;
+  logic             issue_inverse_half;
+  logic             next_issue;
+  logic             next_slot;
+  logic [3:0][5:0]  beta_select;
+  logic [127:0]     beta;
+  logic             scatter_write;
+  logic [3:0]       scatter_bank;
+  logic [7:0]       scatter_address;
+  logic [127:0]     scatter_data;
+  logic [1:0]       round_finish;
+  logic [1:0][1:0]  slot_round;
+  logic [1:0][3:0]  slot_output_log;
+  logic [1:0][2:0]  slot_shift;
+  logic             drain_done;
+  logic             drain_slot;
 
   round_sequencer #(
     .LANES (LANES)
@@ -150,24 +137,17 @@ module carlow_fri #(
     .clk                   (clk),
     .rst_n                 (rst_sequencer_n),
     .scan_en               (scan_en),
-    .config_write          (config_write),
-    .config_log_length     (config_log_length),
-    .config_rounds         (config_rounds),
-    .config_arity8         (config_arity8),
-    .inverses_done         (inverses_done),
+    .handoff               (handoff),
+    .handoff_slot          (handoff_slot),
+    .slot_freed            (slot_freed),
+    .slot_rounds           (slot_rounds),
+    .slot_arity8           (slot_arity8),
+    .slot_round_logs       (slot_round_logs),
+    .slot_challenges       (slot_challenges),
     .challenge_write       (challenge_write),
-    .load_start            (load_start),
-    .load_done             (load_done),
-    .drop_free             (drop_free),
     .packet_slot           (packet_slot),
     .packet_round          (packet_round),
     .challenge_beta        (beat_data),
-    .slot_state            (slot_state),
-    .slot_log_length       (slot_log_length),
-    .slot_rounds           (slot_rounds),
-    .slot_inverse_logs     (slot_inverse_logs),
-    .slot_inverses         (slot_inverses),
-    .slot_challenges       (slot_challenges),
     .issue_valid           (issue_valid),
     .issue_slot            (issue_slot),
     .issue_lane            (issue_lane),
@@ -214,6 +194,7 @@ module carlow_fri #(
     .scatter_bank    (scatter_bank),
     .scatter_address (scatter_address),
     .scatter_data    (scatter_data),
+    .slot_loading    (slot_loading),
     .load_write      (load_write),
     .load_bank       (load_bank),
     .load_address    (load_address),

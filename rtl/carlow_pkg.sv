@@ -9,12 +9,17 @@ package carlow_pkg;
   localparam logic [3:0] TYPE_RESULT = 4'd5;
 
   // SLOT STATES
-  localparam logic [2:0] SLOT_FREE = 3'd0;
-  localparam logic [2:0] SLOT_CONFIGURED = 3'd1;
-  localparam logic [2:0] SLOT_LOADING = 3'd2;
-  localparam logic [2:0] SLOT_READY = 3'd3;
-  localparam logic [2:0] SLOT_FOLDING = 3'd4;
-  localparam logic [2:0] SLOT_DRAINING = 3'd5;
+  // The parser holds a slot up to the end of its DATA packet, the sequencer from then until the drain
+  // of its last round
+  localparam logic [1:0] INTAKE_FREE = 2'd0;
+  localparam logic [1:0] INTAKE_CONFIGURED = 2'd1;
+  localparam logic [1:0] INTAKE_LOADING = 2'd2;
+  localparam logic [1:0] INTAKE_ACTIVE = 2'd3;
+
+  localparam logic [1:0] ROUND_IDLE = 2'd0;
+  localparam logic [1:0] ROUND_READY = 2'd1;
+  localparam logic [1:0] ROUND_FOLDING = 2'd2;
+  localparam logic [1:0] ROUND_DRAINING = 2'd3;
 
   // Word at or above the modulus 0x78000001
   function automatic logic above_modulus(input logic [31:0] word);

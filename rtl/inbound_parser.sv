@@ -14,29 +14,23 @@ module inbound_parser
   input  logic [127:0]    in_data,
   input  logic            in_last,
 
-  // SLOT VIEW
-  input  logic [1:0][2:0] slot_state,
-  input  logic [1:0][3:0] slot_log_length,
-  input  logic [1:0][1:0] slot_rounds,
-  input  logic [1:0][11:0] slot_inverse_logs,
-  input  logic [1:0][2:0] slot_inverses,
-  input  logic [1:0][2:0] slot_challenges,
+  // SLOTS
+  input  logic [1:0]       slot_freed,
+  output logic [1:0][1:0]  slot_rounds,
+  output logic [1:0][2:0]  slot_arity8,
+  output logic [1:0][11:0] slot_round_logs,
+  output logic [1:0][2:0]  slot_challenges,
+  output logic             handoff,
+  output logic             handoff_slot,
 
-  // SLOT REQUESTS
-  output logic            config_write,
-  output logic [3:0]      config_log_length,
-  output logic [1:0]      config_rounds,
-  output logic [2:0]      config_arity8,
-  output logic            inverses_done,
-  output logic            challenge_write,
-  output logic            load_start,
-  output logic            load_done,
-  output logic            drop_free,
-  output logic            packet_slot,
-  output logic [1:0]      packet_round,
-  output logic [127:0]    beat_data,
+  // CHALLENGE WRITE
+  output logic             challenge_write,
+  output logic             packet_slot,
+  output logic [1:0]       packet_round,
+  output logic [127:0]     beat_data,
 
   // PAYLOAD WRITES
+  output logic [1:0]      slot_loading,
   output logic            load_write,
   output logic [3:0]      load_bank,
   output logic [7:0]      load_address,
@@ -175,6 +169,18 @@ module inbound_parser
   assign head_rounds = beat_data[37:36];
   assign head_arity8 = beat_data[40:38];
 
+  // SLOT INTAKE
+  // A slot comes back FREE once the sequencer has drained its last round
+  logic [1:0][1:0]  intake;
+  logic [1:0][3:0]  slot_log_length;
+  logic [1:0][11:0] slot_inverse_logs;
+  logic [1:0][2:0]  slot_inverses;
+  logic             config_write;
+  logic             inverses_done;
+  logic             load_start;
+  logic             load_done;
+  logic             drop_free;
+
   // HEADER CHECKS
   // Every legal length is a power of two, so lengths are compared as exponents. Each slot is checked
   // on its own and the header's slot bit picks the result late.
@@ -191,6 +197,7 @@ module inbound_parser
     logic       all_inverses;
 
     assign round_in_range = head_round < slot_rounds[slot];
+
     always_comb begin
       case (head_round)
         2'd0: inverse_log = slot_inverse_logs[slot][3:0];
@@ -202,10 +209,10 @@ module inbound_parser
     assign rounds_mask = {slot_rounds[slot] == 2'd3, slot_rounds[slot][1], 1'b1};
     assign all_inverses = &(slot_inverses[slot] | ~rounds_mask);
 
-    assign config_ok[slot] = slot_state[slot] == SLOT_FREE;
-    assign inverses_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & round_in_range & (length_log == inverse_log);
+    assign config_ok[slot] = intake[slot] == INTAKE_FREE;
+    assign inverses_ok[slot] = (intake[slot] == INTAKE_CONFIGURED) & round_in_range & (length_log == inverse_log);
     assign challenge_ok[slot] = round_in_range;
-    assign data_ok[slot] = (slot_state[slot] == SLOT_CONFIGURED) & all_inverses & (length_log == slot_log_length[slot]);
+    assign data_ok[slot] = (intake[slot] == INTAKE_CONFIGURED) & all_inverses & (length_log == slot_log_length[slot]);
   end
 
   always_comb begin
@@ -235,15 +242,12 @@ module inbound_parser
   assign body_end = remaining == 16'd1;
   assign body_commit = body_fire & beat_last & packet_ok & ~noncanonical & body_end;
 
-  // The state and the present flag are read on the beta beat because the sequencer can move the slot after the header
-  assign challenge_open = (slot_state[body_slot] != SLOT_FREE) & ~round_bit(slot_challenges[body_slot], packet_round);
+  // The slot and its present flag are read on the beta beat, because the slot can come back FREE after the header
+  assign challenge_open = (intake[body_slot] != INTAKE_FREE) & ~round_bit(slot_challenges[body_slot], packet_round);
 
   // SLOT REQUESTS
-  assign config_write = head_fire & beat_last & (head_type == TYPE_CONFIG) & header_ok;
-  assign config_log_length = head_log_length;
-  assign config_rounds = head_rounds;
-  assign config_arity8 = head_arity8;
-
+  // CONFIG is the only packet that ends on its header, so its own checks alone reach the slot state
+  assign config_write = head_fire & beat_last & (head_type == TYPE_CONFIG) & config_ok[head_slot] & config_legal & length_zero;
   assign inverses_done = body_commit & (packet_type == TYPE_INVERSES);
   assign challenge_write = body_commit & (packet_type == TYPE_CHALLENGE) & challenge_open;
   assign load_done = body_commit & (packet_type == TYPE_DATA);
@@ -318,6 +322,107 @@ module inbound_parser
         count_address <= count_address + 8'd1;
       end
     end
+  end
+
+  // SLOT REGISTERS
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [1:0]  state;
+    logic [3:0]  log_length;
+    logic [1:0]  rounds;
+    logic [2:0]  arity8;
+    logic [11:0] round_logs;
+    logic [11:0] inverse_logs;
+    logic [2:0]  inverses;
+    logic [2:0]  challenges;
+    logic        head_mine;
+    logic        packet_mine;
+    logic [1:0]  state_next;
+    logic        config_clk;
+
+    assign intake[slot] = state;
+    assign slot_loading[slot] = state == INTAKE_LOADING;
+    assign slot_log_length[slot] = log_length;
+    assign slot_rounds[slot] = rounds;
+    assign slot_arity8[slot] = arity8;
+    assign slot_round_logs[slot] = round_logs;
+    assign slot_inverse_logs[slot] = inverse_logs;
+    assign slot_inverses[slot] = inverses;
+    assign slot_challenges[slot] = challenges;
+
+    assign head_mine = head_slot == 1'(slot);
+    assign packet_mine = packet_slot == 1'(slot);
+
+    always_comb begin
+      state_next = state;
+      case (state)
+        INTAKE_FREE:
+          if (config_write & head_mine)
+            state_next = INTAKE_CONFIGURED;
+        INTAKE_CONFIGURED:
+          if (drop_free & packet_mine)
+            state_next = INTAKE_FREE;
+          else if (load_start & head_mine)
+            state_next = INTAKE_LOADING;
+        INTAKE_LOADING:
+          if (load_done & packet_mine)
+            state_next = INTAKE_ACTIVE;
+          else if (drop_free & packet_mine)
+            state_next = INTAKE_FREE;
+        default:
+          if (slot_freed[slot])
+            state_next = INTAKE_FREE;
+      endcase
+    end
+
+    // Present flags rest at zero while the slot is FREE
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= INTAKE_FREE;
+        inverses <= 3'b000;
+        challenges <= 3'b000;
+      end else begin
+        state <= state_next;
+        if (state == INTAKE_FREE) begin
+          inverses <= 3'b000;
+          challenges <= 3'b000;
+        end else begin
+          if (inverses_done & packet_mine)
+            inverses[packet_round] <= 1'b1;
+          if (challenge_write & packet_mine)
+            challenges[packet_round] <= 1'b1;
+        end
+      end
+    end
+
+    // Configuration registers, with the log2 sizes of every round worked out once
+    clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      ((config_write & head_mine) | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      log_length <= head_log_length;
+      rounds <= head_rounds;
+      arity8 <= head_arity8;
+      for (int index = 0; index < 3; index++) begin
+        round_logs[4 * index +: 4] <= round_log_size(head_log_length, head_arity8[1:0], 2'(index));
+        inverse_logs[4 * index +: 4] <= inverse_log_length(round_log_size(head_log_length, head_arity8[1:0], 2'(index)), head_arity8[index]);
+      end
+    end
+  end
+
+  // HAND-OFF
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      handoff <= 1'b0;
+    else
+      handoff <= load_done;
+  end
+
+  always_ff @(posedge clk) begin
+    handoff_slot <= packet_slot;
   end
 
   // DROP FLAG

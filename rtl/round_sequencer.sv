@@ -1,4 +1,4 @@
-// Slot states, round contexts and the lane gather schedule.
+// Round states and contexts of active slots and the lane gather schedule.
 module round_sequencer
   import carlow_pkg::*;
 #(
@@ -8,27 +8,20 @@ module round_sequencer
   input  logic            rst_n,
   input  logic            scan_en,
 
-  // PARSER REQUESTS
-  input  logic            config_write,
-  input  logic [3:0]      config_log_length,
-  input  logic [1:0]      config_rounds,
-  input  logic [2:0]      config_arity8,
-  input  logic            inverses_done,
-  input  logic            challenge_write,
-  input  logic            load_start,
-  input  logic            load_done,
-  input  logic            drop_free,
-  input  logic            packet_slot,
-  input  logic [1:0]      packet_round,
-  input  logic [127:0]    challenge_beta,
+  // SLOTS
+  input  logic             handoff,
+  input  logic             handoff_slot,
+  output logic [1:0]       slot_freed,
+  input  logic [1:0][1:0]  slot_rounds,
+  input  logic [1:0][2:0]  slot_arity8,
+  input  logic [1:0][11:0] slot_round_logs,
+  input  logic [1:0][2:0]  slot_challenges,
 
-  // SLOT VIEW
-  output logic [1:0][2:0] slot_state,
-  output logic [1:0][3:0] slot_log_length,
-  output logic [1:0][1:0] slot_rounds,
-  output logic [1:0][11:0] slot_inverse_logs,
-  output logic [1:0][2:0] slot_inverses,
-  output logic [1:0][2:0] slot_challenges,
+  // CHALLENGE WRITE
+  input  logic             challenge_write,
+  input  logic             packet_slot,
+  input  logic [1:0]       packet_round,
+  input  logic [127:0]     challenge_beta,
 
   // GATHER ISSUE REGISTER
   output logic            issue_valid,
@@ -48,7 +41,7 @@ module round_sequencer
   output logic            next_slot,
 
   // BETA OF A GATHER
-  input  logic [5:0]      beta_select,
+  input  logic [3:0][5:0] beta_select,
   output logic [127:0]    beta,
 
   // SCATTER WRITES
@@ -117,36 +110,15 @@ module round_sequencer
     counted_slot <= write_slot;
   end
 
-  // LOAD START
-  // A DATA header moves its slot to LOADING one cycle late, which no packet can observe
-  logic loading;
-  logic loading_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      loading <= 1'b0;
-    else
-      loading <= load_start;
-  end
-
-  always_ff @(posedge clk) begin
-    loading_slot <= packet_slot;
-  end
-
   // SLOT CONTEXTS
   logic [1:0]      slot_arity8_now;
   logic [1:0][8:0] slot_gathers;
   logic [1:0][8:0] gathers_issued;
 
+  logic [1:0][1:0] slot_state;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [2:0] state;
-    logic [3:0] log_length;
-    logic [1:0] rounds;
-    logic [2:0] arity8;
-    logic [11:0] inverse_logs;
-    logic [11:0] round_logs;
-    logic [2:0] inverses;
-    logic [2:0] challenges;
+    logic [1:0] state;
     logic [1:0] round;
     logic       round_arity8;
     logic [3:0] output_log;
@@ -155,8 +127,8 @@ module round_sequencer
     logic [8:0] issued;
     logic [9:0] results;
     logic [9:0] last_result;
+    logic       freed;
 
-    logic       mine;
     logic       picked;
     logic       finish;
     logic       enter;
@@ -165,18 +137,12 @@ module round_sequencer
     logic [3:0] entry_log_size;
     logic       entry_arity8;
     logic [3:0] entry_output_log;
-    logic [2:0] state_next;
+    logic [1:0] state_next;
     logic       counted;
     logic       waiting;
-    logic       config_clk;
     logic       context_clk;
 
     assign slot_state[slot] = state;
-    assign slot_log_length[slot] = log_length;
-    assign slot_rounds[slot] = rounds;
-    assign slot_inverse_logs[slot] = inverse_logs;
-    assign slot_inverses[slot] = inverses;
-    assign slot_challenges[slot] = challenges;
     assign slot_round[slot] = round;
     assign slot_output_log[slot] = output_log;
     assign slot_shift[slot] = shift;
@@ -184,18 +150,18 @@ module round_sequencer
     assign slot_gathers[slot] = gathers;
     assign gathers_issued[slot] = issued;
     assign round_finish[slot] = finish;
+    assign slot_freed[slot] = freed;
 
-    assign mine = packet_slot == 1'(slot);
     assign picked = issue_next & (pick == 1'(slot));
-    assign last_round = {1'b0, round} == {1'b0, rounds} - 3'd1;
+    assign last_round = {1'b0, round} == {1'b0, slot_rounds[slot]} - 3'd1;
     assign counted = counted_write & (counted_slot == 1'(slot));
-    assign finish = (state == SLOT_FOLDING) & counted & (results == last_result);
+    assign finish = (state == ROUND_FOLDING) & counted & (results == last_result);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         waiting <= 1'b0;
       else
-        waiting <= ((state == SLOT_READY) | (state == SLOT_FOLDING)) & round_bit(challenges, round) & (issued != gathers) & ~picked;
+        waiting <= ((state == ROUND_READY) | (state == ROUND_FOLDING)) & round_bit(slot_challenges[slot], round) & (issued != gathers) & ~picked;
     end
 
     assign eligible[slot] = waiting;
@@ -205,88 +171,48 @@ module round_sequencer
       state_next = state;
       enter = 1'b0;
       case (state)
-        SLOT_FREE:
-          if (config_write & mine)
-            state_next = SLOT_CONFIGURED;
-        SLOT_CONFIGURED:
-          if (drop_free & mine)
-            state_next = SLOT_FREE;
-          else if (loading & (loading_slot == 1'(slot)))
-            state_next = SLOT_LOADING;
-        SLOT_LOADING:
-          if (load_done & mine) begin
-            state_next = SLOT_READY;
+        ROUND_IDLE:
+          if (handoff & (handoff_slot == 1'(slot))) begin
+            state_next = ROUND_READY;
             enter = 1'b1;
-          end else if (drop_free & mine) begin
-            state_next = SLOT_FREE;
           end
-        SLOT_READY:
+        ROUND_READY:
           if (picked)
-            state_next = SLOT_FOLDING;
-        SLOT_FOLDING:
+            state_next = ROUND_FOLDING;
+        ROUND_FOLDING:
           if (finish)
-            state_next = SLOT_DRAINING;
-        SLOT_DRAINING:
+            state_next = ROUND_DRAINING;
+        ROUND_DRAINING:
           if (drain_done & (drain_slot == 1'(slot))) begin
-            state_next = last_round ? SLOT_FREE : SLOT_READY;
+            state_next = last_round ? ROUND_IDLE : ROUND_READY;
             enter = ~last_round;
           end
-        default:
-          state_next = SLOT_FREE;
       endcase
     end
-
-    // Context of the round being entered
-    assign entry_round = (state == SLOT_LOADING) ? 2'd0 : round + 2'd1;
-    always_comb begin
-      case (entry_round)
-        2'd0: entry_log_size = round_logs[3:0];
-        2'd1: entry_log_size = round_logs[7:4];
-        default: entry_log_size = round_logs[11:8];
-      endcase
-    end
-
-    assign entry_arity8 = round_bit(arity8, entry_round);
-    assign entry_output_log = entry_log_size - arity_log(entry_arity8);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state <= SLOT_FREE;
-        inverses <= 3'b000;
-        challenges <= 3'b000;
+        state <= ROUND_IDLE;
+        freed <= 1'b0;
       end else begin
         state <= state_next;
-        if (state == SLOT_FREE) begin
-          inverses <= 3'b000;
-          challenges <= 3'b000;
-        end else begin
-          if (inverses_done & mine)
-            inverses[packet_round] <= 1'b1;
-          if (challenge_write & mine)
-            challenges[packet_round] <= 1'b1;
-        end
+        freed <= (state == ROUND_DRAINING) & (state_next == ROUND_IDLE);
       end
     end
 
-    // Configuration registers
-    clock_gate u_config_gate (
-      .clk         (clk),
-      .enable      ((config_write & mine) | ~rst_n),
-      .test_enable (scan_en),
-      .clk_gated   (config_clk)
-    );
+    // Context of the round being entered
+    assign entry_round = (state == ROUND_IDLE) ? 2'd0 : round + 2'd1;
+    assign entry_arity8 = round_bit(slot_arity8[slot], entry_round);
+    assign entry_output_log = entry_log_size - arity_log(entry_arity8);
 
-    always_ff @(posedge config_clk) begin
-      log_length <= config_log_length;
-      rounds <= config_rounds;
-      arity8 <= config_arity8;
-      for (int index = 0; index < 3; index++) begin
-        round_logs[4 * index +: 4] <= round_log_size(config_log_length, config_arity8[1:0], 2'(index));
-        inverse_logs[4 * index +: 4] <= inverse_log_length(round_log_size(config_log_length, config_arity8[1:0], 2'(index)), config_arity8[index]);
-      end
+    always_comb begin
+      case (entry_round)
+        2'd0: entry_log_size = slot_round_logs[slot][3:0];
+        2'd1: entry_log_size = slot_round_logs[slot][7:4];
+        default: entry_log_size = slot_round_logs[slot][11:8];
+      endcase
     end
 
-    // Round context, loaded as a round is entered
     clock_gate u_context_gate (
       .clk         (clk),
       .enable      (enter | ~rst_n),
@@ -306,7 +232,7 @@ module round_sequencer
     // Round counters
     // Both counts rest at zero outside READY and FOLDING, so a round always starts from zero
     always_ff @(posedge clk) begin
-      if (!rst_n || ((state != SLOT_READY) & (state != SLOT_FOLDING))) begin
+      if (!rst_n || ((state != ROUND_READY) & (state != ROUND_FOLDING))) begin
         issued <= 9'd0;
         results <= 10'd0;
       end else begin
@@ -321,14 +247,10 @@ module round_sequencer
   // ELDER SLICE
   // The slice that finished loading first keeps the lanes, so the younger one fills only the idle lane slots
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       elder <= 1'b0;
-    end else if (load_done) begin
-      if ((slot_state[~packet_slot] == SLOT_READY) | (slot_state[~packet_slot] == SLOT_FOLDING) | (slot_state[~packet_slot] == SLOT_DRAINING))
-        elder <= ~packet_slot;
-      else
-        elder <= packet_slot;
-    end
+    else if (handoff)
+      elder <= (slot_state[~handoff_slot] != ROUND_IDLE) ? ~handoff_slot : handoff_slot;
   end
 
   // ISSUE REGISTER
@@ -395,17 +317,19 @@ module round_sequencer
     end
   end
 
-  // One-hot select, slot-major
+  // One-hot select, slot-major, one copy per word
   always_comb begin
     beta = '0;
-    for (int index = 0; index < 6; index++) begin
-      if (beta_select[index])
-        beta = beta | beta_store[index / 3][index % 3];
+    for (int word = 0; word < 4; word++) begin
+      for (int index = 0; index < 6; index++) begin
+        if (beta_select[word][index])
+          beta[32 * word +: 32] = beta[32 * word +: 32] | beta_store[index / 3][index % 3][32 * word +: 32];
+      end
     end
   end
 
   // ORDER CHECK
   // Every write must land on an address that its slot has already gathered in the round
-  write_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_fire |-> (slot_state[write_slot] == SLOT_FOLDING) && ({1'b0, write_address} < gathers_issued[write_slot]));
+  write_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_fire |-> (slot_state[write_slot] == ROUND_FOLDING) && ({1'b0, write_address} < gathers_issued[write_slot]));
 
 endmodule
