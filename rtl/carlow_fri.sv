@@ -116,8 +116,7 @@ module carlow_fri #(
   logic             issue_inverse_memory;
   logic [7:0]       issue_inverse_address;
   logic             issue_inverse_half;
-  logic             next_issue;
-  logic             next_slot;
+  logic [1:0]       next_read;
   logic [3:0][5:0]  beta_select;
   logic [127:0]     beta;
   logic             scatter_write;
@@ -159,8 +158,7 @@ module carlow_fri #(
     .issue_inverse_memory  (issue_inverse_memory),
     .issue_inverse_address (issue_inverse_address),
     .issue_inverse_half    (issue_inverse_half),
-    .next_issue            (next_issue),
-    .next_slot             (next_slot),
+    .next_read             (next_read),
     .beta_select           (beta_select),
     .beta                  (beta),
     .write_fire            (scatter_write),
@@ -289,8 +287,7 @@ module carlow_fri #(
     .fold_valid    (fold_valid),
     .fold_data     (fold_data),
     .fold_tag      (fold_tag),
-    .read_valid    (next_issue),
-    .read_slot     (next_slot),
+    .read_slots    (next_read),
     .write         (scatter_write),
     .write_bank    (scatter_bank),
     .write_address (scatter_address),

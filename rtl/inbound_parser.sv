@@ -148,7 +148,8 @@ module inbound_parser
   logic head_fire;
   logic body_fire;
 
-  assign beat_fire = beat_valid & rst_n;
+  // Beats decoded in the first reset cycle still act, but every unit they reach is cleared on the next edge
+  assign beat_fire = beat_valid;
   assign head_fire = beat_fire & ~in_packet;
   assign body_fire = beat_fire & in_packet;
 

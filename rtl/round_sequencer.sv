@@ -36,9 +36,8 @@ module round_sequencer
   output logic [7:0]      issue_inverse_address,
   output logic            issue_inverse_half,
 
-  // NEXT GATHER
-  output logic            next_issue,
-  output logic            next_slot,
+  // SLOTS THAT MAY BE GATHERED AT THE NEXT EDGE
+  output logic [1:0]      next_read,
 
   // BETA OF A GATHER
   input  logic [3:0][5:0] beta_select,
@@ -91,8 +90,7 @@ module round_sequencer
 
   assign pick = (eligible[0] & eligible[1]) ? elder : eligible[1];
   assign issue_next = lane_hit & (eligible != 2'b00);
-  assign next_issue = issue_next;
-  assign next_slot = pick;
+  assign next_read = lane_hit ? eligible : 2'b00;
 
   // SCATTER WRITES
   // Results are counted one cycle after their write, which only delays the drain

@@ -11,9 +11,8 @@ module scatter_queue #(
   input  logic [LANES-1:0][127:0] fold_data,
   input  logic [LANES-1:0][11:0]  fold_tag,
 
-  // GATHER ISSUED AT THE NEXT EDGE
-  input  logic                    read_valid,
-  input  logic                    read_slot,
+  // SLOTS THAT MAY BE GATHERED AT THE NEXT EDGE
+  input  logic [1:0]              read_slots,
 
   // BANK WRITE
   output logic                    write,
@@ -37,7 +36,7 @@ module scatter_queue #(
     logic [1:0]              count;
 
     assign head[lane] = entry[read_pointer];
-    assign waiting[lane] = (count != 2'd0) & ~(read_valid & (entry[read_pointer][139] == read_slot));
+    assign waiting[lane] = (count != 2'd0) & ~read_slots[entry[read_pointer][139]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -99,8 +98,8 @@ module scatter_queue #(
   end
 
   // WRITE REGISTER
-  // A result leaves the queue one edge before its bank address register loads, so it yields to a
-  // gather whose issue register loads on that edge
+  // A result leaves the queue one edge before its bank address register loads, so it yields at every
+  // lane slot at which its slot may be gathered, whether or not the gather goes to that slot
   logic write_clk;
 
   always_ff @(posedge clk) begin
