@@ -113,9 +113,6 @@ module carlow_fri #(
   logic [7:0]       issue_address;
   logic [8:0]       issue_gathers;
   logic [2:0]       issue_shift;
-  logic             issue_inverse_memory;
-  logic [7:0]       issue_inverse_address;
-  logic             issue_inverse_half;
   logic [1:0]       next_read;
   logic [3:0][5:0]  beta_select;
   logic [127:0]     beta;
@@ -155,9 +152,6 @@ module carlow_fri #(
     .issue_address         (issue_address),
     .issue_gathers         (issue_gathers),
     .issue_shift           (issue_shift),
-    .issue_inverse_memory  (issue_inverse_memory),
-    .issue_inverse_address (issue_inverse_address),
-    .issue_inverse_half    (issue_inverse_half),
     .next_read             (next_read),
     .beta_select           (beta_select),
     .beta                  (beta),
@@ -213,9 +207,9 @@ module carlow_fri #(
     .load_data      (beat_data),
     .gather_read    (issue_valid),
     .gather_slot    (issue_slot),
-    .gather_memory  (issue_inverse_memory),
-    .gather_address (issue_inverse_address),
-    .gather_half    (issue_inverse_half),
+    .gather_round   (issue_round),
+    .gather_arity8  (issue_arity8),
+    .gather_address (issue_address),
     .inverse        (inverse)
   );
 

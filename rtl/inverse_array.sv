@@ -1,5 +1,7 @@
 // Coset-shift inverse memories of both slots and the inverse read register.
-module inverse_array (
+module inverse_array
+  import carlow_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -13,12 +15,23 @@ module inverse_array (
   // GATHER READS
   input  logic         gather_read,
   input  logic         gather_slot,
-  input  logic         gather_memory,
+  input  logic [1:0]   gather_round,
+  input  logic         gather_arity8,
   input  logic [7:0]   gather_address,
-  input  logic         gather_half,
 
   output logic [63:0]  inverse
 );
+
+  // GATHER WORD
+  // Gather a reads word a >> 1 at arity 8, taking half a[0], and word a at arity 4. Words alternate
+  // between the slot's two memories, each round from its own base.
+  logic       gather_memory;
+  logic       gather_half;
+  logic [7:0] gather_word;
+
+  assign gather_memory = gather_arity8 ? gather_address[1] : gather_address[0];
+  assign gather_half = gather_arity8 & gather_address[0];
+  assign gather_word = inverse_base(gather_round) | (gather_arity8 ? {2'b00, gather_address[7:2]} : {1'b0, gather_address[7:1]});
 
   // SELECT PIPELINE
   logic       select_valid;
@@ -72,7 +85,7 @@ module inverse_array (
     end
 
     always_ff @(posedge clk) begin
-      address <= read_next ? gather_address : load_address;
+      address <= read_next ? gather_word : load_address;
     end
 
     clock_gate u_write_gate (

@@ -32,9 +32,6 @@ module round_sequencer
   output logic [7:0]      issue_address,
   output logic [8:0]      issue_gathers,
   output logic [2:0]      issue_shift,
-  output logic            issue_inverse_memory,
-  output logic [7:0]      issue_inverse_address,
-  output logic            issue_inverse_half,
 
   // SLOTS THAT MAY BE GATHERED AT THE NEXT EDGE
   output logic [1:0]      next_read,
@@ -284,9 +281,6 @@ module round_sequencer
     issue_address <= pick_address;
     issue_gathers <= slot_gathers[pick];
     issue_shift <= slot_shift[pick];
-    issue_inverse_memory <= pick_arity8 ? pick_address[1] : pick_address[0];
-    issue_inverse_address <= inverse_base(pick_round) | (pick_arity8 ? {2'b00, pick_address[7:2]} : {1'b0, pick_address[7:1]});
-    issue_inverse_half <= pick_arity8 & pick_address[0];
   end
 
   // CHALLENGES
