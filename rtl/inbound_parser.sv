@@ -233,14 +233,13 @@ module inbound_parser
 
   // PAYLOAD CHECKS
   logic noncanonical;
-  logic body_end;
+  logic body_end;                    // the beat at hand is the one that length names
   logic body_commit;
   logic challenge_open;
   logic head_drop;
   logic body_drop;
 
   assign noncanonical = beat_noncanonical;
-  assign body_end = remaining == 16'd1;
   assign body_commit = body_fire & beat_last & packet_ok & ~noncanonical & body_end;
 
   // The slot and its present flag are read on the beta beat, because the slot can come back FREE after the header
@@ -311,11 +310,13 @@ module inbound_parser
   always_ff @(posedge count_clk) begin
     if (head_fire) begin
       remaining <= head_length;
+      body_end <= length_one;
       count_address <= 8'd0;
       count_bank <= 3'd0;
     end else if (body_fire) begin
       if (remaining != 16'd0)
         remaining <= remaining - 16'd1;
+      body_end <= remaining == 16'd2;
       if (count_address == address_mask) begin
         count_address <= 8'd0;
         count_bank <= count_bank + 3'd1;
