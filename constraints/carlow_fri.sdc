@@ -65,11 +65,13 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival clk] -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 
-# In mission mode scan_en holds every scan flop on its D input, so the
-# chains' last flops drive the scan outputs with data that nothing reads.
-# Those paths cross the whole die and are false in that mode only.
+# In mission mode scan_en holds every scan flop on its D input, so no flop
+# takes its scan input and the scan outputs carry data that nothing reads.
+# The chains' ends lie anywhere on the die, so these paths have no setup
+# check in that mode. Their hold checks stay.
 if {$mode eq "func"} {
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # RESET
