@@ -152,13 +152,14 @@ module drain_engine
   end
 
   // SKID BUFFER
-  // The bank select is decoded a stage early, so the read data pass a plain AND-OR into the buffer
+  // The bank select is decoded a stage early, so the read data pass a plain AND-OR into the buffer.
+  // It is held in one copy per word to keep each copy's load to 32 gates.
   logic        fill_header;
   logic        fill_last;
   logic        fill_slot;
   logic [1:0]  fill_round;
   logic [3:0]  fill_output_log;
-  logic [15:0] fill_select;
+  logic [3:0][15:0] fill_select;
   logic [15:0] fill_count;
   logic [127:0] fill_data;
   logic [128:0] fill_entry;
@@ -168,14 +169,17 @@ module drain_engine
   assign fill_count = 16'd1 << fill_output_log;
 
   always_ff @(posedge clk) begin
-    fill_select <= stage_fields[1][FIELDS-1] ? 16'd0 : 16'd1 << stage_fields[1][FIELDS-3:FIELDS-6];
+    for (int word = 0; word < 4; word++)
+      fill_select[word] <= stage_fields[1][FIELDS-1] ? 16'd0 : 16'd1 << stage_fields[1][FIELDS-3:FIELDS-6];
   end
 
   always_comb begin
     fill_data = '0;
-    for (int bank_index = 0; bank_index < 16; bank_index++) begin
-      if (fill_select[bank_index])
-        fill_data = fill_data | read_data[bank_index];
+    for (int word = 0; word < 4; word++) begin
+      for (int bank_index = 0; bank_index < 16; bank_index++) begin
+        if (fill_select[word][bank_index])
+          fill_data[32 * word +: 32] = fill_data[32 * word +: 32] | read_data[bank_index][32 * word +: 32];
+      end
     end
   end
 

@@ -21,7 +21,7 @@ module gather_crossbar #(
   input  logic [63:0]        inverse,
 
   // CHALLENGE OF THE GATHER
-  output logic [5:0]         beta_select,
+  output logic [3:0][5:0]    beta_select,
   input  logic [127:0]       beta,
 
   // MERGE REGISTER
@@ -92,21 +92,23 @@ module gather_crossbar #(
   end
 
   // MERGE REGISTER
-  logic        merge_slot;
   logic [1:0]  merge_lane;
   logic        merge_arity8;
   logic [23:0] merge_tag;
   logic        merge_clk;
 
-  assign {merge_slot, merge_lane} = stage_fields[2][FIELDS-1:FIELDS-3];
+  assign merge_lane = stage_fields[2][FIELDS-2:FIELDS-3];
   assign {merge_arity8, merge_tag} = stage_fields[2][24:0];
-  // The challenge select is decoded a stage early, so the merge register sees a plain AND-OR
+
+  // The challenge select is decoded a stage early, one copy per word, so the merge register sees a
+  // plain AND-OR
   logic [1:0] select_round;
 
   assign select_round = stage_fields[1][FIELDS-4:FIELDS-5];
 
   always_ff @(posedge clk) begin
-    beta_select <= 6'd1 << (stage_fields[1][FIELDS-1] ? 3'd3 + {1'b0, select_round} : {1'b0, select_round});
+    for (int word = 0; word < 4; word++)
+      beta_select[word] <= 6'd1 << (stage_fields[1][FIELDS-1] ? 3'd3 + {1'b0, select_round} : {1'b0, select_round});
   end
 
   always_ff @(posedge clk) begin
@@ -125,9 +127,17 @@ module gather_crossbar #(
     .clk_gated   (merge_clk)
   );
 
-  // The slot select is the only logic between the read data registers and the merge register
+  // The slot select is the only logic between the read data registers and the merge register. It is
+  // held in one copy per 64 bits, decoded from the stage before, so no copy drives more than 64 muxes.
+  logic [15:0] data_slot;
+
+  always_ff @(posedge clk) begin
+    data_slot <= {16{stage_fields[1][FIELDS-1]}};
+  end
+
   always_ff @(posedge merge_clk) begin
-    gather_data <= merge_slot ? read_data[15:8] : read_data[7:0];
+    for (int part = 0; part < 16; part++)
+      gather_data[64 * part +: 64] <= data_slot[part] ? read_data[8 + part / 2][64 * (part % 2) +: 64] : read_data[part / 2][64 * (part % 2) +: 64];
     gather_arity8 <= merge_arity8;
     gather_beta <= beta;
     gather_inverse <= inverse;
