@@ -1,6 +1,6 @@
 // Carlow-FRI top level: inbound parser, slice banks, gather and scatter paths, fold lanes and drain.
 module carlow_fri #(
-  parameter int LANES = 3,
+  parameter int LANES = 2,
   localparam int TOP_CHAINS = 16,
   localparam int LANE_CHAINS = 8,
   localparam int SCAN_CHAINS = TOP_CHAINS + LANE_CHAINS * LANES

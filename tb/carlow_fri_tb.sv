@@ -3,7 +3,7 @@
 module carlow_fri_tb;
 
   // Same as the default of carlow_fri, which the bench never overrides
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int SCAN_CHAINS = 16 + 8 * LANES;
 
   localparam int CASE_DEPTH = 1 << 17;         // lines of one case file
