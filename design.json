@@ -4,6 +4,7 @@
     "rtl/carlow_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/csa_tree.sv",
+    "rtl/booth_encode.sv",
     "rtl/booth_product.sv",
     "rtl/mod_add.sv",
     "rtl/mod_sub.sv",

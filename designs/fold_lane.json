@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/csa_tree.sv",
+    "rtl/booth_encode.sv",
     "rtl/booth_product.sv",
     "rtl/mod_add.sv",
     "rtl/mod_sub.sv",
