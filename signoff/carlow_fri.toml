@@ -14,6 +14,44 @@ sdc = ["constraints/carlow_fri.sdc"]
 name = "shift"
 sdc = ["constraints/carlow_fri.sdc"]
 
+[[timing.port]]
+name = "status_error"
+output_ns = [0.0, 0.270]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.272]
+output_ns = [0.0, 0.272]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.sv"]
@@ -26,7 +64,7 @@ model = ["sim/models/fakeram_256x64.sv"]
 name = "fold_lane"
 lef = "build/fold_lane/views/fold_lane.lef"
 gds = "build/fold_lane/final.gds"
-lib = { slow = "build/fold_lane/views/fold_lane_ss.lib", fast = "build/fold_lane/views/fold_lane_ff.lib" }
+lib = { slow = "build/fold_lane/views/fold_lane_ss.lib", typical = "build/fold_lane/views/fold_lane_tt.lib", fast = "build/fold_lane/views/fold_lane_ff.lib" }
 
 [[crossing]]
 scheme = "synchroniser"

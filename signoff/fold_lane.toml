@@ -14,6 +14,22 @@ sdc = ["constraints/fold_lane.sdc"]
 name = "shift"
 sdc = ["constraints/fold_lane.sdc"]
 
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.408]
+output_ns = [0.0, 0.408]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
