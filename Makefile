@@ -152,6 +152,6 @@ ci-flow: place-fold_lane early-fold_lane check-floorplan-fold_lane \
 	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri
 
 ci-signoff:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench --out $(BUILD)/signoff/$(level).ci &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(level).ci &&) true
 
-ci: ci-signoff ci-flow
+ci: model ci-signoff ci-flow
