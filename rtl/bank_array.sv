@@ -1,7 +1,8 @@
-// Slice banks of both slots with their address, write and read data registers.
+// Slice banks of both slots with their row request, address, write, read data and drain select registers.
 module bank_array (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic [1:0]        rst_row_n,        // row request and drain select registers, per slot
+  input  logic [15:0]       rst_bank_n,       // bank-side registers, per bank
   input  logic              scan_en,
 
   // GATHER READS
@@ -21,34 +22,109 @@ module bank_array (
   input  logic [127:0]      scatter_data,
 
   // LOAD WRITES
-  input  logic [1:0]        slot_loading,
   input  logic              load_write,
   input  logic [3:0]        load_bank,
   input  logic [7:0]        load_address,
   input  logic [127:0]      load_data,
 
   // READ DATA REGISTERS
-  output logic [15:0][127:0] read_data
+  output logic [15:0][127:0] read_data,
+  output logic [1:0][127:0]  drain_data
 );
 
-  // WRITE BUS PER SLOT
-  // A slot is never loading and folding at once, so each slot needs one write bus, steered by the
-  // registered LOADING state
-  logic [1:0][127:0] slot_write_data;
+  // ROW REQUEST REGISTERS
+  // Every bank request passes one register near its row, so the sources need not reach across the die
+  // to the banks in one cycle. All four sources take the same stage, so their order at the banks is their
+  // order at the source, and the gather still takes four edges from the bank address register.
+  logic [1:0]        row_valid;
+  logic [1:0]        row_all;
+  logic [1:0]        row_write;
+  logic [1:0]        row_drain;
+  logic [1:0][2:0]   row_bank;
+  logic [1:0][7:0]   row_address;
+  logic [1:0][127:0] row_data;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_write_bus
-    assign slot_write_data[slot] = slot_loading[slot] ? load_data : scatter_data;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_row
+    logic         gather_here;
+    logic         drain_here;
+    logic         scatter_here;
+    logic         load_here;
+    logic         request;
+    logic [2:0]   bank;
+    logic [7:0]   address;
+    logic         request_clk;
+    logic         data_clk;
+
+    assign gather_here = gather_read & (gather_slot == 1'(slot));
+    assign drain_here = drain_read & (drain_bank[3] == 1'(slot));
+    assign scatter_here = scatter_write & (scatter_bank[3] == 1'(slot));
+    assign load_here = load_write & (load_bank[3] == 1'(slot));
+    assign request = gather_here | drain_here | scatter_here | load_here;
+
+    // A slot is loading, folding or draining, and a gather and a write of one slot never meet, so a row
+    // takes at most one request a cycle
+    always_comb begin
+      if (gather_here) begin
+        bank = 3'd0;
+        address = gather_address;
+      end else if (drain_here) begin
+        bank = drain_bank[2:0];
+        address = drain_address;
+      end else if (scatter_here) begin
+        bank = scatter_bank[2:0];
+        address = scatter_address;
+      end else begin
+        bank = load_bank[2:0];
+        address = load_address;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_row_n[slot]) begin
+        row_valid[slot] <= 1'b0;
+        row_all[slot] <= 1'b0;
+        row_write[slot] <= 1'b0;
+        row_drain[slot] <= 1'b0;
+      end else begin
+        row_valid[slot] <= request;
+        row_all[slot] <= gather_here;
+        row_write[slot] <= scatter_here | load_here;
+        row_drain[slot] <= drain_here;
+      end
+    end
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request | ~rst_row_n[slot]),
+      .test_enable (scan_en),
+      .clk_gated   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      row_bank[slot] <= bank;
+      row_address[slot] <= address;
+    end
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (scatter_here | load_here | ~rst_row_n[slot]),
+      .test_enable (scan_en),
+      .clk_gated   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      row_data[slot] <= scatter_here ? scatter_data : load_data;
+    end
+
+    single_source: assert property (@(posedge clk) disable iff (rst_row_n[slot] !== 1'b1) $onehot0({gather_here, drain_here, scatter_here, load_here}));
   end
 
   // BANKS
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    logic         read_gather;
-    logic         read_drain;
-    logic         write_scatter;
-    logic         write_load;
+    localparam int SLOT = bank / 8;
+
     logic         access_next;
     logic         write_next;
-    logic [7:0]   address_next;
     logic         access;
     logic         write;
     logic [7:0]   address;
@@ -59,27 +135,12 @@ module bank_array (
     logic         write_clk;
     logic         read_clk;
 
-    assign read_gather = gather_read & (gather_slot == 1'(bank / 8));
-    assign read_drain = drain_read & (drain_bank == 4'(bank));
-    assign write_scatter = scatter_write & (scatter_bank == 4'(bank));
-    assign write_load = load_write & (load_bank == 4'(bank));
-    assign access_next = read_gather | read_drain | write_scatter | write_load;
-    assign write_next = write_scatter | write_load;
-
-    always_comb begin
-      if (read_gather)
-        address_next = gather_address;
-      else if (read_drain)
-        address_next = drain_address;
-      else if (write_scatter)
-        address_next = scatter_address;
-      else
-        address_next = load_address;
-    end
+    assign access_next = row_valid[SLOT] & (row_all[SLOT] | (row_bank[SLOT] == 3'(bank % 8)));
+    assign write_next = row_write[SLOT] & (row_bank[SLOT] == 3'(bank % 8));
 
     // Address register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_bank_n[bank]) begin
         access <= 1'b0;
         write <= 1'b0;
         read_pending <= 1'b0;
@@ -91,24 +152,24 @@ module bank_array (
     end
 
     always_ff @(posedge clk) begin
-      address <= address_next;
+      address <= row_address[SLOT];
     end
 
     // Write register
     clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_next | ~rst_n),
+      .enable      (write_next | ~rst_bank_n[bank]),
       .test_enable (scan_en),
       .clk_gated   (write_clk)
     );
 
     always_ff @(posedge write_clk) begin
-      write_data <= slot_write_data[bank / 8];
+      write_data <= row_data[SLOT];
     end
 
     bank_ram u_bank (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_bank_n[bank]),
       .scan_en    (scan_en),
       .access     (access),
       .write      (write),
@@ -120,7 +181,7 @@ module bank_array (
     // Read data register
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_pending | ~rst_n),
+      .enable      (read_pending | ~rst_bank_n[bank]),
       .test_enable (scan_en),
       .clk_gated   (read_clk)
     );
@@ -130,10 +191,52 @@ module bank_array (
     end
 
     assign read_data[bank] = data;
+  end
 
-    // The sequencer, the drain, the write queue and the parser never meet on one bank
-    load_steered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_load |-> slot_loading[bank / 8]);
-    single_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_gather & (read_drain | write_scatter | write_load)) && !(read_drain & (write_scatter | write_load)) && !(write_scatter & write_load));
+  // DRAIN SELECT REGISTERS
+  // A drain read is followed along its row to the read data register, and the row's word is selected
+  // into a register near the row on the next edge. The one-hot select is held in one copy per word.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_drain
+    logic [2:0]      valid;
+    logic [1:0][2:0] bank;
+    logic [3:0][7:0] select;
+    logic [127:0]    selected;
+    logic            select_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_row_n[slot])
+        valid <= 3'b000;
+      else
+        valid <= {valid[1:0], row_valid[slot] & row_drain[slot]};
+    end
+
+    always_ff @(posedge clk) begin
+      bank[0] <= row_bank[slot];
+      bank[1] <= bank[0];
+      for (int word = 0; word < 4; word++)
+        select[word] <= valid[1] ? 8'd1 << bank[1] : 8'd0;
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int word = 0; word < 4; word++) begin
+        for (int index = 0; index < 8; index++) begin
+          if (select[word][index])
+            selected[32 * word +: 32] = selected[32 * word +: 32] | read_data[8 * slot + index][32 * word +: 32];
+        end
+      end
+    end
+
+    clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (valid[2] | ~rst_row_n[slot]),
+      .test_enable (scan_en),
+      .clk_gated   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      drain_data[slot] <= selected;
+    end
   end
 
 endmodule

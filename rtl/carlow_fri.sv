@@ -29,11 +29,17 @@ module carlow_fri #(
 );
 
   // RESET
-  // Each unit takes one register stage after the synchronizer, and in_ready opens only once all have left reset
+  // Each unit takes one register stage after the synchronizer, and in_ready opens only once all have left
+  // reset. The bank side has one register per bank, per row and per block, so that no reset register
+  // reaches across the die.
   logic             rst_sync_n;
   logic             rst_parser_n;
   logic             rst_sequencer_n;
-  logic             rst_banks_n;
+  logic [15:0]      rst_bank_n;
+  logic [1:0]       rst_row_n;
+  logic             rst_inverse_n;
+  logic             rst_crossbar_n;
+  logic             rst_scatter_n;
   logic             rst_drain_n;
   logic [LANES-1:0] rst_lane_n;
   logic             units_ready;
@@ -47,19 +53,22 @@ module carlow_fri #(
   always_ff @(posedge clk) begin
     rst_parser_n <= rst_sync_n;
     rst_sequencer_n <= rst_sync_n;
-    rst_banks_n <= rst_sync_n;
+    rst_bank_n <= {16{rst_sync_n}};
+    rst_row_n <= {2{rst_sync_n}};
+    rst_inverse_n <= rst_sync_n;
+    rst_crossbar_n <= rst_sync_n;
+    rst_scatter_n <= rst_sync_n;
     rst_drain_n <= rst_sync_n;
     rst_lane_n <= {LANES{rst_sync_n}};
   end
 
-  assign units_ready = rst_parser_n & rst_sequencer_n & rst_banks_n & rst_drain_n & (&rst_lane_n);
+  assign units_ready = rst_parser_n & rst_sequencer_n & (&rst_bank_n) & (&rst_row_n) & rst_inverse_n & rst_crossbar_n & rst_scatter_n & rst_drain_n & (&rst_lane_n);
 
   // INBOUND PARSER
   logic             challenge_write;
   logic             packet_slot;
   logic [1:0]       packet_round;
   logic [127:0]     beat_data;
-  logic [1:0]       slot_loading;
   logic             load_write;
   logic [3:0]       load_bank;
   logic [7:0]       load_address;
@@ -95,7 +104,6 @@ module carlow_fri #(
     .packet_slot     (packet_slot),
     .packet_round    (packet_round),
     .beat_data       (beat_data),
-    .slot_loading    (slot_loading),
     .load_write      (load_write),
     .load_bank       (load_bank),
     .load_address    (load_address),
@@ -171,10 +179,12 @@ module carlow_fri #(
   logic [3:0]         drain_bank;
   logic [7:0]         drain_address;
   logic [15:0][127:0] read_data;
+  logic [1:0][127:0]  drain_data;
 
   bank_array u_banks (
     .clk             (clk),
-    .rst_n           (rst_banks_n),
+    .rst_row_n       (rst_row_n),
+    .rst_bank_n      (rst_bank_n),
     .scan_en         (scan_en),
     .gather_read     (issue_valid),
     .gather_slot     (issue_slot),
@@ -186,12 +196,12 @@ module carlow_fri #(
     .scatter_bank    (scatter_bank),
     .scatter_address (scatter_address),
     .scatter_data    (scatter_data),
-    .slot_loading    (slot_loading),
     .load_write      (load_write),
     .load_bank       (load_bank),
     .load_address    (load_address),
     .load_data       (beat_data),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .drain_data      (drain_data)
   );
 
   // INVERSE MEMORIES
@@ -199,7 +209,7 @@ module carlow_fri #(
 
   inverse_array u_inverses (
     .clk            (clk),
-    .rst_n          (rst_banks_n),
+    .rst_n          (rst_inverse_n),
     .scan_en        (scan_en),
     .load_write     (inverse_write),
     .load_slot      (packet_slot),
@@ -225,7 +235,7 @@ module carlow_fri #(
     .LANES (LANES)
   ) u_crossbar (
     .clk            (clk),
-    .rst_n          (rst_banks_n),
+    .rst_n          (rst_crossbar_n),
     .scan_en        (scan_en),
     .issue_valid    (issue_valid),
     .issue_slot     (issue_slot),
@@ -276,7 +286,7 @@ module carlow_fri #(
     .LANES (LANES)
   ) u_scatter (
     .clk           (clk),
-    .rst_n         (rst_banks_n),
+    .rst_n         (rst_scatter_n),
     .scan_en       (scan_en),
     .fold_valid    (fold_valid),
     .fold_data     (fold_data),
@@ -307,7 +317,7 @@ module carlow_fri #(
     .drain_read      (drain_read),
     .drain_bank      (drain_bank),
     .drain_address   (drain_address),
-    .read_data       (read_data),
+    .drain_data      (drain_data),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_last       (head_last),

@@ -18,7 +18,7 @@ module drain_engine
   output logic               drain_read,
   output logic [3:0]         drain_bank,
   output logic [7:0]         drain_address,
-  input  logic [15:0][127:0] read_data,
+  input  logic [1:0][127:0]  drain_data,
 
   // SKID BUFFER HEAD
   output logic               head_valid,
@@ -27,8 +27,10 @@ module drain_engine
   input  logic               head_pop
 );
 
-  // Five entries cover the loop from a read decision to the pop that frees its entry
-  localparam int DEPTH = 5;
+  // Seven entries cover the loop from a read decision to the pop that frees its entry: the row request
+  // register, the bank address register, the SRAM, the read data register, the row's drain select
+  // register, the skid entry and the pop
+  localparam int DEPTH = 7;
 
   // FINISH ORDER
   // Rounds that finish on one edge queue slot 0 first
@@ -128,57 +130,57 @@ module drain_engine
   end
 
   // READ PIPELINE
-  // Stages follow the bank address register, the SRAM read and the read data register
-  localparam int FIELDS = 12;
+  // Stages follow the row request register, the bank address register, the SRAM read, the read data
+  // register and the row's drain select register
+  localparam int STAGES = 5;
+  localparam int FIELDS = 9;
 
-  logic [2:0]             stage_valid;
-  logic [2:0][FIELDS-1:0] stage_fields;
-  logic [FIELDS-1:0]      issue_fields;
+  logic [STAGES-1:0]             stage_valid;
+  logic [STAGES-1:0][FIELDS-1:0] stage_fields;
+  logic [FIELDS-1:0]             issue_fields;
 
-  assign issue_fields = {issue_header, drain_done, slot, bank, round, output_log};
+  assign issue_fields = {issue_header, drain_done, slot, round, output_log};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      stage_valid <= 3'b000;
+      stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[1:0], issue_header | drain_read};
+      stage_valid <= {stage_valid[STAGES-2:0], issue_header | drain_read};
   end
 
-  // The last stage keeps no bank, which the select register below carries instead
   always_ff @(posedge clk) begin
     stage_fields[0] <= issue_fields;
-    stage_fields[1] <= stage_fields[0];
-    stage_fields[2] <= {stage_fields[1][FIELDS-1:FIELDS-3], 3'd0, stage_fields[1][5:0]};
+    for (int stage = 1; stage < STAGES; stage++)
+      stage_fields[stage] <= stage_fields[stage - 1];
   end
 
   // SKID BUFFER
-  // The bank select is decoded a stage early, so the read data pass a plain AND-OR into the buffer.
-  // It is held in one copy per word to keep each copy's load to 32 gates.
-  logic        fill_header;
-  logic        fill_last;
-  logic        fill_slot;
-  logic [1:0]  fill_round;
-  logic [3:0]  fill_output_log;
-  logic [3:0][15:0] fill_select;
-  logic [15:0] fill_count;
-  logic [127:0] fill_data;
-  logic [128:0] fill_entry;
+  // The row select is decoded a stage early, so the drain data pass a plain AND-OR into the buffer. It is
+  // held in one copy per word to keep each copy's load to 32 gates.
+  logic             fill_header;
+  logic             fill_last;
+  logic             fill_slot;
+  logic [1:0]       fill_round;
+  logic [3:0]       fill_output_log;
+  logic [3:0][1:0]  fill_select;
+  logic [15:0]      fill_count;
+  logic [127:0]     fill_data;
+  logic [128:0]     fill_entry;
 
-  assign {fill_header, fill_last, fill_slot} = stage_fields[2][FIELDS-1:FIELDS-3];
-  assign {fill_round, fill_output_log} = stage_fields[2][5:0];
+  assign {fill_header, fill_last, fill_slot, fill_round, fill_output_log} = stage_fields[STAGES-1];
   assign fill_count = 16'd1 << fill_output_log;
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++)
-      fill_select[word] <= stage_fields[1][FIELDS-1] ? 16'd0 : 16'd1 << stage_fields[1][FIELDS-3:FIELDS-6];
+      fill_select[word] <= stage_fields[STAGES-2][FIELDS-1] ? 2'd0 : 2'd1 << stage_fields[STAGES-2][FIELDS-3];
   end
 
   always_comb begin
     fill_data = '0;
     for (int word = 0; word < 4; word++) begin
-      for (int bank_index = 0; bank_index < 16; bank_index++) begin
-        if (fill_select[word][bank_index])
-          fill_data[32 * word +: 32] = fill_data[32 * word +: 32] | read_data[bank_index][32 * word +: 32];
+      for (int row = 0; row < 2; row++) begin
+        if (fill_select[word][row])
+          fill_data[32 * word +: 32] = fill_data[32 * word +: 32] | drain_data[row][32 * word +: 32];
       end
     end
   end
@@ -196,7 +198,7 @@ module drain_engine
   logic [2:0]              fill;
   logic                    push;
 
-  assign push = stage_valid[2];
+  assign push = stage_valid[STAGES-1];
   assign head_valid = fill != 3'd0;
 
   always_comb begin
@@ -244,5 +246,6 @@ module drain_engine
   end
 
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != 3'(DEPTH)) || head_pop);
 
 endmodule

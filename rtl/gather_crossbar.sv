@@ -34,12 +34,14 @@ module gather_crossbar #(
 );
 
   // CONTROL PIPELINE
-  // Stages follow the bank address register (edge t), the SRAM read (t+1) and the read data register (t+2)
+  // Stages follow the row request register (edge t-1), the bank address register (t), the SRAM read (t+1)
+  // and the read data register (t+2)
+  localparam int STAGES = 4;
   localparam int FIELDS = 30;
 
-  logic [2:0]             stage_valid;
-  logic [2:0][FIELDS-1:0] stage_fields;
-  logic [FIELDS-1:0]      issue_fields;
+  logic [STAGES-1:0]             stage_valid;
+  logic [STAGES-1:0][FIELDS-1:0] stage_fields;
+  logic [FIELDS-1:0]             issue_fields;
 
   // Destinations of the two results
   // Coset c of an output of n' elements goes to bank c / (n'/8) at address c mod (n'/8), or to bank c when n' < 8
@@ -58,12 +60,12 @@ module gather_crossbar #(
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      stage_valid <= 3'b000;
+      stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[1:0], issue_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], issue_valid};
   end
 
-  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic              stage_clk;
     logic              load;
     logic [FIELDS-1:0] fields_in;
@@ -97,18 +99,18 @@ module gather_crossbar #(
   logic [23:0] merge_tag;
   logic        merge_clk;
 
-  assign merge_lane = stage_fields[2][FIELDS-2:FIELDS-3];
-  assign {merge_arity8, merge_tag} = stage_fields[2][24:0];
+  assign merge_lane = stage_fields[STAGES-1][FIELDS-2:FIELDS-3];
+  assign {merge_arity8, merge_tag} = stage_fields[STAGES-1][24:0];
 
   // The challenge select is decoded a stage early, one copy per word, so the merge register sees a
   // plain AND-OR
   logic [1:0] select_round;
 
-  assign select_round = stage_fields[1][FIELDS-4:FIELDS-5];
+  assign select_round = stage_fields[STAGES-2][FIELDS-4:FIELDS-5];
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++)
-      beta_select[word] <= 6'd1 << (stage_fields[1][FIELDS-1] ? 3'd3 + {1'b0, select_round} : {1'b0, select_round});
+      beta_select[word] <= 6'd1 << (stage_fields[STAGES-2][FIELDS-1] ? 3'd3 + {1'b0, select_round} : {1'b0, select_round});
   end
 
   always_ff @(posedge clk) begin
@@ -116,13 +118,13 @@ module gather_crossbar #(
       if (!rst_n)
         gather_valid[lane] <= 1'b0;
       else
-        gather_valid[lane] <= stage_valid[2] & (merge_lane == 2'(lane));
+        gather_valid[lane] <= stage_valid[STAGES-1] & (merge_lane == 2'(lane));
     end
   end
 
   clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (stage_valid[2] | ~rst_n),
+    .enable      (stage_valid[STAGES-1] | ~rst_n),
     .test_enable (scan_en),
     .clk_gated   (merge_clk)
   );
@@ -132,7 +134,7 @@ module gather_crossbar #(
   logic [15:0] data_slot;
 
   always_ff @(posedge clk) begin
-    data_slot <= {16{stage_fields[1][FIELDS-1]}};
+    data_slot <= {16{stage_fields[STAGES-2][FIELDS-1]}};
   end
 
   always_ff @(posedge merge_clk) begin

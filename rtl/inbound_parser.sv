@@ -30,7 +30,6 @@ module inbound_parser
   output logic [127:0]     beat_data,
 
   // PAYLOAD WRITES
-  output logic [1:0]      slot_loading,
   output logic            load_write,
   output logic [3:0]      load_bank,
   output logic [7:0]      load_address,
@@ -342,7 +341,6 @@ module inbound_parser
     logic        config_clk;
 
     assign intake[slot] = state;
-    assign slot_loading[slot] = state == INTAKE_LOADING;
     assign slot_log_length[slot] = log_length;
     assign slot_rounds[slot] = rounds;
     assign slot_arity8[slot] = arity8;

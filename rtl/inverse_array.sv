@@ -33,6 +33,35 @@ module inverse_array
   assign gather_half = gather_arity8 & gather_address[0];
   assign gather_word = inverse_base(gather_round) | (gather_arity8 ? {2'b00, gather_address[7:2]} : {1'b0, gather_address[7:1]});
 
+  // REQUEST REGISTER
+  // A gather waits one edge here, as it does in the banks' row request register, so the inverse address
+  // register loads with the bank address registers
+  logic       request_read;
+  logic [1:0] request_memory;
+  logic       request_half;
+  logic [7:0] request_word;
+  logic       request_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_read <= 1'b0;
+    else
+      request_read <= gather_read;
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (gather_read | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_memory <= {gather_slot, gather_memory};
+    request_half <= gather_half;
+    request_word <= gather_word;
+  end
+
   // SELECT PIPELINE
   logic       select_valid;
   logic [1:0] select_memory;
@@ -46,14 +75,14 @@ module inverse_array
       select_valid <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
-      select_valid <= gather_read;
+      select_valid <= request_read;
       pending_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    select_memory <= {gather_slot, gather_memory};
-    select_half <= gather_half;
+    select_memory <= request_memory;
+    select_half <= request_half;
     pending_memory <= select_memory;
     pending_half <= select_half;
   end
@@ -71,7 +100,7 @@ module inverse_array
     logic [63:0] write_data;
     logic        write_clk;
 
-    assign read_next = gather_read & ({gather_slot, gather_memory} == 2'(memory));
+    assign read_next = request_read & (request_memory == 2'(memory));
     assign write_next = load_write & (load_slot == 1'(memory / 2));
 
     always_ff @(posedge clk) begin
@@ -85,7 +114,7 @@ module inverse_array
     end
 
     always_ff @(posedge clk) begin
-      address <= read_next ? gather_word : load_address;
+      address <= read_next ? request_word : load_address;
     end
 
     clock_gate u_write_gate (
