@@ -27,10 +27,10 @@ module drain_engine
   input  logic               head_pop
 );
 
-  // Seven entries cover the loop from a read decision to the pop that frees its entry: the row request
+  // Eight entries cover the loop from a read decision to the pop that frees its entry: the row request
   // register, the bank address register, the SRAM, the read data register, the row's drain select
-  // register, the skid entry and the pop
-  localparam int DEPTH = 7;
+  // register, the drain input register, the skid entry and the pop
+  localparam int DEPTH = 8;
 
   // FINISH ORDER
   // Rounds that finish on one edge queue slot 0 first
@@ -74,12 +74,12 @@ module drain_engine
   logic [2:0] bank;
   logic [7:0] address;
   logic [7:0] address_mask;
-  logic [2:0] reserved;
+  logic [3:0] reserved;
   logic       credit;
   logic       issue_header;
   logic       context_clk;
 
-  assign credit = reserved < 3'(DEPTH);
+  assign credit = reserved < 4'(DEPTH);
   assign issue_header = active & header_pending & credit;
   assign drain_read = active & ~header_pending & credit;
   assign drain_done = drain_read & (remaining == 10'd1);
@@ -131,8 +131,8 @@ module drain_engine
 
   // READ PIPELINE
   // Stages follow the row request register, the bank address register, the SRAM read, the read data
-  // register and the row's drain select register
-  localparam int STAGES = 5;
+  // register, the row's drain select register and the drain input register
+  localparam int STAGES = 6;
   localparam int FIELDS = 9;
 
   logic [STAGES-1:0]             stage_valid;
@@ -154,9 +154,10 @@ module drain_engine
       stage_fields[stage] <= stage_fields[stage - 1];
   end
 
-  // SKID BUFFER
-  // The row select is decoded a stage early, so the drain data pass a plain AND-OR into the buffer. It is
-  // held in one copy per word to keep each copy's load to 32 gates.
+  // DRAIN INPUT REGISTER
+  // The rows' select registers may sit anywhere between their banks and the merge column, so the word
+  // takes one more register before the skid buffer. The row select is decoded a stage early and held in
+  // one copy per word, which keeps each copy's load to 32 gates.
   logic             fill_header;
   logic             fill_last;
   logic             fill_slot;
@@ -165,6 +166,8 @@ module drain_engine
   logic [3:0][1:0]  fill_select;
   logic [15:0]      fill_count;
   logic [127:0]     fill_data;
+  logic [127:0]     input_data;
+  logic             input_clk;
   logic [128:0]     fill_entry;
 
   assign {fill_header, fill_last, fill_slot, fill_round, fill_output_log} = stage_fields[STAGES-1];
@@ -172,18 +175,31 @@ module drain_engine
 
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++)
-      fill_select[word] <= stage_fields[STAGES-2][FIELDS-1] ? 2'd0 : 2'd1 << stage_fields[STAGES-2][FIELDS-3];
+      fill_select[word] <= stage_fields[STAGES-3][FIELDS-1] ? 2'd0 : 2'd1 << stage_fields[STAGES-3][FIELDS-3];
   end
 
   always_comb begin
-    fill_data = '0;
+    input_data = '0;
     for (int word = 0; word < 4; word++) begin
       for (int row = 0; row < 2; row++) begin
         if (fill_select[word][row])
-          fill_data[32 * word +: 32] = fill_data[32 * word +: 32] | drain_data[row][32 * word +: 32];
+          input_data[32 * word +: 32] = input_data[32 * word +: 32] | drain_data[row][32 * word +: 32];
       end
     end
   end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (stage_valid[STAGES-2] | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    fill_data <= input_data;
+  end
+
+  // SKID BUFFER
 
   always_comb begin
     if (fill_header)
@@ -195,11 +211,11 @@ module drain_engine
   logic [DEPTH-1:0][128:0] entry;
   logic [2:0]              write_pointer;
   logic [2:0]              read_pointer;
-  logic [2:0]              fill;
+  logic [3:0]              fill;
   logic                    push;
 
   assign push = stage_valid[STAGES-1];
-  assign head_valid = fill != 3'd0;
+  assign head_valid = fill != 4'd0;
 
   always_comb begin
     {head_last, head_data} = '0;
@@ -213,15 +229,15 @@ module drain_engine
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      fill <= 3'd0;
-      reserved <= 3'd0;
+      fill <= 4'd0;
+      reserved <= 4'd0;
     end else begin
       if (push)
         write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       if (head_pop)
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-      fill <= fill + 3'(push) - 3'(head_pop);
-      reserved <= reserved + 3'(issue_header | drain_read) - 3'(head_pop);
+      fill <= fill + 4'(push) - 4'(head_pop);
+      reserved <= reserved + 4'(issue_header | drain_read) - 4'(head_pop);
     end
   end
 
@@ -246,6 +262,6 @@ module drain_engine
   end
 
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != 3'(DEPTH)) || head_pop);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != 4'(DEPTH)) || head_pop);
 
 endmodule
