@@ -18,15 +18,28 @@ source flow/$level/setup.tcl
 
 # KIT, MACROS AND HARDENED BLOCKS
 # A hardened block brings its abstract and its timing view of the corner
-# from its own level's build folder.
-proc read_views {{corner SS}} {
+# from its own level's build folder. With more than one corner the session
+# gets a timing corner each, named in lower case (ss, ff).
+proc read_views {{corners SS}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }
   foreach macro $::macros { read_lef [macro_lef $macro] }
   foreach block $::blocks { read_lef [file dirname $::build_dir]/$block/views/$block.lef }
-  foreach lib [kit_libs $corner] { read_liberty $lib }
-  foreach macro $::macros { read_liberty [macro_lib $macro] }
-  foreach block $::blocks { read_liberty [block_lib $block $corner] }
+  set split [expr {[llength $corners] > 1}]
+  set ::corners [expr {$split ? [string tolower $corners] : {}}]
+  if {$split} { define_corners {*}$::corners }
+  foreach corner $corners {
+    set libs [kit_libs $corner]
+    foreach macro $::macros { lappend libs [macro_lib $macro] }
+    foreach block $::blocks { lappend libs [block_lib $block $corner] }
+    foreach lib $libs {
+      if {$split} {
+        read_liberty -corner [string tolower $corner] $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
 }
 
 proc block_lib {block corner} {
@@ -34,11 +47,17 @@ proc block_lib {block corner} {
 }
 
 # CONSTRAINTS AND WIRES
-# The flow times mission mode at the slow corner.
+# The flow times mission mode. Once the tree is built, the constraints are
+# read with clock_tree_built set, so the port budgets count from the mean
+# clock arrival and the clocks are propagated.
+set clock_tree_built 0
+
 proc read_constraints {} {
   set ::env(SDC_MODE) func
   read_sdc constraints/$::level.sdc
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $::rc_file
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use
 }
 
@@ -54,9 +73,11 @@ proc open_netlist {} {
   read_constraints
 }
 
-proc open_stage {stage} {
-  read_views
+# Every stage after placement reads a database with a clock tree.
+proc open_stage {stage {corners SS}} {
+  read_views $corners
   read_db $::build_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage ni {floorplan place}}]
   read_constraints
   set_layers
 }
@@ -118,8 +139,47 @@ proc report_timing_summary {stage} {
   report_worst_slack -max -digits 1 > $dir/${stage}_slack.rpt
   report_worst_slack -min -digits 1 >> $dir/${stage}_slack.rpt
   report_tns -digits 1 >> $dir/${stage}_slack.rpt
+  set handle [open $dir/${stage}_slack.rpt a]
+  foreach corner $::corners {
+    foreach side {max min} {
+      puts $handle [format "worst slack %s %s %.1f" $side $corner [corner_slack $corner $side]]
+    }
+  }
+  close $handle
   report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} -digits 1 > $dir/${stage}_paths.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/${stage}_hold_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_drv.rpt
   puts "[file tail $::build_dir] $stage: [string trim [read [open $dir/${stage}_slack.rpt]]]"
+}
+
+# Worst slack of one corner, from the slack summary of report_checks.
+proc corner_slack {corner side} {
+  with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+  if {![regexp -line {^\S+\s+(-?[0-9.]+)\s*$} $text -> slack]} { error "no $side slack at corner $corner" }
+  return $slack
+}
+
+# Skew and latency of the propagated clocks, for each corner.
+proc report_clock_tree {stage} {
+  set file $::report_dir/${stage}_clock.rpt
+  set scenes [expr {[llength $::corners] ? $::corners : [list {}]}]
+  set handle [open $file w]
+  foreach corner $scenes {
+    set options [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    puts $handle "corner $corner"
+    foreach command {{report_clock_skew -setup} {report_clock_skew -hold} report_clock_latency} {
+      with_output_to_variable text [concat $command $options -digits 1]
+      puts $handle $text
+    }
+  }
+  close $handle
+}
+
+# Wire length by layer, and the markers that detailed routing left.
+proc report_routing {stage} {
+  set file $::report_dir/${stage}_wire.rpt
+  with_output_to_variable text {report_wire_length -summary}
+  set handle [open $file w]
+  puts $handle $text
+  close $handle
 }

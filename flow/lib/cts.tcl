@@ -1,7 +1,7 @@
-# Clock tree stage.
+# Clock tree stage, repaired at the slow and fast corners together.
 source flow/lib/common.tcl
 
-open_stage place
+open_stage place {SS FF}
 source flow/$level/cts.tcl
 check_placement -verbose
 
@@ -9,3 +9,4 @@ save_stage cts
 report_stage cts
 estimate_parasitics -placement
 report_timing_summary cts
+report_clock_tree cts

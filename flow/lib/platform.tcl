@@ -12,7 +12,15 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Each threshold voltage has its own implant, so a gap next to an SLVT
+# cell takes an SLVT filler.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # LIBERTY BY CORNER
 # LVT comes first so that it gives the flops and clock buffers, SLVT second.
@@ -67,3 +75,8 @@ set scan_swap {
 set rc_file $platform_dir/setRC.tcl
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# The platform's clock wire value (51 ohm/um) is that of the lower layers.
+# Clock trees are estimated on M5 instead (19 ohm/um), where their long
+# wires are routed.
+set clock_wire_layer M5
