@@ -29,9 +29,8 @@ module carlow_fri #(
 );
 
   // RESET
-  // Each unit takes one register stage after the synchronizer, and in_ready opens only once all have left
-  // reset. The bank side has one register per bank, per row and per block, so that no reset register
-  // reaches across the die.
+  // Each unit takes one register stage after the synchronizer. The bank side has one register per bank,
+  // per row and per block, so that no reset register reaches across the die.
   logic             rst_sync_n;
   logic             rst_parser_n;
   logic             rst_sequencer_n;
@@ -62,7 +61,9 @@ module carlow_fri #(
     rst_lane_n <= {LANES{rst_sync_n}};
   end
 
-  assign units_ready = rst_parser_n & rst_sequencer_n & (&rst_bank_n) & (&rst_row_n) & rst_inverse_n & rst_crossbar_n & rst_scatter_n & rst_drain_n & (&rst_lane_n);
+  // in_ready opens only once the units have left reset. Every unit register loads rst_sync_n on the same
+  // edge, so the parser's own copy, which sits beside in_ready, stands for all of them.
+  assign units_ready = rst_parser_n;
 
   // INBOUND PARSER
   logic             challenge_write;

@@ -225,6 +225,20 @@ module drain_engine
     end
   end
 
+  // head_pop follows out_ready within the cycle, and the credit bit starts the read decision, so each
+  // count is formed one up and one down from the register alone and the late signals only pick
+  logic [3:0] fill_up;
+  logic [3:0] fill_down;
+  logic [3:0] reserved_up;
+  logic [3:0] reserved_down;
+  logic       reserve;
+
+  assign fill_up = fill + 4'd1;
+  assign fill_down = fill - 4'd1;
+  assign reserved_up = reserved + 4'd1;
+  assign reserved_down = reserved - 4'd1;
+  assign reserve = issue_header | drain_read;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -236,8 +250,14 @@ module drain_engine
         write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       if (head_pop)
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-      fill <= fill + 4'(push) - 4'(head_pop);
-      reserved <= reserved + 4'(issue_header | drain_read) - 4'(head_pop);
+      if (push & ~head_pop)
+        fill <= fill_up;
+      else if (head_pop & ~push)
+        fill <= fill_down;
+      if (reserve & ~head_pop)
+        reserved <= reserved_up;
+      else if (head_pop & ~reserve)
+        reserved <= reserved_down;
     end
   end
 
