@@ -772,8 +772,12 @@ module carlow_fri_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // reset at the minimum length from power-up
+    // The block's registers hold power-up values until this reset has reached
+    // them, so its own assertions are judged only from then on.
+    $assertoff;
     @(negedge clk);
     await_release();
+    $asserton;
 
     if (test_name == "workload")
       run_workload();
