@@ -89,10 +89,39 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call pnr_run,$*,cts,$(@D)) > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 
+# Routing reads the clock tree stage, or an ECO made on it.
+ROUTE_STAGE ?= cts
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/$(ROUTE_STAGE).odb FORCE
+	$(call stamp,$(BUILD)/$*/$(ROUTE_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/route.tcl $(call level_files,$*,route),$(ROUTE_STAGE))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	ROUTE_STAGE=$(ROUTE_STAGE) $(call pnr_run,$*,route,$(@D)) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@cat $(@D)/reports/route_slack.rpt
+
+# FINAL LAYOUT
+# The routed DEF merged with the kit's drawn cells and, at the top, the
+# hardened blocks' own GDS, and a picture of the layout for the documents.
+# The kit's SRAM models ship without a layout, so their cells may stay empty.
+kit = $(shell echo 'source flow/lib/platform.tcl; puts [set $(1)]' | tclsh)
+layout_lefs = $(call kit,tech_lef) $(call kit,cell_lefs) $(foreach macro,$($(1)_MACROS),$(call kit,lef_dir)/$(macro).lef) \
+	$(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/views/$(block).lef)
+layout_gds = $(call kit,cell_gds) $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/route.odb flow/lib/merge_gds.py $$(foreach block,$$($$*_BLACKBOXES),$$(BUILD)/$$(block)/final.gds)
+	klayout -zz -r flow/lib/merge_gds.py -rd design=$* -rd def_file=$(@D)/route.def -rd out=$@ \
+	  -rd technology=$(call kit,layer_map) -rd lefs="$(call layout_lefs,$*)" -rd gds_files="$(call layout_gds,$*)" \
+	  -rd allow_empty="$($*_MACROS)" > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@tail -1 $(@D)/final.log
+
+doc/images/%.png: $(BUILD)/%/route.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/route.def IMAGE=$@ \
+	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
 # BLOCK VIEWS
-# A hardened level's abstract and timing views, from its latest layout
-# stage. Until the lane has a clock tree they come from placement.
-VIEW_STAGE ?= place
+# A hardened level's abstract and timing views, from its routed layout.
+VIEW_STAGE ?= route
 CORNERS := SS TT FF
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
@@ -111,13 +140,15 @@ block_files_carlow_fri := $(BUILD)/fold_lane/views/fold_lane.lef $(foreach corne
 
 # ============================================================ TARGETS BY LEVEL
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) eco-$(1) views-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) eco-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1) early-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 views-$(1): $(BUILD)/$(1)/views.log
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.gds doc/images/$(1).png
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) DEF=$(BUILD)/$(1)/place.def BUILD_DIR=$(BUILD)/$(1) \
@@ -138,6 +169,7 @@ help:
 	@echo "synth-LEVEL, synth                synthesis of one level or of both"
 	@echo "floorplan-LEVEL, place-LEVEL      layout stages, with the stages before them"
 	@echo "cts-LEVEL, eco-LEVEL, views-LEVEL clock tree, ECO, block abstract and timing views"
+	@echo "route-LEVEL, final-LEVEL          routing and fill, merged GDS and layout picture"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
 	@echo "ci-flow                           both levels through placement, then both checks"

@@ -175,11 +175,43 @@ proc report_clock_tree {stage} {
   close $handle
 }
 
-# Wire length by layer, and the markers that detailed routing left.
+# Wire length by layer, and the markers that detailed routing left in its
+# report. A missing report fails the stage.
 proc report_routing {stage} {
-  set file $::report_dir/${stage}_wire.rpt
+  set drc $::report_dir/${stage}_drc.rpt
+  if {![file exists $drc]} { error "$stage: detailed routing wrote no report $drc" }
+  set handle [open $drc]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
   with_output_to_variable text {report_wire_length -summary}
-  set handle [open $file w]
+  set handle [open $::report_dir/${stage}_wire.rpt w]
+  puts $handle "router_violations $markers"
   puts $handle $text
   close $handle
+  puts "[file tail $::build_dir] $stage: $markers routing violations"
+}
+
+# PARASITICS
+# Routed stages are timed on extracted wires, earlier ones on estimates.
+# The extraction reaches the timer through the stage's SPEF, which is
+# written once after the stage and kept as a hand-off view.
+proc set_parasitics {stage} {
+  if {![routed]} {
+    estimate_parasitics -placement
+    return
+  }
+  set spef $::build_dir/$stage.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::build_dir/$stage.odb]} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+  }
+  read_spef $spef
+}
+
+proc routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { return 1 }
+  }
+  return 0
 }

@@ -22,6 +22,12 @@ foreach vt {L SL} {
   }
 }
 
+# Drawn cells and the layer map for the GDS merge.
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map $platform_dir/KLayout/asap7.lyt
+
 # LIBERTY BY CORNER
 # LVT comes first so that it gives the flops and clock buffers, SLVT second.
 # RVT is left out, so no flop is ever RVT.

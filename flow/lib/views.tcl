@@ -8,11 +8,8 @@ set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
 set ::env(SDC_DRIVERS) 0
 
-read_views $corner
-read_db $build_dir/$stage.odb
-read_constraints
-set_layers
-estimate_parasitics -placement
+open_stage $stage $corner
+set_parasitics $stage
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner [block_lib $design $corner]
