@@ -44,7 +44,7 @@ endef
 
 sources_of = $($(1)_FILES) $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell grep -v '^\s*\(#\|//\|$$\)' $(list) 2>/dev/null))
 
-FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl
 
 # ============================================================ SYNTHESIS
 $(BUILD)/%/synth.stamp: FORCE

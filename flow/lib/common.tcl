@@ -3,6 +3,7 @@
 
 source flow/lib/platform.tcl
 source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -90,13 +91,15 @@ proc save_stage {stage} {
 }
 
 # AREA
-# Standard cells, macros (kit SRAMs) and hardened blocks, in um2.
+# Standard cells, macros (kit SRAMs) and hardened blocks, in um2. Fill
+# and decap cells are left out.
 proc cell_area {{kind cells}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
       set group [expr {$name in $::blocks ? "blocks" : "macros"}]
     } else {
