@@ -306,6 +306,10 @@ def simulate(stream):
             slot = block['slots'][slot_index]
             if slot['state'] == 'ACTIVE' and count >= slot['final_packet']:
                 free_slot(slot)
+        elif kind == 'done':
+            slot_index, count = item[1], item[2]
+            if count > len(block['packets'][slot_index]):
+                raise StimulusError(f"slot {slot_index} cannot have made {count} packets here")
         elif kind in ('status', 'end'):
             block['status'].append(block['error'])
             if kind == 'end':

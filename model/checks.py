@@ -303,6 +303,19 @@ def check_timing_guard(corrupt=False):
         raise CheckFailed(str(error))
 
 
+def check_done_guard(corrupt=False):
+    """A packet count that the slot cannot have reached must be refused as a stimulus."""
+    case = generate.new_case(9)
+    piece = generate.new_slice(case['random'], 0, 5, [4])
+    generate.load(case, piece)
+    generate.wait_final(case, piece)
+    generate.done(case, 0, 2 if corrupt else 1)
+    try:
+        generate.finish(case, 'check')
+    except StimulusError as error:
+        raise CheckFailed(str(error))
+
+
 # RUNNER
 
 def main():
@@ -326,6 +339,7 @@ def main():
         ('packet model', check_packet_model, lambda: check_packet_model(corrupt=True)),
         ('outcome tags', check_outcome_tags, lambda: check_outcome_tags(corrupt=True)),
         ('timing guard', check_timing_guard, lambda: check_timing_guard(corrupt=True)),
+        ('packet count guard', check_done_guard, lambda: check_done_guard(corrupt=True)),
     ]
 
     passed = 0

@@ -12,6 +12,7 @@ OP_BEAT = 0x00
 OP_IDLE = 0x01
 OP_WAIT = 0x02
 OP_STATUS = 0x03
+OP_DONE = 0x04
 OP_END = 0xFF
 
 
@@ -31,6 +32,11 @@ def wait(case, slot, count):
 
 def status(case):
     case['stream'].append(('status',))
+
+
+def done(case, slot, count):
+    """The bench checks here that exactly count packets of slot have left."""
+    case['stream'].append(('done', slot, count))
 
 
 def send(case, beats, expect='accept', gap=None):
@@ -204,6 +210,8 @@ def finish(case, name):
             stimulus.append(line(OP_WAIT, item[1], item[2]))
         elif kind == 'status':
             stimulus.append(line(OP_STATUS, next(statuses), 0))
+        elif kind == 'done':
+            stimulus.append(line(OP_DONE, item[1], item[2]))
         elif kind == 'end':
             stimulus.append(line(OP_END, next(statuses), 0))
 
@@ -222,10 +230,15 @@ def case_workload(name, arity, seed):
     rng = case['random']
     pieces = [new_slice(rng, slot, 11, [arity] * 3) for slot in (0, 1, 0)]
 
+    # The slice loaded first keeps the lanes, so all its rounds leave before the first round
+    # of the slice loaded while it folds
     load(case, pieces[0])
     load(case, pieces[1])
     wait_final(case, pieces[0])
+    done(case, 1, 0)
     load(case, pieces[2])
+    wait_final(case, pieces[1])
+    done(case, 0, pieces[0]['rounds'])
     return finish(case, name)
 
 

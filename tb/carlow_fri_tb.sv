@@ -17,6 +17,7 @@ module carlow_fri_tb;
   localparam logic [7:0] OP_IDLE = 8'h01;
   localparam logic [7:0] OP_WAIT = 8'h02;
   localparam logic [7:0] OP_STATUS = 8'h03;
+  localparam logic [7:0] OP_DONE = 8'h04;      // packets one slot has finished so far
   localparam logic [7:0] OP_END = 8'hFF;
   localparam logic [143:0] EMPTY_LINE = {8'hEE, 136'h0};
 
@@ -512,6 +513,10 @@ module carlow_fri_tb;
         idle_cycles(8);
         if (!case_aborted && check_status && status_error !== line[128])
           fail($sformatf("status_error is %b at stimulus line %0d, expected %b", status_error, line_number + 1, line[128]));
+      end else if (op === OP_DONE) begin
+        if (packets_done[int'(line[128])] != int'(line[31:0]))
+          fail($sformatf("slot %0d has finished %0d packets at stimulus line %0d, expected %0d",
+                         int'(line[128]), packets_done[int'(line[128])], line_number + 1, int'(line[31:0])));
       end else if (op === OP_END) begin
         wait_drained();
         idle_cycles(QUIET_CYCLES);
