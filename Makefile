@@ -172,15 +172,16 @@ help:
 	@echo "route-LEVEL, final-LEVEL          routing and fill, merged GDS and layout picture"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
-	@echo "ci-flow                           both levels through placement, then both checks"
+	@echo "ci-flow                           the lane through routing, the top through placement, then both checks"
 	@echo "ci                                sign-off lock, design and bench at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
-# Full size through placement at every level, then the early sign-off run
-# and the floorplan check on each placed design.
-ci-flow: place-fold_lane early-fold_lane check-floorplan-fold_lane \
+# Full size at every level, the lane through detailed routing and the top
+# through placement, then the early sign-off run and the floorplan check on
+# each placed design.
+ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
 	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri
 
 ci-signoff:
