@@ -167,6 +167,18 @@ foreach lane $lanes {
   incr index
 }
 
+# MERGE COLUMN MOUTH
+# Slot 1's gather bus turns from the strip into the foot of each merge
+# column, where global routing is fullest. A soft blockage over the strip
+# there keeps the placer's cells, and their pin access, out of the turn.
+set column_east [expr {$core_notch_x - $lane_channel - $lane_width}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set column_west [expr {$column_east - $merge_column}]
+  create_blockage -soft -region [list [expr {$column_west - $lane_channel}] [expr {$slot1_y + $bank_height}] \
+    [expr {$column_east + $lane_channel}] $lane_y]
+  set column_east [expr {$column_west - 2 * $lane_width - $pair_gap}]
+}
+
 # ROWS AND TAPS
 # The halo keeps 14 um of rows in a bank channel. Row pieces under 8 um, in
 # the gaps around the lanes, are dropped.
