@@ -33,9 +33,8 @@ module bank_array (
 );
 
   // ROW REQUEST REGISTERS
-  // Every bank request passes one register near its row, so the sources need not reach across the die
-  // to the banks in one cycle. All four sources take the same stage, so their order at the banks is their
-  // order at the source, and the gather still takes four edges from the bank address register.
+  // Every bank request passes one register near its row. Gathers, drain reads, fold writes and loads all
+  // take this edge, so their order at the banks is their order at the source.
   logic [1:0]        row_valid;
   logic [1:0]        row_all;
   logic [1:0]        row_write;

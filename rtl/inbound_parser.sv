@@ -433,4 +433,7 @@ module inbound_parser
       drop_pulse <= drop_free;
   end
 
+  // DATA beats reach the banks only while their slot is LOADING
+  load_steered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_write |-> (intake[body_slot] == INTAKE_LOADING));
+
 endmodule
