@@ -1,5 +1,7 @@
 // Slice banks of both slots with their row request, address, write, read data and drain select registers.
-module bank_array (
+module bank_array
+  import carlow_pkg::*;
+(
   input  logic              clk,
   input  logic [1:0]        rst_row_n,        // row request and drain select registers, per slot
   input  logic [15:0]       rst_bank_n,       // bank-side registers, per bank
@@ -33,8 +35,9 @@ module bank_array (
 );
 
   // ROW REQUEST REGISTERS
-  // Every bank request passes one register near its row. Gathers, drain reads, fold writes and loads all
-  // take this edge, so their order at the banks is their order at the source.
+  // Every bank request passes REQUEST_STAGES registers on its way to the row, the last one near the row.
+  // Gathers, drain reads, fold writes and loads all take these edges, so their order at the banks is their
+  // order at the source.
   logic [1:0]        row_valid;
   logic [1:0]        row_all;
   logic [1:0]        row_write;
@@ -48,17 +51,21 @@ module bank_array (
     logic         drain_here;
     logic         scatter_here;
     logic         load_here;
-    logic         request;
     logic [2:0]   bank;
     logic [7:0]   address;
-    logic         request_clk;
-    logic         data_clk;
+
+    logic [REQUEST_STAGES-1:0]        valid;
+    logic [REQUEST_STAGES-1:0]        all;
+    logic [REQUEST_STAGES-1:0]        write;
+    logic [REQUEST_STAGES-1:0]        drain;
+    logic [REQUEST_STAGES-1:0][2:0]   stage_bank;
+    logic [REQUEST_STAGES-1:0][7:0]   stage_address;
+    logic [REQUEST_STAGES-1:0][127:0] stage_data;
 
     assign gather_here = gather_read & (gather_slot == 1'(slot));
     assign drain_here = drain_read & (drain_bank[3] == 1'(slot));
     assign scatter_here = scatter_write & (scatter_bank[3] == 1'(slot));
     assign load_here = load_write & (load_bank[3] == 1'(slot));
-    assign request = gather_here | drain_here | scatter_here | load_here;
 
     // A slot is loading, folding or draining, and a gather and a write of one slot never meet, so a row
     // takes at most one request a cycle
@@ -78,42 +85,80 @@ module bank_array (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_row_n[slot]) begin
-        row_valid[slot] <= 1'b0;
-        row_all[slot] <= 1'b0;
-        row_write[slot] <= 1'b0;
-        row_drain[slot] <= 1'b0;
-      end else begin
-        row_valid[slot] <= request;
-        row_all[slot] <= gather_here;
-        row_write[slot] <= scatter_here | load_here;
-        row_drain[slot] <= drain_here;
+    for (genvar stage = 0; stage < REQUEST_STAGES; stage++) begin : g_stage
+      logic         valid_in;
+      logic         all_in;
+      logic         write_in;
+      logic         drain_in;
+      logic [2:0]   bank_in;
+      logic [7:0]   address_in;
+      logic [127:0] data_in;
+      logic         request_clk;
+      logic         data_clk;
+
+      if (stage == 0) begin : g_first
+        assign valid_in = gather_here | drain_here | scatter_here | load_here;
+        assign all_in = gather_here;
+        assign write_in = scatter_here | load_here;
+        assign drain_in = drain_here;
+        assign bank_in = bank;
+        assign address_in = address;
+        assign data_in = scatter_here ? scatter_data : load_data;
+      end else begin : g_next
+        assign valid_in = valid[stage - 1];
+        assign all_in = all[stage - 1];
+        assign write_in = write[stage - 1];
+        assign drain_in = drain[stage - 1];
+        assign bank_in = stage_bank[stage - 1];
+        assign address_in = stage_address[stage - 1];
+        assign data_in = stage_data[stage - 1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_row_n[slot]) begin
+          valid[stage] <= 1'b0;
+          all[stage] <= 1'b0;
+          write[stage] <= 1'b0;
+          drain[stage] <= 1'b0;
+        end else begin
+          valid[stage] <= valid_in;
+          all[stage] <= all_in;
+          write[stage] <= write_in;
+          drain[stage] <= drain_in;
+        end
+      end
+
+      clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (valid_in | ~rst_row_n[slot]),
+        .test_enable (scan_en),
+        .clk_gated   (request_clk)
+      );
+
+      always_ff @(posedge request_clk) begin
+        stage_bank[stage] <= bank_in;
+        stage_address[stage] <= address_in;
+      end
+
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (write_in | ~rst_row_n[slot]),
+        .test_enable (scan_en),
+        .clk_gated   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        stage_data[stage] <= data_in;
       end
     end
 
-    clock_gate u_request_gate (
-      .clk         (clk),
-      .enable      (request | ~rst_row_n[slot]),
-      .test_enable (scan_en),
-      .clk_gated   (request_clk)
-    );
-
-    always_ff @(posedge request_clk) begin
-      row_bank[slot] <= bank;
-      row_address[slot] <= address;
-    end
-
-    clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (scatter_here | load_here | ~rst_row_n[slot]),
-      .test_enable (scan_en),
-      .clk_gated   (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      row_data[slot] <= scatter_here ? scatter_data : load_data;
-    end
+    assign row_valid[slot] = valid[REQUEST_STAGES-1];
+    assign row_all[slot] = all[REQUEST_STAGES-1];
+    assign row_write[slot] = write[REQUEST_STAGES-1];
+    assign row_drain[slot] = drain[REQUEST_STAGES-1];
+    assign row_bank[slot] = stage_bank[REQUEST_STAGES-1];
+    assign row_address[slot] = stage_address[REQUEST_STAGES-1];
+    assign row_data[slot] = stage_data[REQUEST_STAGES-1];
 
     single_source: assert property (@(posedge clk) disable iff (rst_row_n[slot] !== 1'b1) $onehot0({gather_here, drain_here, scatter_here, load_here}));
   end
@@ -200,6 +245,7 @@ module bank_array (
     logic [1:0][2:0] bank;
     logic [3:0][7:0] select;
     logic [127:0]    selected;
+    logic [127:0]    row_word;
     logic            select_clk;
 
     always_ff @(posedge clk) begin
@@ -234,8 +280,10 @@ module bank_array (
     );
 
     always_ff @(posedge select_clk) begin
-      drain_data[slot] <= selected;
+      row_word <= selected;
     end
+
+    assign drain_data[slot] = row_word;
   end
 
 endmodule

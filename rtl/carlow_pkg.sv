@@ -8,6 +8,11 @@ package carlow_pkg;
   localparam logic [3:0] TYPE_DATA = 4'd4;
   localparam logic [3:0] TYPE_RESULT = 4'd5;
 
+  // BANK REQUEST STAGES
+  // Registers between a bank request's source and the bank address register, the same for gathers, drain
+  // reads, fold writes and loads
+  localparam int REQUEST_STAGES = 2;
+
   // SLOT STATES
   // The parser holds a slot up to the end of its DATA packet, the sequencer from then until the drain
   // of its last round

@@ -27,10 +27,16 @@ module drain_engine
   input  logic               head_pop
 );
 
-  // Eight entries cover the loop from a read decision to the pop that frees its entry: the row request
-  // register, the bank address register, the SRAM, the read data register, the row's drain select
-  // register, the drain input register, the skid entry and the pop
-  localparam int DEPTH = 8;
+  // READ PIPELINE STAGES
+  // The row request registers, the bank address register, the SRAM read, the read data register, the
+  // row's drain select register and the drain input register
+  localparam int STAGES = REQUEST_STAGES + 5;
+
+  // The entries cover the loop from a read decision to the pop that frees its entry, which is the read
+  // pipeline, the skid entry and the pop
+  localparam int DEPTH = STAGES + 2;
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int COUNT = $clog2(DEPTH + 1);
 
   // FINISH ORDER
   // Rounds that finish on one edge queue slot 0 first
@@ -74,12 +80,12 @@ module drain_engine
   logic [2:0] bank;
   logic [7:0] address;
   logic [7:0] address_mask;
-  logic [3:0] reserved;
+  logic [COUNT-1:0] reserved;
   logic       credit;
   logic       issue_header;
   logic       context_clk;
 
-  assign credit = reserved < 4'(DEPTH);
+  assign credit = reserved < COUNT'(DEPTH);
   assign issue_header = active & header_pending & credit;
   assign drain_read = active & ~header_pending & credit;
   assign drain_done = drain_read & (remaining == 10'd1);
@@ -130,9 +136,6 @@ module drain_engine
   end
 
   // READ PIPELINE
-  // Stages follow the row request register, the bank address register, the SRAM read, the read data
-  // register, the row's drain select register and the drain input register
-  localparam int STAGES = 6;
   localparam int FIELDS = 9;
 
   logic [STAGES-1:0]             stage_valid;
@@ -209,47 +212,47 @@ module drain_engine
   end
 
   logic [DEPTH-1:0][128:0] entry;
-  logic [2:0]              write_pointer;
-  logic [2:0]              read_pointer;
-  logic [3:0]              fill;
+  logic [POINTER-1:0]      write_pointer;
+  logic [POINTER-1:0]      read_pointer;
+  logic [COUNT-1:0]        fill;
   logic                    push;
 
   assign push = stage_valid[STAGES-1];
-  assign head_valid = fill != 4'd0;
+  assign head_valid = fill != '0;
 
   always_comb begin
     {head_last, head_data} = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      if (read_pointer == 3'(index))
+      if (read_pointer == POINTER'(index))
         {head_last, head_data} = entry[index];
     end
   end
 
   // head_pop follows out_ready within the cycle, and the credit bit starts the read decision, so each
   // count is formed one up and one down from the register alone and the late signals only pick
-  logic [3:0] fill_up;
-  logic [3:0] fill_down;
-  logic [3:0] reserved_up;
-  logic [3:0] reserved_down;
+  logic [COUNT-1:0] fill_up;
+  logic [COUNT-1:0] fill_down;
+  logic [COUNT-1:0] reserved_up;
+  logic [COUNT-1:0] reserved_down;
   logic       reserve;
 
-  assign fill_up = fill + 4'd1;
-  assign fill_down = fill - 4'd1;
-  assign reserved_up = reserved + 4'd1;
-  assign reserved_down = reserved - 4'd1;
+  assign fill_up = fill + 1'b1;
+  assign fill_down = fill - 1'b1;
+  assign reserved_up = reserved + 1'b1;
+  assign reserved_down = reserved - 1'b1;
   assign reserve = issue_header | drain_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      fill <= 4'd0;
-      reserved <= 4'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fill <= '0;
+      reserved <= '0;
     end else begin
       if (push)
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (head_pop)
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       if (push & ~head_pop)
         fill <= fill_up;
       else if (head_pop & ~push)
@@ -266,7 +269,7 @@ module drain_engine
     logic         entry_clk;
     logic         load;
 
-    assign load = push & (write_pointer == 3'(index));
+    assign load = push & (write_pointer == POINTER'(index));
     assign entry[index] = value;
 
     clock_gate u_gate (
@@ -282,6 +285,6 @@ module drain_engine
   end
 
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != 4'(DEPTH)) || head_pop);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (fill != COUNT'(DEPTH)) || head_pop);
 
 endmodule

@@ -1,5 +1,7 @@
 // Gather control pipeline and the merge register shared by all lanes.
-module gather_crossbar #(
+module gather_crossbar
+  import carlow_pkg::*;
+#(
   parameter int LANES = 3
 ) (
   input  logic               clk,
@@ -34,9 +36,9 @@ module gather_crossbar #(
 );
 
   // CONTROL PIPELINE
-  // Stages follow the row request register (edge t-1), the bank address register (t), the SRAM read (t+1)
-  // and the read data register (t+2)
-  localparam int STAGES = 4;
+  // Stages follow the row request registers (edges before t), the bank address register (t), the SRAM
+  // read (t+1) and the read data register (t+2)
+  localparam int STAGES = REQUEST_STAGES + 3;
   localparam int FIELDS = 30;
 
   logic [STAGES-1:0]             stage_valid;

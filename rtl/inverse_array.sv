@@ -33,34 +33,63 @@ module inverse_array
   assign gather_half = gather_arity8 & gather_address[0];
   assign gather_word = inverse_base(gather_round) | (gather_arity8 ? {2'b00, gather_address[7:2]} : {1'b0, gather_address[7:1]});
 
-  // REQUEST REGISTER
-  // A gather waits one edge here, as it does in the banks' row request register, so the inverse address
-  // register loads with the bank address registers
+  // REQUEST REGISTERS
+  // A gather waits here as long as in the banks' row request registers, so the inverse address register
+  // loads with the bank address registers
+  logic [REQUEST_STAGES-1:0]      request_valid;
+  logic [REQUEST_STAGES-1:0][1:0] request_memories;
+  logic [REQUEST_STAGES-1:0]      request_halves;
+  logic [REQUEST_STAGES-1:0][7:0] request_words;
+
+  for (genvar stage = 0; stage < REQUEST_STAGES; stage++) begin : g_request
+    logic       valid_in;
+    logic [1:0] memory_in;
+    logic       half_in;
+    logic [7:0] word_in;
+    logic       request_clk;
+
+    if (stage == 0) begin : g_first
+      assign valid_in = gather_read;
+      assign memory_in = {gather_slot, gather_memory};
+      assign half_in = gather_half;
+      assign word_in = gather_word;
+    end else begin : g_next
+      assign valid_in = request_valid[stage - 1];
+      assign memory_in = request_memories[stage - 1];
+      assign half_in = request_halves[stage - 1];
+      assign word_in = request_words[stage - 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        request_valid[stage] <= 1'b0;
+      else
+        request_valid[stage] <= valid_in;
+    end
+
+    clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (valid_in | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_memories[stage] <= memory_in;
+      request_halves[stage] <= half_in;
+      request_words[stage] <= word_in;
+    end
+  end
+
   logic       request_read;
   logic [1:0] request_memory;
   logic       request_half;
   logic [7:0] request_word;
-  logic       request_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      request_read <= 1'b0;
-    else
-      request_read <= gather_read;
-  end
-
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (gather_read | ~rst_n),
-    .test_enable (scan_en),
-    .clk_gated   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    request_memory <= {gather_slot, gather_memory};
-    request_half <= gather_half;
-    request_word <= gather_word;
-  end
+  assign request_read = request_valid[REQUEST_STAGES-1];
+  assign request_memory = request_memories[REQUEST_STAGES-1];
+  assign request_half = request_halves[REQUEST_STAGES-1];
+  assign request_word = request_words[REQUEST_STAGES-1];
 
   // SELECT PIPELINE
   logic       select_valid;
