@@ -203,7 +203,6 @@ module drain_engine
   end
 
   // SKID BUFFER
-
   always_comb begin
     if (fill_header)
       fill_entry = {1'b0, 96'd0, fill_count, 9'd0, fill_round, fill_slot, TYPE_RESULT};
