@@ -80,7 +80,7 @@ set core_margin 0.54
 set used_area [expr {[cell_area] + [cell_area macros] + [llength $lanes] * [lane_cell_area]}]
 set box_area [expr {$used_area / $utilization * 6.0 / 5.0}]
 set fit_width [expr {1.5 * (2 * $core_margin + $west_strip + $lane_row_width + $lane_channel)}]
-set fit_height [expr {2 * $core_margin + 2 * $bank_height + 2 * $lane_gap + $lane_height + $merge_strip}]
+set fit_height [expr {2 * $core_margin + 2 * $bank_height + $lane_gap + $lane_height + $merge_strip}]
 set width [expr {max(sqrt($box_area * 336.0 / 250.0), $fit_width)}]
 set height [expr {max($box_area / $width, $fit_height)}]
 set width [format %.3f [expr {ceil($width / 0.162 - 1e-6) * 0.162}]]
