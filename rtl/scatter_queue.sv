@@ -99,8 +99,8 @@ module scatter_queue #(
 
   // WRITE REGISTER
   // A result leaves the queue on the edge at which a gather decided in the same cycle enters the issue
-  // register, and both then pass the row request register, so the result yields at every lane slot at
-  // which its slot may be gathered, whether or not the gather goes to that slot
+  // register, and both then pass the same row request registers, so the result yields at every lane slot
+  // at which its slot may be gathered, whether or not the gather goes to that slot
   logic write_clk;
 
   always_ff @(posedge clk) begin
