@@ -36,10 +36,31 @@ switch $level {
 }
 set chain_limit 800
 
+# A miss listed in signoff/pending under floorplan.LEVEL.ITEM is reported as
+# OPEN and does not fail the run; a listed item that passes fails, so that
+# its row is removed.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp "^floorplan\\.${level}\\.(\\S+)" $line -> item]} { lappend listed $item }
+  }
+  close $pending
+}
+
 set failures 0
 proc result {name ok text} {
-  puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
-  if {!$ok} { incr ::failures }
+  set open [expr {$name in $::listed}]
+  if {$ok && !$open} {
+    set verdict PASS
+  } elseif {!$ok && $open} {
+    set verdict OPEN
+  } else {
+    set verdict FAIL
+    incr ::failures
+    if {$ok} { set text "$text (listed in signoff/pending but passes)" }
+  }
+  puts [format "%-5s %-22s %s" $verdict $name $text]
 }
 
 # DESIGN
