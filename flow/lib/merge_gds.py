@@ -1,17 +1,24 @@
-# Run as: klayout -zz -r flow/lib/merge_gds.py -rd design=NAME -rd def_file=DEF
-#   -rd technology=LYT -rd lefs="LEF ..." -rd gds_files="GDS ..." -rd out=GDS
-#   [-rd allow_empty="PATTERN ..."]
-# Every cell placed in the DEF takes its drawn layout from the GDS files.
-# A cell that none of them holds stops the merge, unless its name matches
-# allow_empty (a macro that ships without a layout).
 import fnmatch
 import sys
 
 import klayout.db as db
 
+
+# KLayout's Python turns sys.exit with a message into exit code 0,
+# so a failure prints its message and exits with a number.
+def fail(message):
+    print(f"merge: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 # ROUTED DESIGN
-# The technology file gives the layer map. Its LEF paths count from the
-# DEF's folder, so the LEF files are named here in full instead.
+# design, def_file, technology, lefs, gds_files, out and the optional
+# allow_empty are globals set by klayout -rd. Every cell placed in the DEF
+# takes its drawn layout from the GDS files, and a cell that none of them
+# holds stops the merge unless its name matches allow_empty (a macro that
+# ships without a layout). The technology file gives the layer map. Its
+# LEF paths count from the DEF's folder, so the LEF files are named here in
+# full instead.
 technology_file = db.Technology()
 technology_file.load(technology)
 options = technology_file.load_layout_options
@@ -23,7 +30,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"merge: {def_file} has no cell {design}")
+    fail(f"{def_file} has no cell {design}")
 
 # CELL LAYOUTS
 # The cells that the DEF reader made from the LEF are emptied, and reading
@@ -40,7 +47,7 @@ allowed = globals().get("allow_empty", "").split()
 missing = sorted(cell.name for cell in placed if cell.is_empty()
                  and not any(fnmatch.fnmatch(cell.name, pattern) for pattern in allowed))
 if missing:
-    sys.exit(f"merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
+    fail(f"no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
 # OUTPUT
 # Only the design's own tree is written, without the unused library cells.
