@@ -44,3 +44,8 @@ model = ["sim/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["gather_beta[31]", "gather_beta[63]", "gather_beta[95]", "gather_beta[127]", "gather_data[31]", "gather_data[63]", "gather_data[95]", "gather_data[127]", "gather_data[159]", "gather_data[191]", "gather_data[223]", "gather_data[255]", "gather_data[287]", "gather_data[319]", "gather_data[351]", "gather_data[383]", "gather_data[415]", "gather_data[447]", "gather_data[479]", "gather_data[511]", "gather_data[543]", "gather_data[575]", "gather_data[607]", "gather_data[639]", "gather_data[671]", "gather_data[703]", "gather_data[735]", "gather_data[767]", "gather_data[799]", "gather_data[831]", "gather_data[863]", "gather_data[895]", "gather_data[927]", "gather_data[959]", "gather_data[991]", "gather_data[1023]", "gather_inverse[31]", "gather_inverse[63]"]
+reason = "every base value on the gather bus is canonical, below p < 2^31, so bit 31 of each 32-bit word is always 0 and the lane does not read it"
