@@ -2,9 +2,10 @@ Carlow-FRI design review
 ========================
 
 The architecture plan was reviewed before design work by working concrete
-cases through it. Each finding below was shown with a failing case, and each is
-fixed in the specification. The last column names the testbench run or flow
-run that covers it. A run marked planned has not been run yet.
+cases through it. Findings 11 to 14 are the four cases of the second review.
+Each finding was shown with a failing case, and each is fixed in the
+specification. The last column names the testbench run or flow run that
+covers it and its outcome. The runs are listed under Status of the runs.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,9 @@ run that covers it. A run marked planned has not been run yet.
      - high
      - ``out_ready`` drives the load enables of the outbound registers and the
        skid read pointer directly, within 365 ps.
-     - backpressure run, with ``out_ready`` dropped at every beat position,
-       every element checked and a protocol assertion (planned)
+     - backpressure run, with ``out_ready`` dropped at every beat position
+       of a short case and stalled at random over a random case, every
+       element checked. Passes.
    * - 2
      - A dropped packet returned a busy slot to FREE. A repeated CHALLENGE
        during round 1 frees slot 1, a reload writes bank 12 address 0, and a
@@ -32,9 +34,10 @@ run that covers it. A run marked planned has not been run yet.
      - high
      - Only a CONFIGURED or LOADING slot returns to FREE. READY, FOLDING and
        DRAINING slots are never changed by a packet. Beta is checked on its
-       beat and copied at round start.
+       beat. It stays in its challenge register, which cannot be loaded again
+       while its round's flag is set.
      - errors run, every bad packet kind aimed at a slot in every state, the
-       running slot's results and ``status_error`` checked (planned)
+       running slot's results and ``status_error`` checked. Passes.
    * - 3
      - The ports stayed open after ``rst_n`` fell. With ``rst_n`` low from
        edge 0 the parser resets at edge 4, and ``in_ready`` takes beats at
@@ -43,18 +46,18 @@ run that covers it. A run marked planned has not been run yet.
      - ``in_ready``, ``out_valid`` and ``status_error`` clear from the
        synchronizer output, one stage ahead of the units, and open last. The
        closing edge is stated (E + 2).
-     - reset run, ``rst_n`` asserted at every cycle offset of a transfer and
-       a transfer in the first accepting cycle after reset; reset_min run
-       (planned)
+     - reset run, ``rst_n`` asserted at every beat of an inbound DATA packet
+       and of both outbound packets, and a transfer in the first accepting
+       cycle after reset. reset_min run. Both pass.
    * - 4
      - A clock gate blocked the synchronous reset. A lane output stage that
        starts with ``fold_valid`` = 1 behind a closed gate survives reset and
        writes a random word. A challenge flag survives a reset in mid-traffic.
      - high
      - Every gate's enable includes its unit's reset.
-     - reset_min run from a random start, random-start simulator run, four-state
-       simulator run with no unknown control output after reset, reset run in
-       mid-traffic (planned)
+     - four-state simulator run and random-start simulator runs of reset_min,
+       with no unknown control output after reset. Reset run and reset_min
+       run in mid-traffic. All pass.
    * - 5
      - One round at a time left the lanes idle. With arities 8, 8, 4 slot 0's
        rounds 2 and 3 wait behind slot 1's round 1, both slots then free
@@ -63,7 +66,8 @@ run that covers it. A run marked planned has not been run yet.
      - high
      - One round context per slot. Each lane slot goes to the older slice
        first.
-     - workload run, both fold-rate figures and the lane idle count (planned)
+     - workload run, both fold-rate figures and the idle lane frames. Reads
+       64.0 and 32.0 with no idle frame.
    * - 6
      - The fold-rate figure measured latency. From the last DATA beat to the
        round-1 header, slice 2 of a back-to-back run reads 106.7 cycles per
@@ -71,7 +75,7 @@ run that covers it. A run marked planned has not been run yet.
      - medium
      - The figures are taken between the first and the last round-1 headers of
        a back-to-back run. The limits of 66 and 33 stand.
-     - workload run (planned)
+     - workload run. Reads 64.0 (limit 66) and 32.0 (limit 33).
    * - 7
      - The in-place rule needs ascending gather order, which was not stated.
        With lanes given blocks of addresses, gather 86 writes bank 2 address 22
@@ -79,8 +83,8 @@ run that covers it. A run marked planned has not been run yet.
      - medium
      - Gathers of a round go in ascending address order. An assertion flags a
        write to an address not yet gathered.
-     - the assertion, live in every run; random runs (seeds 1 and 2) over both
-       arities and lengths 8 to 2,048 (planned)
+     - the assertion, live in every run. Random runs (seeds 1 and 2) over both
+       arities and lengths 8 to 2,048. All pass.
    * - 8
      - The Horner loop cannot close in eight cycles. A canonical extension
        product is about 4.9 ns at SS, 9.5 stages of 510 ps, and a 9-cycle loop
@@ -88,7 +92,8 @@ run that covers it. A run marked planned has not been run yet.
      - high
      - Independent Horner chains are interleaved, so a loop may take up to 16
        cycles. Stages are budgeted at 500 ps.
-     - placed timing of ``fold_lane`` at SS, workload run (planned)
+     - routed timing of ``fold_lane`` at SS, +4.0 ps setup with 11-cycle
+       loops in 16-cycle periods. Workload run at 64.0.
    * - 9
      - SRAM power was three times the estimate. The SRAM Liberty charges
        1.345 pJ on every clock edge, so ungated clocks give 4.1 mW a macro and
@@ -96,7 +101,8 @@ run that covers it. A run marked planned has not been run yet.
      - medium
      - One clock gate per SRAM. The IR limit is split 0.5% in the lane and
        2.5% at the top.
-     - power and ir checks of the sign-off runs at both levels (planned)
+     - power and ir checks of the sign-off runs at both levels. Not run yet
+       at the top, and no sign-off run of either level is recorded.
    * - 10
      - The cell estimate did not fit a lane with nine parallel base products,
        which makes 40,000 to 45,000 cells a lane. SRAM hold repair by buffers
@@ -104,8 +110,9 @@ run that covers it. A run marked planned has not been run yet.
      - medium
      - One F_p2 multiplier per lane. SRAM hold is met by the early SRAM clock of
        finding 11, without buffers on the pins.
-     - cell counts per level at the first synthesis, ``LANES`` set from them,
-       hold buffer count after the clock tree, all in runs/ (planned)
+     - cell counts per level at the first synthesis, ``LANES`` set to 2 from
+       them, in runs/. The lane has 3,239 hold cells after its clock tree.
+       The top's clock tree is not built yet, so its hold count is not known.
    * - 11
      - The SRAM clock delay had the wrong sign. A bank-side register launches at
        0 ps and the SRAM, clocked 60 ps later, needs 55 ps of hold plus 8 ps of
@@ -117,8 +124,9 @@ run that covers it. A run marked planned has not been run yet.
        at FF, about 110 ps at SS). The advance is charged to the address and
        write-data setup paths, which have over 350 ps of slack, and the read
        path gains it.
-     - hold and setup at SS and FF on the SRAM pins in the top's sign-off
-       timing, advance measured per bank, hold buffer count in runs/ (planned)
+     - fixed in the specification. Hold and setup at SS and FF on the SRAM
+       pins and the advance per bank need the top's clock tree, which is not
+       built yet.
    * - 12
      - A challenge from an abandoned slice folds the next one. Slot 0 takes
        CHALLENGE A while CONFIGURED, its DATA packet is dropped for a
@@ -129,8 +137,8 @@ run that covers it. A run marked planned has not been run yet.
      - Every challenge flag of a slot clears when it enters FREE. A challenge
        for a round above the round count is refused.
      - errors run (dropped DATA after a challenge, then a reload with another
-       beta); reload run (a one-round slice sent a round-2 challenge, then a
-       slice with another beta) (planned)
+       beta). Reload run, stale_challenge case (a one-round slice sent a
+       round-2 challenge, then a slice with another beta). Fixed, both pass.
    * - 13
      - After a reset in mid-packet the rest of the packet was parsed as a new
        one. The sender, not reset, resumes beat 1,001 of a 2,048-beat DATA
@@ -141,8 +149,9 @@ run that covers it. A run marked planned has not been run yet.
      - The first beat accepted after reset is always a header, and the sender
        must abandon a cut packet before ``in_ready`` rises. This is stated at
        the ports and in the integration notes.
-     - reset run, reset during a DATA packet and a new packet from edge
-       F + 4, ``status_error`` checked low (planned)
+     - specified, and tested by the reset run, which cuts every beat of a
+       DATA packet and starts a new packet with a header after reset.
+       Passes.
    * - 14
      - No event told the user when a slot could be reloaded. If the slot is
        freed when ``out_last`` is taken at edge T, the parser sees FREE at
@@ -153,7 +162,8 @@ run that covers it. A run marked planned has not been run yet.
      - Taking ``out_last`` of the final round permits a new CONFIG. The slot is
        FREE once the drain's last bank read is done, at least three edges
        before ``out_last`` can be taken.
-     - reload run, CONFIG on the first edge after ``out_last`` (planned)
+     - reload run, early_config case, CONFIG on the first edge after
+       ``out_last``. Fixed, passes.
    * - 15
      - The inverse memories cannot take INVERSES at the beat rate. Round 1
        of a 2,048-element slice at arity 4 has 128 INVERSES beats, sent on
@@ -163,12 +173,96 @@ run that covers it. A run marked planned has not been run yet.
      - high
      - Each round's words are interleaved over the slot's two memories by word
        parity, so a beat writes both memories at one address in one cycle.
-     - workload run (INVERSES beats back to back at both arities, n = 2,048);
-       random runs (planned)
+     - workload run (INVERSES beats back to back at both arities, n = 2,048).
+       Random runs. All pass.
    * - 16
      - The lane's own limits allow signals up to M7. A lane routed on M7
        passes its sign-off, and the top's scatter, load and drain buses, which
        pass over the lanes at the inner corner, lose their crossing layer.
      - low
      - The lane's flow routes signals on M1 to M6 only.
-     - layer check of the placed lane in CI (planned)
+     - layer check of the lane in CI, which finds no signal net or pin above
+       M6. Passes. The routed lane has 0 router DRC markers.
+
+Status of the runs
+------------------
+
+The testbench runs on the RTL in Verilator with every assertion of the RTL
+live. All eight runs pass in about 5 s together.
+
+======================  =======================================================
+run                     content
+======================  =======================================================
+workload                2,048-element slices back to back at arities 8, 8, 8
+                        and 4, 4, 4, both fold-rate figures
+random, seeds 1 and 2   random configurations, gaps and ``out_ready``
+backpressure            ``out_ready`` dropped at every beat position, then
+                        stalled at random
+errors                  every bad packet kind against a slot in every state
+reload                  stale_challenge and early_config cases
+reset                   reset at every beat of inbound and outbound packets
+reset_min               minimum resets alone, back to back, long, and at spread
+                        points of a case
+======================  =======================================================
+
+The other checks stand as follows:
+
+- The four-state simulator run and the random-start simulator runs of
+  reset_min pass.
+- The mutant check passes at both levels. At the top 28 of 30 mutants are
+  caught, and 17 of 20 control mutants. In the lane 29 of 30 are caught, and
+  18 of 20 control mutants.
+- Line coverage is 100% at both levels. Branch coverage is 99.7% at the top
+  and 99.3% in the lane.
+- The lane is placed and routed, with +4.0 ps setup slack at SS, +8.0 ps hold
+  slack at FF and 0 router DRC markers.
+- The top is placed with ideal clocks, with +33.6 ps worst setup slack at SS.
+
+These have not run yet:
+
+- the sign-off power and ir checks at the top, and a recorded sign-off run
+  of the lane,
+- the top's clock tree and routing, and with them the SRAM clock advance,
+- the flat timing run over both levels.
+
+Surviving mutants
+-----------------
+
+Each surviving mutant below was simulated with the ports traced on every edge
+over all eight runs, from three power-up states, and gave the same traces as
+the RTL. That rests on the existing stimuli. The argument given for each claims
+that it changes no port behaviour for any stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - mutant
+     - change
+     - why no port behaviour changes
+   * - top 18, lane 100 and 106
+     - a multiplier stage's clock gate enable stuck open
+     - The next stage loads only on the edge after a valid load, so the extra
+       loads are never read. Only power changes.
+   * - top 28
+     - the lane's ``combine_half`` tests only one bit of the step
+     - The mutant also takes a step-0 result as the second half, but a step-0
+       result never loads the combine registers.
+   * - top 93
+     - reset removed from the clock gate enable of a round-3 challenge
+       register
+     - Reset clears the round's present flag, and the register is read only
+       after a new CHALLENGE has loaded it.
+   * - top 95
+     - a READY slot moves to FOLDING without being picked
+     - The sequencer treats READY and FOLDING alike for gathers, and the only
+       exit from FOLDING needs the round's writes to be counted.
+   * - top 103
+     - reset removed from the clock gate enable of the merge register
+     - ``gather_valid`` is reset, and it rises only on the edge that loads the
+       merge register.
+   * - lane 8
+     - a position register's clock gate fed an inverted clock
+     - Within the frame this register is written at phases 14, 26 and 42 and
+       read at 24, 40 and 50, so no write meets a read. This is a timing
+       fault only.

@@ -32,8 +32,8 @@ other slot meanwhile.
 To reach the stated fold rate, keep both slots busy:
 
 - Load the next slice into the other slot while one slot folds. A 2,048-element
-  slice takes about 2,130 inbound beats against about 6,200 cycles of folding
-  at arity 8 with three lanes.
+  slice takes about 2,130 inbound beats against about 9,300 cycles of folding
+  at arity 8 with two lanes.
 - Send each challenge as soon as it is known. A slot that is READY without its
   challenge leaves its lane slots to the other slot, and when both slots wait
   for challenges the lanes idle.
@@ -115,8 +115,10 @@ Every stream port except ``out_ready`` meets one register next to its pin.
 Scan
 ----
 
-The block has ``16 + 8 * LANES`` scan chains (40 with three lanes), each at
-most 800 flops long, on ``scan_in`` and ``scan_out`` at the same bit index.
+The block has ``16 + 8 * LANES`` scan chains (32 with two lanes) on
+``scan_in`` and ``scan_out`` at the same bit index. The top's 16 chains hold
+10,621 flops, at most 664 a chain, and each lane's 8 chains hold 6,274, at most
+785 a chain.
 The chains are built from flops with only an inverting output, so a chain may
 invert, and the test program must take each chain's polarity from the
 netlist.
@@ -147,7 +149,13 @@ SDC            ``func`` and ``shift`` modes with the boundary budgets above
 
 The notch is blocked on every layer inside the block and holds no rows. The
 outline is fixed at RTL freeze. Until then W = 336 um and H = 250 um are the
-planning figures.
+planning figures, and the floorplan grows them where the lane pair and the
+bank rows need more room.
+
+None of these views of the whole block has been built yet. The lane has been
+placed and routed and has its own timing views, and the top has been placed
+with ideal clocks. The top's clock tree, its routing, a flat timing run over
+both levels and the sign-off runs of the block are still to come.
 
 Power
 -----
@@ -157,7 +165,7 @@ chip's bumps, for both VDD and VSS. Its static IR drop stays within 3% of the
 supply, 0.5% inside each fold lane and 2.5% across the top.
 
 The figures below are estimates for the sustained workload at 1.47 GHz and
-0.7 V with three lanes. None of them has been measured. The power check of the
+0.7 V with two lanes. None of them has been measured. The power check of the
 sign-off run, from the workload's activity, will replace them.
 
 ==================================  ============  =============================================
@@ -165,13 +173,14 @@ part                                estimate      basis
 ==================================  ============  =============================================
 SRAM banks                          24 mW         1.5 mW per bank, the specification's figure
 inverse memories                    2 mW          0.5 mW per macro, the specification's figure
-SRAM clock edges                    3.5 mW        about 0.87 accesses a cycle at 2.7 pJ each,
+SRAM clock edges                    2.3 mW        about 0.57 accesses a cycle at 2.7 pJ each,
                                                   from the typical-only SRAM view
-flip-flops                          32 mW         about 29,000 flops, half clocked in a cycle,
+flip-flops                          26 mW         about 23,200 flops, half clocked in a cycle,
                                                   1.5 fJ a clocked cycle
-clock tree and gates                10 mW         about a third of the flop clock power
-datapath logic                      8 mW          the lanes' multipliers and the gather bus
-total                               about 80 mW   about 115 mA at 0.7 V
+clock tree and gates                9 mW          about a third of the flop clock power
+datapath logic                      5 mW          the lanes' multipliers and the gather bus,
+                                                  two gathers a frame
+total                               about 68 mW   about 98 mA at 0.7 V
 ==================================  ============  =============================================
 
 Leakage is not in the table. With the SRAM clocks ungated the SRAM clock edges

@@ -4,9 +4,10 @@ Carlow-FRI specification
 Carlow-FRI folds one slice of a STARK codeword, up to 2,048 elements of the
 BabyBear quartic extension, through up to three FRI rounds of arity 4 or 8. It
 holds two slices in sixteen 256x128 SRAM banks, so one slot can load or drain
-while the other folds, and it feeds ``LANES`` identical fold lanes (planned 3)
-from a gather crossbar that reads a whole coset from eight banks in one access.
-The block is hardened in ASAP7 and closes at 680 ps at SS (0.63 V, 100 C).
+while the other folds, and it feeds ``LANES`` identical fold lanes (two in this
+design) from a gather crossbar that reads a whole coset from eight banks in one
+access. The block is hardened in ASAP7 and closes at 680 ps at SS (0.63 V,
+100 C).
 
 The port behaviour is given in the Carlow-FRI interface. This document gives
 the arithmetic, the internal organisation, the floorplan and clocking, and the
@@ -18,13 +19,14 @@ Names
 ============================  ==============================================
 item                          value
 ============================  ==============================================
-top module                    ``carlow_fri``, parameter ``LANES`` (1 to 4, planned 3)
+top module                    ``carlow_fri``, parameter ``LANES`` (1 to 4, set to 2)
 hardened partition            ``fold_lane``, ``LANES`` copies, no parameters
 clock                         ``clk`` in every mode
 modes                         ``func`` (680 ps), ``shift`` (5 ns, ``scan_en`` = 1)
 reset                         ``rst_n``, active low, asynchronous at the pin
 scan chains                   ``TOP_CHAINS`` = 16, ``LANE_CHAINS`` = 8 per lane
-top scan ports                ``SCAN_CHAINS`` = 16 + 8 * ``LANES`` (40 for 3 lanes)
+top scan ports                ``SCAN_CHAINS`` = 16 + 8 * ``LANES`` (32 for two lanes)
+bank request stages           ``REQUEST_STAGES`` = 2, in ``carlow_pkg``
 SRAM wrappers                 ``bank_ram`` (16 banks), ``inverse_ram`` (4 macros)
 other wrappers                ``clock_gate``, ``reset_sync``
 ============================  ==============================================
@@ -109,10 +111,9 @@ k      w_k (standard form)  w_k^-j as residues, j = 0 .. k-1
                             68000003 7513F80E 1C38D511 3D85298F
 =====  ===================  ==============================================
 
-The residue of 1/k is R/k, which is 2^30 for k = 4 and 2^29 for k = 8. A
-multiplication by it is therefore log2(k) halvings mod p (shift right, after
-adding p when the value is odd), and the lane may scale without using the
-multiplier.
+The residue of 1/k is R/k, which is 2^30 for k = 4 and 2^29 for k = 8, so the
+scale needs no multiplier. The lane divides each coefficient of a result by k
+in one step, as (v + t * p) / k with t = -v mod k, which is exact and below p.
 
 Data layout
 -----------
@@ -138,23 +139,37 @@ The folded value of coset c, with output length n' = n/k, is written to bank
 c / (n'/8) at address c mod (n'/8). When n' is below 8 (last round only) it is
 written to bank c at address 0. A round input below 8 elements is illegal.
 
-The write never lands on an element that is still to be read:
+No write address is above the address at which its coset was read:
 
 - Arity 8: coset c is read at address a = c and written at c mod (G/8), which
   is at most a.
 - Arity 4: cosets a and a + G are both written at a mod (G/4), because G is a
   multiple of G/4, and that is at most a.
 - n' below 8: every write goes to address 0, which is the first address read.
-- Gathers of one round go in ascending address order and each address is read
-  once in all eight banks. A result leaves its lane after the read of its own
-  gather, so every address that receives a write has been read already.
+
+The write therefore never lands on an element that is still to be read,
+because the banks see gathers and writes in the order in which they leave the
+sequencer and the write queue:
+
+- Gathers of one round go in ascending address order, and each address is read
+  once in all eight banks.
+- Gathers, drain reads, fold writes and DATA loads all pass the same two row
+  request registers to the bank address register, so a gather and a write
+  decided in the same cycle reach the bank on the same edge.
+- The write queue yields at every lane slot at which the write's slot may be
+  gathered, so a gather and a write of one slot never enter the row request
+  registers together. A row takes at most one request a cycle, which an
+  assertion beside each row checks.
+- A result leaves its lane long after its own gather has read the banks. The
+  write-order assertion checks at the write register that the address is below
+  the count of gathers already issued in the round, and every gather issued up
+  to that edge reaches its SRAM before the write does.
 
 Distinct cosets map to distinct bank and address pairs, so no result overwrites
 another. The output of round r is already in the layout of round r + 1's input,
-and the drain reads it in natural order with the same mapping.
-
-A top-level assertion flags any write to an address of the folding slot that
-has not yet been gathered in its round.
+and the drain reads it in natural order with the same mapping. The round's last
+write reaches its SRAM at least four edges before the drain's first read of
+that round, because the round finishes only when that write has been counted.
 
 Inverse memories
 ~~~~~~~~~~~~~~~~
@@ -168,10 +183,11 @@ inverses, and one word is read with each gather:
 
 An INVERSES beat b carries exactly words 2b (bits 63:0) and 2b + 1 (bits
 127:64) at both arities. The parser never stalls, so beats can arrive on every
-edge and two words must be written per beat. We therefore interleave every
-round over the slot's two memories: word w goes into memory w[0] at address
-base + (w >> 1), and a beat writes both memories at the same address in one
-cycle. A gather reads one word from one memory.
+edge and two words must be written per beat. Every round is therefore
+interleaved over the slot's two memories. Word w goes into memory w[0] at
+address base + (w >> 1), so a beat writes both memories at the same address in
+one cycle, bits 63:0 to the slot's first memory and bits 127:64 to its second.
+A gather reads one word from one memory.
 
 =====  ====  ===========================  =====================================
 round  base  words per memory (at most)   worst case
@@ -182,28 +198,59 @@ round  base  words per memory (at most)   worst case
 =====  ====  ===========================  =====================================
 
 The bases are decoded from the round number alone (bit 7 for rounds 2 and 3,
-bit 6 for round 3). At most 168 of the 256 words of each memory are used. INVERSES are written only
-while the slot is CONFIGURED and read only while it is FOLDING, so reads and
-writes never meet.
+bit 6 for round 3). At most 168 of the 256 words of each memory are used.
+
+The memory, half and word address of a gather are worked out from the issue
+register's address, round and arity beside the inverse memories. The request
+then passes two request registers, like a bank request, so the inverse address
+register loads on the same edge as the bank address registers. For arity 8 the
+inverse read register places the selected half of the word in both halves, so
+the lane finds the coset's inverse in ``gather_inverse[31:0]``. INVERSES are
+written only while the slot is CONFIGURED and read only while it is FOLDING,
+so reads and writes never meet, and an assertion beside each memory checks it.
 
 Slots and packets
 -----------------
 
 Packet formats, legality and the dropping rules are given in the Carlow-FRI
 interface (sections Inbound packets, Dropped packets and Slot states). Inside
-the block each slot holds the following state.
+the block the parser holds each slot from FREE until its DATA packet ends, and
+the round sequencer holds it from then until the drain of its last round. The
+states of the interface map onto the two state registers as follows:
+
+==================  ===================  ===================
+interface state     parser state         sequencer state
+==================  ===================  ===================
+FREE                FREE                 IDLE
+CONFIGURED          CONFIGURED           IDLE
+LOADING             LOADING              IDLE
+READY(r)            ACTIVE               READY, round r
+FOLDING(r)          ACTIVE               FOLDING, round r
+DRAINING(r)         ACTIVE               DRAINING, round r
+==================  ===================  ===================
+
+The parser keeps these registers per slot:
 
 =================  ========  ===================================================
 register           width     content
 =================  ========  ===================================================
-state              3         FREE, CONFIGURED, LOADING, READY, FOLDING, DRAINING
-round              2         current round (READY, FOLDING, DRAINING)
+state              2         FREE, CONFIGURED, LOADING, ACTIVE
 configuration      9         log2 of the slice length, round count, arity per round
-inverses held      3         one flag per round, cleared whenever the slot enters FREE
-challenge          3 x 128   beta per round
-challenge present  3         one flag per round, cleared whenever the slot enters FREE
-load counter       11        DATA beat index while LOADING
+round sizes        24        log2 of each round's input length and INVERSES length
+inverses held      3         one flag per round
+challenge present  3         one flag per round
 =================  ========  ===================================================
+
+The round sizes are worked out when CONFIG is written, so the header checks of
+later packets compare exponents only. Both flag sets rest at zero while the
+slot is FREE. The beat counters of the packet in progress (remaining length,
+bank and address of the next payload beat) are shared by both slots.
+
+The parser marks a slot ACTIVE once it has checked the last DATA beat, and the
+sequencer takes it as READY for round 1 one edge later. Every packet
+decision therefore lands in registers beside the parser. DATA beats reach the
+banks only while their slot is LOADING, which an assertion in the parser
+checks.
 
 Bank use depends only on the slot's state, so the two slots never compete for
 a bank:
@@ -219,14 +266,17 @@ DRAINING      drain, one bank per beat            none
 A CHALLENGE is refused for a round above the slot's round count, and every
 challenge-present and inverses-held flag is cleared when the slot enters FREE.
 A challenge or an inverse table from an abandoned slice therefore never serves
-the next one, and each slice brings its own.
+the next one, and each slice brings its own. A challenge register is loaded
+only while its present flag is clear and is read by gathers only while the
+flag is set, so a round's beta cannot change once the round has started.
 
-A slot leaves DRAINING at the edge after the drain's last bank read. The last
-element still passes the read data register, the skid buffer and the outbound
-register, so the new state (READY(r + 1) or FREE) is set at least three edges
-before ``out_last`` of that round can be taken. The parser reads the state
-through at most one register, so a CONFIG header accepted on the edge after
-``out_last`` always finds the slot FREE.
+The sequencer leaves DRAINING on the edge that ends the cycle in which the
+drain decides its last bank read, and after the last round it returns the slot
+with a registered pulse, so the parser's state is FREE one edge later. The
+last element then still passes eight registers before it reaches the outbound
+register at edge D + 8 (see Drain and outbound path), so the slot is FREE at
+least eight edges before ``out_last`` of that round can be taken. A CONFIG header accepted
+on the edge after ``out_last`` always finds the slot FREE.
 
 Round sequencer
 ---------------
@@ -238,89 +288,122 @@ The sequencer keeps one round context per slot, so one slot's rounds 2 and 3
 can fold beside the other slot's round 1.
 
 ================  =======  ================================================
-field             width    content
+register          width    content
 ================  =======  ================================================
-address counter   8        next gather address, 0 to G - 1
-result counter    10       results written, up to n/k
-beta              128      copied from the challenge register at round start
+state             2        IDLE, READY, FOLDING, DRAINING
+round             2        current round - 1
 arity             1        1 for arity 8
-log length        4        log2 of the round input length n
+output log        4        log2 of the round output length n'
+shift             3        log2 of n'/8, the width of a tag's address
+gathers           9        G, the gathers of the round
+issued            9        gathers issued, which is the next gather address
+results           10       results written
+last result       10       n' - 1
 ================  =======  ================================================
 
+The context is loaded when the slot enters a round, from the round sizes that
+the parser worked out at CONFIG. The issued and results counts rest at zero
+outside READY and FOLDING, so every round starts from zero. The challenges
+stay in six 128-bit registers (two slots, three rounds) beside the sequencer,
+and every gather reads its round's register (see Gather path).
+
 Round r starts when the slot is READY(r) and the challenge of round r is
-present. It finishes with its last write (result counter equal to n/k), and the
-slot then drains. Round r + 1 starts only after the drain of round r has read
-all of its output, because it overwrites that output in place.
+present. It finishes when its last result is counted, which is one edge after
+the result leaves the write queue, and the slot then drains. Round r + 1 starts
+only after the drain of round r has read all of its output, because it
+overwrites that output in place.
 
 Gather slots
 ~~~~~~~~~~~~
 
 A free-running 6-bit frame counter gives each lane one gather slot per
-64-cycle frame, at frame cycle floor(l * 64 / LANES) for lane l.
+64-cycle frame, at frame cycle floor(l * 64 / LANES) for lane l. The slot is
+decoded a cycle ahead into a register.
 
 =====  ==================
 LANES  gather slots
 =====  ==================
 1      0
-2      0, 32
+2      0, 32 (this design)
 3      0, 21, 42
 4      0, 16, 32, 48
 =====  ==================
 
-Each lane slot is filled from the slot whose slice was loaded first (slot 0
-on a tie), among slots that are READY with the challenge present or FOLDING.
-If neither slot has a gather to start, the lane slot stays empty. Two gathers to
-one lane are therefore always a multiple of 64 cycles apart. Within a round,
-gathers go in ascending address order, whichever lane takes them.
+A slot is eligible for a lane slot when it is READY or FOLDING, its round's
+challenge is present and it has a gather of the round left to issue.
+Eligibility is registered, and it is cleared for the cycle after a gather of
+that slot, so a count is never read stale. Lane slots come at least 16 cycles
+apart, so this costs nothing.
+
+Each lane slot is filled from the slot whose slice was loaded first, when both
+slots are eligible, and otherwise from the eligible one. If neither slot is
+eligible, the lane slot stays empty. Two gathers to one lane are therefore
+always a multiple of 64 cycles apart. Within a round, gathers go in ascending
+address order, whichever lane takes them.
 
 Gather path
 ~~~~~~~~~~~
 
-A gather takes exactly four edges from the bank address register to the lane
-input register. The sequencer decides in lane l's slot cycle and loads the
-address registers at the edge t that ends it.
+The sequencer decides a gather in the cycle X of lane l's slot. Edge n is the
+edge that ends cycle n, so the issue register loads at edge X. The gather
+reaches the bank address registers three edges later, and from there takes
+exactly four edges to the lane input register.
 
-======  =================================  ==========================================
-edge    register                           content
-======  =================================  ==========================================
-t       bank address registers (8 banks)   address a, read access, beside each bank
-        inverse memory address register    word address, memory select
-t + 1   SRAMs sample the address           banks and one inverse memory read
-t + 2   read data registers                128 bits beside each bank, 64 beside the
-                                           inverse memory
-t + 3   merge register (common)            1,024-bit gather of the chosen slot, beta,
-                                           both inverses, arity, both tags,
-                                           ``gather_valid`` of lane l
-t + 4   lane input register                inside ``fold_lane``
-======  =================================  ==========================================
+=========  =================================  ==========================================
+edge       register                           content
+=========  =================================  ==========================================
+X          issue register                     slot, lane, round, arity, address, G, shift
+X + 1      row request registers, stage 0     address and a read of all eight banks of
+                                              the slot, inverse word address and memory
+X + 2      row request registers, stage 1     the same, near the bank row and the
+                                              inverse memories
+t = X + 3  bank address registers (8 banks)   address a, read access, beside each bank
+           inverse memory address register    word address, memory select
+t + 1      SRAMs sample the address           banks and one inverse memory read
+t + 2      read data registers                128 bits beside each bank, 64 beside the
+                                              inverse memories
+t + 3      merge register (common)            1,024-bit gather of the chosen slot, beta,
+                                              both inverses, arity, both tags,
+                                              ``gather_valid`` of lane l
+t + 4      lane input register                inside ``fold_lane``
+=========  =================================  ==========================================
 
-The merge register serves all lanes, and only one lane's
-``gather_valid`` is set. For arity 8 the merge register places the selected
-half of the inverse word in ``gather_inverse[31:0]``. The tags are
-{slot, bank[2:0], address[7:0]} of each coset's output position, computed by
-the in-place rule.
+The crossbar carries the gather's control beside the data in a pipeline of
+five registers, from the row request stages to the read data register. The
+tags are {slot, bank[2:0], address[7:0]} of each coset's output position,
+worked out by the in-place rule behind the issue register. The merge register
+serves all lanes, and only one lane's ``gather_valid`` is set.
+
+The only logic between the read data registers and the merge register is the
+slot select. Its select is decoded one stage ahead and held in sixteen copies,
+one per 64 bits, and the challenge select is decoded one stage ahead in four
+copies, one per word, so no select net drives more than 64 loads.
 
 Write queue
 ~~~~~~~~~~~
 
-Every fold result, with its tag, enters a write queue of 2 * ``LANES`` entries.
-The queue head is written to its bank through the write register beside the
-bank, in a cycle in which that bank is not read. Reads take precedence.
+Every fold result, with its tag, enters a queue of two entries per lane, so the
+queue holds 2 * ``LANES`` results. An arbiter picks the lowest lane whose head
+result may be written, and the result loads the write register. From there it
+passes the two row request registers to the write register beside its bank.
+
+A result whose slot may be gathered at the next edge waits. The queue yields
+at every lane slot at which its slot is eligible, whether or not the gather
+then goes to that slot, because the eligibility register is all it reads. This
+costs a result at most one cycle at a lane slot.
 
 The queue never fills:
 
 - A lane makes at most two results per frame, at least two cycles apart, so at
-  most 2 * ``LANES`` results arrive per frame and at most ``LANES`` in one cycle.
-- Writes go only to FOLDING slots. Such a bank is read only by gathers, which
-  come at most once per lane slot, at least 16 cycles apart. The head therefore
-  waits at most one cycle.
-- The queue retires one write per cycle otherwise, so its occupancy stays at
-  or below ``LANES`` + 1.
-- Split into two entries per lane, the same holds per lane: a result waits at
-  most ``LANES`` + 1 cycles, and the lane's next result after its second one
-  comes a frame later.
+  most 2 * ``LANES`` results arrive per frame and at most ``LANES`` in one
+  cycle.
+- Writes go only to FOLDING slots, and the queue yields only at lane slots,
+  which come at least 16 cycles apart. A result therefore waits at most one
+  cycle for a lane slot and ``LANES`` - 1 cycles for the heads of other lanes.
+- A lane's two entries are free again long before its next pair of results,
+  which comes a frame later.
 
-An assertion flags an arrival at a full queue.
+An assertion flags a result that arrives at a lane's full queue.
 
 Drain and outbound path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,17 +412,42 @@ Finished rounds drain in the order in which they finished, slot 0 first when
 both finish on the same edge. The drain reads the round's n' elements in
 natural order, one bank read a beat, into a skid buffer. The outbound path
 sends the header beat (type 5, slot, round - 1, count n') and then the
-elements, with ``out_last`` on the last.
+elements, with ``out_last`` on the last. The header entry passes the same
+pipeline as the reads, so the order of entries is kept.
 
-The drain starts a read only when the skid buffer has room for it, counting
-the reads in flight. The skid buffer holds at least one entry more than the
-edges from the departure of a beat to the arrival of the read that replaces it.
-With the path as planned (address register, SRAM, read data register, skid
-write) that is five entries, and every register added to the path adds one.
+A read decided in cycle D takes these registers:
 
-``out_ready`` drives the load enables of the ``out_valid``, ``out_data`` and
-``out_last`` registers and the skid buffer's read pointer directly. Every other
-use of it takes the registered copy beside the pin.
+======  ==========================================================
+edge    register
+======  ==========================================================
+D       row request register, stage 0
+D + 1   row request register, stage 1, near the bank row
+D + 2   bank address register
+D + 3   SRAM samples the address
+D + 4   read data register
+D + 5   the row's drain select register, near the row
+D + 6   drain input register, which selects between the two rows
+D + 7   skid buffer entry
+======  ==========================================================
+
+The drain decides a read only while its credit count is below the depth of the
+skid buffer. The count goes up with every read or header decided and down with
+every entry taken by the outbound register, so it covers the reads in flight
+and the entries held, and the buffer can neither overflow nor lose a beat when
+``out_ready`` drops. The skid buffer has nine entries, one more than the eight
+edges from a read decision to its entry, because a credit returns at the edge
+that moves the entry into the outbound register and is used in the next cycle.
+The drain then keeps one beat per cycle while ``out_ready`` is high. Every register added to the read path adds
+one entry.
+
+``out_ready`` reaches, without a register:
+
+- the load enables of the ``out_valid`` and ``out_last`` registers and the
+  clock gate of the ``out_data`` register, so a beat is taken on the edge that
+  sees ``out_ready`` high,
+- the 2:1 selects of the skid buffer's read pointer, fill count and credit
+  count. The counts are formed one up and one down from their registers ahead
+  of ``out_ready``, which only picks between them.
 
 Fold lane
 ---------
@@ -347,7 +455,9 @@ Fold lane
 Ports
 ~~~~~
 
-Every input and output of ``fold_lane`` is registered inside the lane.
+Every data input and every output of ``fold_lane`` is registered inside the
+lane. ``gather_valid`` also drives the input register's clock gate and restarts
+the frame counter directly.
 
 ========================  ====  ====================================================
 port                      dir   function
@@ -370,51 +480,131 @@ port                      dir   function
 
 A lane takes a gather every 64 cycles, sustained, at either arity and mixed
 freely, with no flush. It gives one result per arity-8 gather and two per
-arity-4 gather (first coset, then second), at a fixed latency of at most 320
-cycles, with the pulses of one lane at least two cycles apart.
+arity-4 gather (first coset, then second), with the pulses of one lane at least
+two cycles apart. ``fold_valid`` is high 127 cycles after the cycle in which
+``gather_valid`` is high, and 129 cycles after it for the second coset of an
+arity-4 gather. The lane asserts that every word of a gather is below p and
+that a gather which finds work in flight lands on a frame boundary.
 
 Work per gather
 ~~~~~~~~~~~~~~~
 
 The lane has one F_p2 Karatsuba multiplier (three base products a cycle, fully
 pipelined), which every product of the fold uses. An extension product takes
-three multiplier cycles, one per F_p2 product.
+three multiplier issues, one per F_p2 product, and a product of an extension
+element by a base value takes two.
 
 ==========================  ===============  ===============
-work                        arity 8 cycles   arity 4 cycles
+multiplier issues           arity 8          arity 4
 ==========================  ===============  ===============
 z = beta * x^-1             2                4 (two cosets)
-IDFT twiddles               10 (5 products)  4 (2 products)
-Horner steps                21 (7 steps)     18 (2 x 3 steps)
-1/k scale                   0 (halvings)     0 (halvings)
-total per 64-cycle frame    33               26
+IDFT twiddles               10 (5 products)  6 (3 products)
+chain seeds                 6 (2 products)   6 (2 products)
+Horner steps                18 (6 steps)     18 (2 x 3 steps)
+z^2 and z^4                 6                0
+final H * z^4 + L           3                0
+1/k scale                   0                0
+total per 64-cycle frame    45               34
 ==========================  ===============  ===============
 
-The multiplier is busy about half of the frame. Nine parallel base products
-would double the lane's size for no throughput, because the frame is set by the
-gather rate.
+At arity 4 the first butterfly pass keeps the issue plan of arity 8 and
+multiplies one difference by the residue of one (w_4^0). The multiplier is busy
+in at most 45 of the 64 slots of a frame, which is the arity-8 case. Nine
+parallel base products would double the lane's size for no throughput, because
+the frame is set by the gather rate.
+
+Multiplier
+~~~~~~~~~~
+
+``fp2_mul`` takes three Karatsuba base products with lazy reduction, so each
+output coefficient has one Montgomery reduction. Its result leaves seven
+cycles after issue.
+
+=====  =========================================================================
+stage  work
+=====  =========================================================================
+S0     operand registers (31 bits a word)
+S1     a0 + a1, and the Booth digits of b0, b1 and b0 + b1
+S2     three Booth partial product trees (31x31, 31x31, 32x32) as carry-save rows
+S3     c0 = a0 b0 + 11 a1 b1 and c1 = (a0 + a1)(b0 + b1) - a0 b0 - a1 b1, exact,
+       in carry-save form
+S4     full sums of c0 and c1, and the Montgomery quotient m = c * 0x77FFFFFF
+       mod 2^32 taken from both carry-save rows
+S5     (c + m p) / 2^32 as the high half of c plus the high half of m p plus
+       (low half of c not zero)
+S6     canonical c0 and c1
+=====  =========================================================================
+
+After the multiplier, one combine cycle forms P0 + Y P1 + d and
+P01 - P0 - P1 + d for an extension product (d is a coefficient or the low
+chain), and one reduction cycle makes the result canonical. The result of an
+extension product issued at cycle c can be read at cycle c + 11.
 
 Horner loop
 ~~~~~~~~~~~
 
-A canonical extension product is about 4.9 ns of logic at SS, about ten
-stages of 500 ps. With the three multiplier cycles, the combination of the
-F_p2 products and the addition of d_j, one Horner step cannot close in eight
-cycles. The lane interleaves independent Horner chains, either two gathers in
-flight or the even and odd halves of a coset in z^2, so that each chain's loop
-may take up to 16 cycles. Seven dependent steps at 16 cycles take 112 cycles,
-which two gathers in flight cover in two frames.
+A canonical extension product is about 4.9 ns of logic at SS, about ten stages
+of 500 ps. With the three multiplier issues, the combination of the F_p2
+products and the addition of d_j, one Horner step cannot close in eight
+cycles. The lane interleaves independent Horner chains so that each chain's
+loop may take up to 16 cycles. It runs two gathers in flight and two chains
+per gather:
 
-The lane holds an input register, an IDFT stage and double-buffered
-coefficient registers, so the IDFT of one gather overlaps the Horner passes of
-the previous one.
+- Arity 8: chain L holds d0 to d3 and chain H holds d4 to d7, both in z, and
+  the result is H * z^4 + L.
+- Arity 4: chain L is the first coset in its own z, and chain H the second.
+
+Each chain step has a 16-cycle period against a loop of 11 cycles. The lane
+holds an input register, the butterfly positions and a second copy of the
+coefficients, so the IDFT of one gather overlaps the Horner steps of the
+previous one.
 
 Frame schedule
 ~~~~~~~~~~~~~~
 
-The cycle-by-cycle frame table (multiplier use, chain interleave, loop length and
-latency) is kept in the comments of the lane RTL. Its latency and loop length
-are entered here once the lane RTL is in the repository.
+A gather restarts the 64-cycle frame, so phase 0 is the cycle after the one in
+which ``gather_valid`` is high. A gather is transformed in stage A during the
+frame in which it arrives and evaluated in stage B during the next frame. The
+cycles below are phases of the frame, and each issue is the cycle in which the
+multiplier takes its operands.
+
+Stage A works on the input register and the positions:
+
+============  ==================================================================
+phases        work
+============  ==================================================================
+8 to 15       pass 1 forms v_l + v_(l+4) and v_l - v_(l+4). Three differences
+              are multiplied by their twiddles, issued at 10 to 15
+24 to 31      pass 2 (arity 8 only), with two w_8^-2 twiddles issued at 26, 27,
+              30 and 31
+40 to 47      pass 3 turns each position pair (x, y) into the coefficients x + y
+              and x - y
+40 to 43      z = beta * x^-1 issued at 40 and 41 (arity 8) or 40 to 43 (two
+              cosets)
+50            coefficients copied to stage B's copy, so stage A can refill
+51 to 56      both chains of this gather seeded as products with a zero operand
+              plus their first coefficient
+============  ==================================================================
+
+Stage B runs in the next frame as four periods of 16 cycles. Offsets are
+counted within a period.
+
+===============  ===========================================================
+issue            slots
+===============  ===========================================================
+chain L step     offsets 0 to 2 of periods 0, 1 and 2
+chain H step     offsets 3 to 5 of periods 0, 1 and 2
+z^2, z^4         offsets 6 to 8 of periods 0 and 1 (arity 8)
+H * z^4 + L      phases 48 to 50 (arity 8)
+first result     read at phase 60, ``fold_valid`` at phase 62 of stage B
+second result    read at phase 62 (arity 4), ``fold_valid`` two cycles later
+===============  ===========================================================
+
+The issue slots of the two stages never coincide, and nothing issues at phase
+0, so the control can be decoded a cycle ahead from the predicted phase. The
+z registers of stage A are written after stage B has read them for the last
+time in the frame. The first result leaves 1 + 64 + 62 = 127 cycles after the
+cycle of ``gather_valid``, and the second two cycles later.
 
 Reset
 -----
@@ -425,6 +615,13 @@ block. ``rst_n`` is synchronized by ``reset_sync`` (two flops), and its output
 inside each lane. No flop has an asynchronous reset. Only control registers
 (valids, states, counters, flags) are reset.
 
+The reset registers after the synchronizer are one each for the parser, the
+sequencer, the inverse memories, the crossbar, the write queue, the drain and
+outbound port, and each lane, one for each of the 16 banks and one for each of
+the two rows (row request and drain select registers). Each sits beside the
+logic it resets, so no reset register reaches across the die. All of them load
+``rst_sync_n`` on the same edge.
+
 For ``rst_n`` sampled low at L consecutive edges starting at edge E, the levels
 are held in reset at these edges:
 
@@ -432,17 +629,20 @@ are held in reset at these edges:
 level                                     reset taken from       held at edges
 ========================================  =====================  ===================
 ``in_ready``, ``out_valid``,              ``rst_sync_n``         E + 2 .. E + L + 1
-``status_error`` registers
-parser, sequencer, bank side,             one register per unit  E + 3 .. E + L + 2
-drain and outbound, lane reset drivers
+``out_last``, ``status_error``
+registers
+units, banks, rows and lane reset         one register per       E + 3 .. E + L + 2
+drivers                                   unit, bank and row
 lane control registers                    the lane's register    E + 4 .. E + L + 3
 ========================================  =====================  ===================
 
 The port edges follow from the first row and match the Carlow-FRI interface
 (section Reset). Beats are taken up to edge E + 2 and go to a parser that is in
-reset at E + 3. ``in_ready`` rises after edge F + 3, where F is the first edge
-that samples ``rst_n`` high again, which is the edge at which the units run
-again. The lanes run from F + 4, long before their first gather.
+reset at E + 3. ``in_ready`` is loaded from ``rst_sync_n`` and the parser's own
+reset register, which stands for every unit because all of them load on the
+same edge. It rises after edge F + 3, where F is the first edge that samples
+``rst_n`` high again, which is the edge at which the units run again. The lanes
+run from F + 4, long before their first gather.
 
 The minimum reset is ``rst_n`` low at four consecutive edges:
 
@@ -476,25 +676,53 @@ and the flow replaces the flops and stitches the chains by placement.
   every clock gate's test enable, so every gate, the SRAM gates included, is
   open during shift. ``scan_en`` has its own buffer tree.
 
+=========  ==========  ======  ==================
+level      scan flops  chains  longest chain
+=========  ==========  ======  ==================
+top        10,621      16      664
+lane       6,274       8       785
+=========  ==========  ======  ==================
+
+The lane is within 2% of its ceiling, so every flop added to it must be
+checked against the 6,400 limit.
+
 Clock gating
 ------------
 
-Registers that load together sit behind one ``clock_gate``. Groups below about
-eight flops are not gated.
+Registers that load together sit behind one ``clock_gate``. Small control
+registers and pipelines (valids, states, counters, tags), the bank and inverse
+address registers and the select copies are not gated. The top has 107 gates and each lane 48.
 
-==================================  ======================================
+==================================  ====================================================
 group                               enable (each or not reset)
-==================================  ======================================
+==================================  ====================================================
 each SRAM                           its access, registered one cycle ahead
-bank read data register             read of that bank one cycle earlier
-bank write register                 write from the queue or a DATA beat
-merge register                      a gather that loads it at t + 3
-challenge and inverses-held fields  their packet beat
-round context                       round start
+bank write register                 a write to that bank
+bank read data register             a read of that bank one cycle earlier
+row request registers               a request (address), a write (data), per stage and row
+drain select register, per row      a drain read of that row
+inverse request registers           a gather, per stage
+inverse write registers             an INVERSES beat to that memory
+inverse read register               a read one cycle earlier
+parser port and decode registers    a beat offered, a beat taken
+parser header and counters          a header, any beat
+slot configuration, per slot        CONFIG accepted for that slot
+round context, per slot             entry into a round
+issue register                      a gather decided
+challenge register, per round       CHALLENGE accepted for that slot and round
+crossbar control, per stage         a gather in the stage before
+merge register                      a gather at the read data registers
 write queue entries                 entry write
+write register                      a result chosen
+drain context                       a drain start or read
+drain input register                a read one stage before it
 skid buffer entries                 entry write
-lane pipeline stages                stage load
-==================================  ======================================
+``out_data`` register               a beat taken from the skid buffer
+lane stages                         input register, frame data, butterfly operands and
+                                    results, each position, coefficient copy, z, each
+                                    working register, product hold, addend, combine,
+                                    scale, output, each of the seven multiplier stages
+==================================  ====================================================
 
 The kit's SRAM Liberty charges 1.345 pJ on each clock edge, whatever
 ``ce_in`` is, so an ungated SRAM would draw about 4 mW at 1.47 GHz.
@@ -509,7 +737,8 @@ The clock enters on the west edge at mid-height. A trunk runs to the centre of
 the L, with branches to the two bank rows, the lanes, the port registers and
 the band logic. The top's tree balances against each lane's internal insertion
 delay from the lane's timing view. Port registers sit within 30 ps of the mean
-clock arrival.
+clock arrival. The top's clock tree is not built yet, so this section is the
+plan that it must meet.
 
 SRAM clock timing
 ~~~~~~~~~~~~~~~~~
@@ -560,8 +789,9 @@ SRAM to read data register      arrives -110 + 240 + 15 = 145 ps,           abou
 
 The read path gains the advance. With the SRAM clock 60 ps late it would have
 about 320 ps of slack. These SRAM figures rest on the typical-only SRAM view and are
-estimates. The advance is measured on the placed design at both corners, per
-bank, and the hold and setup checks at SS and FF are the proof.
+estimates. The advance is to be measured on the design at both corners, per
+bank, and the hold and setup checks at SS and FF are the proof. Neither has run
+yet, because the top has no clock tree.
 
 Timing budgets
 --------------
@@ -581,8 +811,12 @@ left for logic and wire                           about 510 ps
 ================================================  ===========
 
 We budget 500 ps of logic and wire per stage. A 32x32 multiply takes several
-stages. The expected critical paths are the multiplier stages and the gather
-hop from the read data registers to the merge register.
+stages. In the routed lane the worst setup paths run from the multiplier's
+output register to the combine register and through the multiplier's partial
+product trees. In the placed top, with ideal clocks, they run from the
+parser's beat valid to the slot state, from the sequencer's lane slot to the
+write queue and from the bank read data registers to the drain select
+registers.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -594,13 +828,15 @@ ports                                    outside     inside
 ``in_ready``                             305 ps      355 ps from the clock pin to the port
 ``out_valid``, ``out_data``,             270 ps      390 ps from the clock pin to the port
 ``out_last``, ``status_error``
-``out_ready``                            270 ps      365 ps to the outbound load enables
+``out_ready``                            270 ps      365 ps to the outbound load enables and
+                                                     the skid buffer's selects
 =======================================  ==========  =========================================
 
 The ready signal of each stream crosses the same channel as its data, so it
 gets that interface's delay. Every stream port meets one register next to its
-pin, except ``out_ready``, whose 365 ps cover a buffer tree to 130 load
-enables and the skid pointer. The inside figures include the clock's insertion
+pin, except ``out_ready``, whose 365 ps cover a small buffer tree to the
+outbound valid and last registers, the ``out_data`` clock gate and the 2:1
+selects of the skid buffer's pointer and counts. The inside figures include the clock's insertion
 delay to the port registers. Scan ports are timed in ``shift`` only.
 
 Lane boundary
@@ -609,7 +845,8 @@ Lane boundary
 ``fold_lane`` is registered on both sides of its boundary. The lane's
 constraints give its inputs and outputs 60% of the period outside (408 ps),
 which leaves 272 ps inside. The merge register's fan-out to the lanes uses the
-outside share. A flat timing run over both levels checks the split.
+outside share. A flat timing run over both levels is to check the split, and
+it has not run yet.
 
 Floorplan
 ---------
@@ -635,8 +872,10 @@ L area check                          84,000 - 14,000 = 70,000 um2
 The cell area assumes about a third of the cells are scan flops (0.36 um2
 each) and the rest average about 0.08 um2. Utilization counts all standard
 cells at both levels and all macros, over the L, on the netlist after scan
-insertion. W and H are a starting point. The outline is fixed at RTL freeze,
-scaled at this aspect ratio to the cell area then measured. W is kept a
+insertion. W and H are a starting point. The floorplan script sizes the
+outline at this aspect ratio from the cell area that it measures and grows it
+where the lane pair and the bank rows need more room. The outline is fixed at
+RTL freeze. W is kept a
 multiple of three sites (0.054 um) and H a multiple of two rows (0.27 um), so
 the notch edges fall on the grid.
 
@@ -665,8 +904,8 @@ Placement
 ~~~~~~~~~
 
 - The lanes sit in the band between the rows, next to the inner corner, at
-  about equal wire length from both rows. A lane is about 3,500 um2 of cells
-  and about 5,000 um2 of outline at 70%.
+  about equal wire length from both rows. A lane is about 4,200 um2 of cells
+  on a core of 86.4 x 86.4 um, 65% used after placement.
 - The merge register sits between the rows and the lanes, where both 1,024-bit
   gather buses end. Only the scatter, load and drain buses pass the inner
   corner. The longest gather hop, from the west end of slot 0's row to the
@@ -682,7 +921,7 @@ Pins
 =============  ===================================================  =====  ============
 edge           pins                                                 count  mean pitch
 =============  ===================================================  =====  ============
-west           inbound stream (131), ``clk``, ``rst_n``, scan (81)  214    1.2 um
+west           inbound stream (131), ``clk``, ``rst_n``, scan (65)  198    1.3 um
 south, west    outbound stream (131), ``status_error``              132    1.05 um
 part
 =============  ===================================================  =====  ============
@@ -719,16 +958,17 @@ Liberty and the workload give. The power estimate is in the integration notes.
 Sizes
 -----
 
-- Cells: about 20,000 per lane and 20,000 at the top, 80,000 in all with three
-  lanes. After the first synthesis ``LANES`` is set, within 1 to 4, to the value
-  that comes nearest 80,000, and a tie goes to more lanes. The lane is never
-  shrunk to fit, and no logic is added to reach a size. Hold buffers and
-  repair cells at the top are counted apart from the synthesized count.
-- Scan flops: about 9,500 at the top against a ceiling of 12,800. A lane is
-  estimated at 6,000 to 7,000 flops (input register 1,240, coefficient
-  registers 2,050, multiplier pipeline about 2,200, Horner state about 1,000)
-  against a ceiling of 6,400, so the lane's flop count is checked at its first
-  synthesis.
+- Cells: the plan assumed about 20,000 per lane and 20,000 at the top, 80,000
+  in all with three lanes. ``LANES`` is set from the first synthesis, within 1
+  to 4, to the value that comes nearest 80,000, and a tie goes to more lanes.
+  The lane came to about 26,300 cells and the top to about 19,100, so two lanes
+  give about 71,800 in all and three about 98,500, and ``LANES`` = 2 (see the
+  first synthesis record in runs/). The lane is never shrunk to fit, and no
+  logic is added to reach a size. Hold buffers and repair cells at the top are
+  counted apart from the synthesized count.
+- Scan flops: 10,621 at the top against a ceiling of 12,800, and 6,274 in a
+  lane against a ceiling of 6,400. The lane's largest groups are its input
+  register (1,241 flops) and the two copies of the coefficients (992 each).
 - Threshold voltage: LVT for registers and the clock tree, SLVT only where
   timing needs it, at most 32% of the cells at each level and overall.
 
@@ -744,14 +984,14 @@ slice of 2,048 elements        arities 8, 8, 8   arities 4, 4, 4
 cosets folded                  256 + 32 + 4      512 + 128 + 32
                                = 292             = 672
 gathers                        292               336
-cycles with 3 lanes busy       6,229             7,168
+cycles with both lanes busy    9,344             10,752
 inbound beats per slice        about 2,130       about 2,230
 outbound beats per slice       295               675
 =============================  ================  ================
 
 The load of the next slice goes to the other slot while this one folds, and
-takes about a third of the fold time. Round 1 alone at arity 8 takes 256
-gathers, 86 frames or about 5,500 cycles with three lanes.
+takes about a quarter of the fold time. Round 1 alone at arity 8 takes 256
+gathers, 128 frames or 8,192 cycles with two lanes.
 
 The testbench's workload run sends 2,048-element slices back to back: each slot
 is reloaded as soon as it is FREE, challenges are sent at once and
@@ -762,19 +1002,33 @@ round-1 output headers of the first and the last slice, times ``LANES``,
 divided by the cosets folded per slice (292 or 672) times the number of slices
 less one. With the lanes never idle the figures read 64.0 and 32.0. The
 specification's limits are at most 66 and at most 33. The run also prints the
-lanes' idle slot count.
+number of lane frames left idle. It reads 64.0 and 32.0, with no idle frame.
 
 Changes from the architecture plan
 ----------------------------------
 
 - The SRAM clocks are early against their bank-side registers instead of late,
-  because a late SRAM clock fails hold on every SRAM input pin (see SRAM clock timing).
+  because a late SRAM clock fails hold on every SRAM input pin (see SRAM clock
+  timing).
 - The two inverse memories of a slot hold alternate words of every round
   instead of one memory for round 1 and the other for rounds 2 and 3, because
   an INVERSES beat carries two words and beats may come on every edge.
 - Every challenge flag of a slot clears when it enters FREE, and a challenge
   for a round above the round count is refused, so a challenge never outlives
   its slice.
-- A slot becomes FREE when its drain's last bank read is done, before
+- A slot becomes FREE when its drain's last bank read is decided, before
   ``out_last`` is offered, and the first beat after reset is always a header.
-- The 1/k scale is done by halvings mod p instead of a base product.
+- Beta is not copied into the round context at round start. Every gather reads
+  it from the challenge register, which cannot be loaded again while its flag
+  is set.
+- Every bank request passes two row request registers ahead of the bank
+  address register, because requests and write data did not reach the far
+  banks in one cycle after placement. The gather still takes four edges from the bank
+  address register to the lane, and the skid buffer has nine entries.
+- The write queue yields to the whole slot at every lane slot at which that
+  slot may be gathered, instead of waiting for a cycle in which its bank is not
+  read, so a row takes at most one request a cycle.
+- Each gather runs a low and a high Horner chain in z, joined by H * z^4 + L
+  at arity 8, instead of the even and odd halves of a coset in z^2.
+- The 1/k scale is an exact division of v + t * p by k instead of a base
+  product.
