@@ -45,7 +45,8 @@ pdngen
 # The chip's bumps sit on a 50 um lattice for each net, VSS offset by half a
 # pitch both ways from VDD. Each bump is a 16 um pad centred between two M9
 # straps of its net, 6.25 um from each, and feeds both at its centre and 6 um
-# either side. The points go to sign-off as its power sources.
+# either side. Only bumps whose centres lie on the L count. The points go to
+# sign-off as its power sources.
 set bump_pitch 50.0
 set pad_reach 8.0
 set sources {}
@@ -65,8 +66,10 @@ foreach net_name {VDD VSS} bump_offset {0.0 25.0} {
   foreach shape $straps {
     set strap_x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
     set column [expr {round(($strap_x - $x0) / $bump_pitch)}]
-    if {abs($strap_x - $x0 - $column * $bump_pitch) > $pad_reach} continue
+    set bump_x [expr {$x0 + $column * $bump_pitch}]
+    if {abs($strap_x - $bump_x) > $pad_reach || $bump_x > $width} continue
     for {set bump_y $y0} {$bump_y < $height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      if {$bump_x > $notch_x && $bump_y > $notch_y} continue
       foreach y [list [expr {$bump_y - 6.0}] $bump_y [expr {$bump_y + 6.0}]] {
         if {$y * $dbu > [$shape yMin] && $y * $dbu < [$shape yMax]} {
           lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
