@@ -191,8 +191,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # between the inverse memories and the slot 1 row: status_error and the
 # outbound stream with its control in the middle of the data, where out_ready
 # reaches every outbound register in the least wire. A west pin takes 18 M4
-# tracks (0.864 um), so the 214 west pins span 185 um. A south pin takes 14
-# M5 tracks (0.672 um), so the 132 south pins span 89 um.
+# tracks (0.864 um), so with two lanes the 198 west pins span 171 um. A south
+# pin takes 14 M5 tracks (0.672 um), so the 132 south pins span 89 um.
 proc ports_by_index {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
 }
