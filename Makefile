@@ -119,6 +119,12 @@ doc/images/%.png: $(BUILD)/%/route.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/route.def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
+# Picture of a placed level, for a level that is not routed yet.
+doc/images/%_placed.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/place.def IMAGE=$@ \
+	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture_placed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_placed.log; exit 1; }
+
 # BLOCK VIEWS
 # A hardened level's abstract and timing views, from its routed layout.
 VIEW_STAGE ?= route
