@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is at SS for setup
+and at FF for hold where a clock tree exists, otherwise at SS with ideal
+clocks. Area is standard-cell area without fill and taps. A run that decided
+something has a record beside this table.
+
+=====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
+run    level       stage        commit     WNS ps    TNS ps    hold ps   overflow  DRC       area um2   record
+=====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
+1      fold_lane   place        5e591eb    -33.3     -756.6    +9.8      n/a       n/a       5,221      first_synthesis.rst
+2      fold_lane   place        5e591eb    -21.1     -106.7    +10.0     n/a       n/a       5,221      first_synthesis.rst
+3      carlow_fri  place        6180e84    -178.2    -7,929.7  +18.0     n/a       n/a       n/a        top_placement.rst
+4      carlow_fri  place        00ffef6    -126.4    -6,380    n/a       n/a       n/a       n/a        top_placement.rst
+5      carlow_fri  place        a6ebe61    -37.3     -37.3     n/a       n/a       n/a       n/a        top_placement.rst
+6      carlow_fri  place        fb259b9    +22.4     0         n/a       n/a       n/a       n/a        top_placement.rst
+7      carlow_fri  place        1df38ca    +37.7     0         +11.9     n/a       n/a       n/a        top_placement.rst
+8      carlow_fri  place        e8175dc    +33.6     0         +11.6     n/a       n/a       5,370      top_placement.rst
+9      fold_lane   cts          6ca9835    -4.3      n/a       +6.2      n/a       n/a       n/a        lane_backend.rst
+10     fold_lane   route        ab83c00    +5.1      0         +7.0      0         0         n/a        lane_backend.rst
+11     fold_lane   route        e182704    +4.0      0         +8.0      0         0         5,221      lane_backend.rst
+12     fold_lane   sign-off     e182704    +6.4      0         +7.4      0         0         5,221      lane_backend.rst
+=====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
+
+Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
+to 7 were placed by the RTL's owner in a build tree of their own on the
+outline of run 8, run 3 on an earlier outline. Run 10's setup figure was read
+on global-route wire estimates, because the router's extraction did not reach
+the timer; from run 11 on the extraction is written to a SPEF and read back.
