@@ -17,7 +17,7 @@ SIM_VERILATOR_BIN = $(SIM_DIR)/verilator/V$(SIM_TOP)
 # A run passes when it exits cleanly, its log ends with BENCH PASS and no check or assertion failed
 SIM_PASSED = grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|ERROR:' $$log
 
-.PHONY: sim sim-build sim-run sim-poppy sim-poppy-all
+.PHONY: sim sim-build sim-run sim-states sim-states-all
 
 # VERILATOR
 sim-build: $(SIM_VERILATOR_BIN)
@@ -56,7 +56,7 @@ sim-run: $(SIM_VERILATOR_BIN)
 SIM_POPPY_OPTIONS ?=
 SIM_POPPY = poppy sim $(SIM_POPPY_OPTIONS) $(SIM_SOURCES) --top $(SIM_TOP) --build-threads $(SIM_JOBS)
 
-sim-poppy:
+sim-states:
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; \
 	for mode in four_state $(addprefix random_,$(SIM_SEEDS)); do \
@@ -72,7 +72,7 @@ sim-poppy:
 	done; \
 	exit $$status
 
-sim-poppy-all:
+sim-states-all:
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; \
 	for run in $(SIM_RUNS); do \
