@@ -171,7 +171,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 .PHONY: help synth ci ci-flow ci-signoff
 help:
 	@echo "model, cases                      reference model checks and test cases"
-	@echo "sim, sim-poppy, sim-poppy-all     testbench runs"
+	@echo "sim, sim-states, sim-states-all   testbench runs"
 	@echo "synth-LEVEL, synth                synthesis of one level or of both"
 	@echo "floorplan-LEVEL, place-LEVEL      layout stages, with the stages before them"
 	@echo "cts-LEVEL, eco-LEVEL, views-LEVEL clock tree, ECO, block abstract and timing views"

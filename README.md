@@ -68,7 +68,7 @@ lane through detailed routing and the top through placement at full size, the
 sign-off command's early check on each placed level, and the floorplan and
 scan check. `.ci/run` calls it.
 
-Other targets: `make sim` (testbench in Verilator), `make sim-poppy`
+Other targets: `make sim` (testbench in Verilator), `make sim-states`
 (four-state run and random-start runs), `make model`, `make place-carlow_fri`,
 `make route-fold_lane`, `make final-fold_lane`, `make help` for the rest.
 `make signoff` is not written yet.
