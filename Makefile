@@ -187,8 +187,12 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # Full size at every level, the lane through detailed routing and the top
 # through placement, then the early sign-off run and the floorplan check on
 # each placed design.
+# The last stage that CI reaches at each level must show no negative slack
+# and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
 	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri
+	python3 scripts/check_results.py fold_lane route --build $(BUILD)
+	python3 scripts/check_results.py carlow_fri place --build $(BUILD)
 
 ci-signoff:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(level).ci &&) true
