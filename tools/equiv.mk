@@ -1,0 +1,62 @@
+# LAST NETLIST IN CI
+equiv_stage_fold_lane := route
+equiv_stage_carlow_fri := place
+
+# A proof takes under half a minute, so the budget only stops a search that
+# has lost its way. Running out of it exits 2, which fails the target.
+EQUIV_WALL ?= 300
+
+# kit files from the platform script
+platform_eval = $(shell printf '%s\n' 'source flow/lib/platform.tcl' $(1) | tclsh)
+equiv_libs = $(call platform_eval,'puts [kit_libs SS]' $(foreach macro,$($(1)_MACROS),'puts [macro_lib $(macro)]'))
+equiv_physical = $(call platform_eval,'puts [concat $$fill_cells $$tap_cell]')
+
+# RTL in the order synthesis reads it, each file once
+equiv_sources = $(shell printf '%s\n' $($(1)_FILES) | cat - $($(1)_FILE_LISTS) | grep -v '^\s*\(\#\|//\|$$\)' | awk '!seen[$$0]++')
+
+quoted_list = [$(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))]
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# REFERENCE AND NETLIST
+# The reference is the RTL written flat, with black boxes for the hardened
+# lane. scan_out is taken off both designs, since the RTL ties it to 0 and
+# the stitched chains drive it in the netlist. The job then holds scan_en at 0.
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the level's real build folder on inputs one below.
+define equiv_level
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/$(equiv_stage_$(1)).odb
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv
+	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(call equiv_libs,$(1))) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
+	  --remove-port scan_out --threads $(THREADS) --findings $(BUILD)/$(1)/equiv/ref.findings \
+	  -o $(BUILD)/$(1)/equiv/ref.v $$(call equiv_sources,$(1)) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+	python3 tools/drop_outputs.py $(BUILD)/$(1)/$(equiv_stage_$(1)).v $(BUILD)/$(1)/equiv/net.v --top $(1) --port scan_out
+
+	printf '%s\n' \
+	  'input_paths:' \
+	  "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
+	  "  - ['equiv/net.v', 'equiv/ref.v.boxes']" \
+	  'verilog_design1_top: $(1)' \
+	  'verilog_design2_top: $(1)' \
+	  "liberty_files: $$(call quoted_list,$$(call equiv_libs,$(1)))" \
+	  'mode: replace' \
+	  'golden_x: free' \
+	  'coarse_cells: true' \
+	  "clock: ['clk']" \
+	  'constants: {scan_en: 0}' \
+	  "hints: ['stages']" \
+	  'threads: $(THREADS)' \
+	  'budget_wall_s: $(EQUIV_WALL)' \
+	  'report_json: equiv/report.json' \
+	  'log_file: equiv/detail.log' > $(BUILD)/$(1)/equiv/job.yaml
+
+	cd $$$$(realpath $(BUILD)/$(1)) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1 \
+	  || { status=$$$$?; grep -h 'Verdict' equiv/run.log || tail -20 equiv/run.log; echo "equivalence: $(1) exit $$$$status"; exit 1; }
+	python3 tools/equiv_report.py $(BUILD)/$(1)/equiv/report.json $(BUILD)/$(1)/equiv/net.v \
+	  --dropped $$(call equiv_physical) | tee $(BUILD)/$(1)/equiv/result.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
