@@ -168,6 +168,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # ============================================================ CHECKS
+include tools/equiv.mk
+
 .PHONY: help synth ci ci-flow ci-signoff
 help:
 	@echo "model, cases                      reference model checks and test cases"
@@ -190,7 +192,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # The last stage that CI reaches at each level must show no negative slack
 # and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
-	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri
+	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
+	equiv-fold_lane equiv-carlow_fri
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	python3 scripts/check_results.py carlow_fri place --build $(BUILD)
 
