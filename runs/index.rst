@@ -21,6 +21,7 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 10     fold_lane   route        ab83c00    +5.1      0         +7.0      0         0         n/a        lane_backend.rst
 11     fold_lane   route        e182704    +4.0      0         +8.0      0         0         5,221      lane_backend.rst
 12     fold_lane   sign-off     e182704    +6.4      0         +7.4      0         0         5,221      lane_backend.rst
+13     fold_lane   sign-off     c987745    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -28,3 +29,6 @@ to 7 were placed by the RTL's owner in a build tree of their own on the
 outline of run 8, run 3 on an earlier outline. Run 10's setup figure was read
 on global-route wire estimates, because the router's extraction did not reach
 the timer; from run 11 on the extraction is written to a SPEF and read back.
+Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+figures as written by the sign-off command's ``--record``, and later runs are
+held to them.

@@ -54,6 +54,10 @@ skew 16.2 ps, port skew 9.7 ps, clock slew 38 ps at TT, power 11.7 mW, IR
 drop 0.30% against 0.5%. DRC passed with 19,398 markers in 11 rules that
 stock blocks also break, which sign-off does not count.
 
+A second whole run at commit c987745 (run 13), with those inputs listed,
+gave SIGNOFF PASS with 26 checks passed and the rest not applicable, and
+recorded its figures in ``runs/signoff.csv``.
+
 Open
 ----
 

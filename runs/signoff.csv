@@ -1,0 +1,20 @@
+name,figure,value
+fold_lane,bench_arity4_coset_cycles,32
+fold_lane,bench_arity4_from_ns,28286.3
+fold_lane,bench_arity4_to_ns,42909
+fold_lane,bench_arity8_coset_cycles,64
+fold_lane,bench_arity8_from_ns,7112.46
+fold_lane,bench_arity8_to_ns,19820.3
+fold_lane,bench_cycles,66790
+fold_lane,cell_area_um2,5187.99
+fold_lane,core_area_um2,7464.96
+fold_lane,die_area_um2,7842.87
+fold_lane,excepted_endpoints,16
+fold_lane,exceptions,3
+fold_lane,hold_slack_ns,0.007369
+fold_lane,period_ns,0.68
+fold_lane,power_mw,11.6865
+fold_lane,setup_slack_ns,0.006398
+fold_lane,synth_cells,26324
+fold_lane,timed_endpoints,25410
+fold_lane,wire_length_um,176662

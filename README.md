@@ -10,9 +10,10 @@ L-shaped outline.
 
 ![Placed top level: the L outline with the notch at the north-east, slot 0's banks along the north edge, slot 1's along the south edge, the two lanes in the band](doc/images/carlow_fri_placed.png)
 
-The design is not signed off. The lane level is routed and runs the whole
-sign-off; the top level is placed, and its clock tree and routing are the
-next work. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The lane level is routed and signed off
+(SIGNOFF PASS at commit c987745); the top level is placed, and its clock tree
+and routing are the next work. Every miss stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -20,16 +21,16 @@ next work. Every miss stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | testbench `+test=workload`, commit 89fba05 and later |
 | fold rate, arity 4 | at most 33 | 32.0 | same run |
-| setup at SS, lane | 0 ps or better | +6.4 ps routed, sign-off timing | `runs/lane_backend.rst` |
-| hold at FF, lane | 0 ps or better | +7.4 ps routed, sign-off timing | `runs/lane_backend.rst` |
+| setup at SS, lane | 0 ps or better | +6.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
+| hold, lane | 0 ps or better | +7.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
 | setup at SS, top | within 5% of the period when placed (-34 ps) | +33.6 ps placed, ideal clocks | `runs/top_placement.rst` |
 | cells, both levels | about 80,000 | 74,225 (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst`, `runs/top_placement.rst` |
 | `LANES` | 1 to 4, nearest 80,000 cells | 2 | `runs/first_synthesis.rst` |
 | utilization of the L | 56% | 48.4% (open) | `runs/top_placement.rst` |
 | SLVT share | at most 32% per level | lane 17.8% routed, top 3.1% placed | `runs/top_placement.rst` |
 | scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664 | floorplan check |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top not run | `runs/lane_backend.rst` |
-| sign-off | SIGNOFF PASS at every level | lane: see `runs/lane_backend.rst`; top: not run | |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top not run | `runs/signoff_fold_lane.txt` |
+| sign-off | SIGNOFF PASS at every level | lane: PASS; top: not run | `runs/signoff_fold_lane.txt` |
 
 ## Layout of the repository
 
