@@ -197,6 +197,15 @@ ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	python3 scripts/check_results.py carlow_fri place --build $(BUILD)
 
+# Whole sign-off: every level from its RTL to GDS, the lane first, then the
+# sign-off command and the project's own checks on each. It runs outside CI.
+.PHONY: signoff
+signoff: final-fold_lane views-fold_lane final-carlow_fri
+	signoff run signoff/fold_lane.toml --out $(BUILD)/signoff/fold_lane
+	python3 scripts/check_results.py fold_lane route --build $(BUILD)
+	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
+	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
+
 ci-signoff:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(level).ci &&) true
 

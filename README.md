@@ -72,4 +72,5 @@ scan check. `.ci/run` calls it.
 Other targets: `make sim` (testbench in Verilator), `make sim-states`
 (four-state run and random-start runs), `make model`, `make place-carlow_fri`,
 `make route-fold_lane`, `make final-fold_lane`, `make help` for the rest.
-`make signoff` is not written yet.
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off on
+each; it stops at the top today, which has no clock tree or routing yet.
