@@ -180,15 +180,15 @@ help:
 	@echo "route-LEVEL, final-LEVEL          routing and fill, merged GDS and layout picture"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
-	@echo "ci-flow                           the lane through routing, the top through placement, then both checks"
-	@echo "ci                                sign-off lock, design and bench at each level, then ci-flow"
+	@echo "ci-flow                           the lane through routing, the top through placement, then the checks"
+	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Full size at every level, the lane through detailed routing and the top
-# through placement, then the early sign-off run and the floorplan check on
-# each placed design.
+# through placement, then the early sign-off run, the floorplan check and the
+# equivalence check on each level.
 # The last stage that CI reaches at each level must show no negative slack
 # and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
