@@ -1,0 +1,43 @@
+# CLOCK LAYERS
+# Clock nets keep to M5 to M7, where the tree was priced. On the lower layers
+# the nets that turn round a lane in the merge column reached 400 ps of slew
+# at global route, and hold at FF failed by 130 ps.
+set_routing_layers -signal $signal_layers -clock M5-M7
+
+# GLOBAL ROUTE
+# M2 carries the cells' pin access as well, so it keeps more in reserve.
+# Over the banks and lanes only M5 to M7 are open, and they carry no pin
+# access, so they keep a tenth. With a quarter on M4 to M6 the east-west
+# routes over the slot 1 row and into the foot of the merge column overflowed
+# by 5,200 tracks.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.1
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+unset_dont_use {HB*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_L}
+detailed_placement
+global_route -end_incremental
+
+# DETAILED ROUTE
+# The time limit ends a route that does not converge, with its markers left
+# in the report. A second call goes on from the wires of the first, which
+# left 49 shorts on M6 over the westmost slot 1 bank.
+detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 2400 -verbose 1
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+if {$markers} {
+  puts "route: $markers markers after the first detailed route"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
