@@ -136,10 +136,10 @@ Views of the hard macro
 view           content
 =============  =================================================================
 LEF            bounding box W x H with the north-east notch (W/3 by H/2) given as an
-               overlap boundary, so the Merkle-hash tile can be placed in it; pins
-               on the west edge and the west part of the south edge; signals on M1
-               to M7, power on M8 and M9
-Liberty        SS (0.63 V, 100 C) and FF corners, from the routed block; arcs that
+               overlap boundary, so that the Merkle-hash tile can be placed in it.
+               Pins on the west edge and the west part of the south edge, signals
+               on M1 to M7, power on M8 and M9
+Liberty        SS (0.63 V, 100 C) and FF corners from the routed block. Arcs that
                pass through an SRAM rest on its typical-only view and are estimates
 GDS            the routed block merged with the kit's cell and SRAM layouts
 netlist        Verilog of the routed block, scan inserted
@@ -147,22 +147,29 @@ SPEF           parasitics at each corner
 SDC            ``func`` and ``shift`` modes with the boundary budgets above
 =============  =================================================================
 
-The notch is blocked on every layer inside the block and holds no rows. The
-outline is fixed at RTL freeze. Until then W = 336 um and H = 250 um are the
-planning figures, and the floorplan grows them where the lane pair and the
-bank rows need more room.
+The current floorplan gives W x H = 360.45 x 275.40 um, with a notch of
+120.15 x 137.70 um whose inner corner is at (240.30, 137.70). The notch is
+blocked on every layer inside the block and holds no rows. The outline is
+fixed at RTL freeze, which has not been declared, so the Merkle-hash tile
+should plan for a change in these figures until then. The specification gives
+the pin order and positions.
 
 None of these views of the whole block has been built yet. The lane has been
-placed and routed and has its own timing views, and the top has been placed
-with ideal clocks. The top's clock tree, its routing, a flat timing run over
-both levels and the sign-off runs of the block are still to come.
+placed and routed and has its own timing views. The top has been placed and
+has its clock tree, but its detailed routing does not close yet (38 markers),
+so the top has no extracted parasitics and no routed timing. A flat timing
+run over both levels and the sign-off runs of the block are still to come.
 
 Power
 -----
 
 The block expects supply points on M9 on a 50 um pitch, standing for the
-chip's bumps, for both VDD and VSS. Its static IR drop stays within 3% of the
-supply, 0.5% inside each fold lane and 2.5% across the top.
+chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
+ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
+fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%. For
+the top only the floorplan's own estimate on the placed design exists, 1.22%
+on VDD and 1.69% on VSS at 84.6 mW, and the sign-off IR check has not run
+there.
 
 The figures below are estimates for the sustained workload at 1.47 GHz and
 0.7 V with two lanes. None of them has been measured. The power check of the

@@ -733,12 +733,47 @@ Clocking
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on the west edge at mid-height. A trunk runs to the centre of
-the L, with branches to the two bank rows, the lanes, the port registers and
-the band logic. The top's tree balances against each lane's internal insertion
-delay from the lane's timing view. Port registers sit within 30 ps of the mean
-clock arrival. The top's clock tree is not built yet, so this section is the
-plan that it must meet.
+The clock enters on the west edge at mid-height. The top's tree is built of
+LVT buffers (``BUFx4`` to ``BUFx16f``, with a ``BUFx16f`` root), like the
+registers, to a skew target of 25 ps and a slew limit of 60 ps. It balances
+against each lane's internal insertion delay, taken from the lane's timing
+view.
+
+The SRAM clock gates are taken off the clock net before the tree is built,
+because the tree builder gives no control over the SRAMs' advance (see SRAM
+clock timing). Each gate is then hung through a tap buffer on an ungated net
+of the built tree near it, the latest such net that still clocks its SRAM at
+least 100 ps ahead of its registers at SS. Delay buffers at the gate take up
+what is left over. Each gate drives its SRAM through a ``BUFx8`` of its own,
+because ``ICGx1`` alone gives the SRAM's 25 fF clock pin about 400 ps of slew.
+
+Hold repair, the only step that may use the kit's delay cells, runs at SS and
+FF together with a 5 ps margin. The figures below use placement
+parasitics, and the SRAM figures rest on the typical-only SRAM view, so all
+are estimates.
+
+=============================================  ===========================  =================
+quantity                                       after the clock tree         limit
+=============================================  ===========================  =================
+SRAM clock ahead of its registers, SS          92 to 120 ps                 at most 150 ps
+SRAM clock ahead of its registers, FF          46 to 98 ps                  at least 45 ps
+port registers from the mean clock arrival     -10 to +12 ps                within 30 ps
+worst setup slack at SS                        +19.5 ps                     0
+worst hold slack at FF                         +6.6 ps                      0
+hold cells                                     1,758, of which 213 before
+                                               SRAM inputs
+=============================================  ===========================  =================
+
+At the route stage the clock nets keep to M5 to M7, where the tree was
+priced. On the lower layers the nets that turn round a lane in the merge
+column reached 400 ps of slew at global routing, and hold at FF failed by
+130 ps. Repair on the global routes reaches +40.5 ps of setup at SS and
++9.2 ps of hold, with 3,403 more hold cells.
+
+The top does not route yet. Detailed routing leaves 38 markers, 36 of them
+M6 shorts along the west edge of the westmost slot 1 bank (x = 165.67 um).
+Extraction and routed timing have therefore not run at
+the top, and the figures above are not yet confirmed on the routed design.
 
 SRAM clock timing
 ~~~~~~~~~~~~~~~~~
@@ -768,10 +803,11 @@ A late SRAM clock fails hold by at least 33 ps on every address, data and
 control pin, and its repair would take thousands of hold buffers in the 15 um
 channels. The early one passes at both corners.
 
-The advance is made by taking each SRAM's clock gate from the bank branch
-ahead of the bank-side register subtree. It scales with the tree, whose delays
-at FF are about 0.55 of those at SS, so we build it for 60 ps at FF, which
-gives about 110 ps at SS. It must stay at least 45 ps at FF and at most 150 ps at SS.
+The advance is made by hanging each SRAM's clock gate on an earlier net of
+the tree than its bank-side registers. It scales with the tree, whose delays at
+FF are about 0.55 of those at SS, so the tree is built for 100 ps at SS, which
+keeps about 60 ps at FF. It must stay at least 45 ps at FF and at most 150 ps
+at SS.
 
 SRAM setup and read paths at SS with an advance of 110 ps (5% OCV, SRAM figures
 with the 10% derate):
@@ -788,10 +824,12 @@ SRAM to read data register      arrives -110 + 240 + 15 = 145 ps,           abou
 ==============================  ==========================================  ========
 
 The read path gains the advance. With the SRAM clock 60 ps late it would have
-about 320 ps of slack. These SRAM figures rest on the typical-only SRAM view and are
-estimates. The advance is to be measured on the design at both corners, per
-bank, and the hold and setup checks at SS and FF are the proof. Neither has run
-yet, because the top has no clock tree.
+about 320 ps of slack. These SRAM figures rest on the typical-only SRAM view and
+are estimates. The advance has been measured per SRAM on the built tree at both
+corners, with placement parasitics (see Clock tree), and setup and hold at SS
+and FF pass there. Hold repair still put 213 hold cells in front of SRAM
+inputs. The proof is the hold and setup check on the routed top with extracted
+parasitics, which has not run.
 
 Timing budgets
 --------------
@@ -855,87 +893,180 @@ Outline
 ~~~~~~~
 
 The outline is an L, a bounding box W x H with a notch of W/3 by H/2 at the
-north-east, which the Merkle-hash tile fills. The notch is blocked on every
-layer and holds no rows.
+north-east, which the Merkle-hash tile fills. The die and the core are both
+drawn as this rectilinear shape, and the core is inset by 0.54 um (two rows)
+on every edge. The notch also carries a placement blockage and obstructions on
+M1 to M9, so that no step which works on the bounding box can use it.
+
+The floorplan script first sizes the box from the 56% target at the planning
+aspect ratio, which gives about 336 x 250 um. It then grows W and H until the
+lanes and their routing fit, and with two lanes the fit decides both.
+
+- W = 1.5 x (1.08 + 10.8 + 2 x 88.56 + 40.5 + 10.8) = 360.45 um. The sum is
+  the lane row with its margins and channels, and the factor makes the west
+  leg (2W/3) exactly that wide.
+- H = 1.08 + 2 x 84 + 1.08 + 88.56 + 16.2 = 274.92 um, rounded up to
+  275.40 um. The sum is the margins, the two bank rows, the gap above the
+  lanes, a lane and the strip under the lanes.
+
+W is kept a multiple of 0.162 um so that 2W/3 falls on the site and M1 grid,
+and H a multiple of 0.54 um so that H/2 falls on a row boundary.
 
 ====================================  ===========================================
 quantity                              value
 ====================================  ===========================================
-standard cells, both levels           about 14,000 um2 (80,000 cells)
-macros                                25,281 um2 (16 x 1,404.5 + 4 x 702.2)
-utilization                           56% of the L
-L area                                (14,000 + 25,281) / 0.56 = about 70,000 um2
-W x H                                 336 x 250 um, notch 112 x 125 um
-L area check                          84,000 - 14,000 = 70,000 um2
+W x H                                 360.45 x 275.40 um
+notch                                 120.15 x 137.70 um, inner corner at
+                                      (240.30, 137.70)
+core L area                           82,038 um2
+cells of both levels and macros       39,226 um2
+utilization                           0.478, or 0.484 with the tap cells
+target                                56% (0.55 to 0.57)
 ====================================  ===========================================
 
-The cell area assumes about a third of the cells are scan flops (0.36 um2
-each) and the rest average about 0.08 um2. Utilization counts all standard
-cells at both levels and all macros, over the L, on the netlist after scan
-insertion. W and H are a starting point. The floorplan script sizes the
-outline at this aspect ratio from the cell area that it measures and grows it
-where the lane pair and the bank rows need more room. The outline is fixed at
-RTL freeze. W is kept a
-multiple of three sites (0.054 um) and H a multiple of two rows (0.27 um), so
-the notch edges fall on the grid.
+Utilization counts all standard cells at both levels and all macros, over the
+core L, on the netlist after scan insertion.
 
-Bank rows
-~~~~~~~~~
+The 56% target is missed. The floorplan check reports 0.484, and the miss is
+listed as open with that figure. The cause is the hardened lane, which is
+88.56 um square (4,657 um2 of cells at 62% core use) where the plan assumed an
+outline of about 5,000 um2. The plan's band between the bank rows is 78 um
+tall, and a lane needs about 89 um. The merge register's 1,242-bit bus also
+needs a 40.5 um column between the two lanes, because at 30.24 um global
+routing peaked at 199% at its foot. Lanes at 75% core use (about 80.6 um
+square) would still reach only about 53%.
+
+The outline is fixed at RTL freeze. RTL freeze has not been declared, so the
+outline and every figure in this section can still change.
+
+Macros and lanes
+~~~~~~~~~~~~~~~~
 
 A bank is 16.72 um wide and 84 um tall, with all of its pins on its west edge
-(M4). Banks are placed in mirrored pairs, FN on the left and N on the right,
-whose pin edges face a common channel of 15 um. The channel holds the
-bank-side registers of both banks (about 530 flops, about 195 um2 of the
-1,260 um2) and the routing to 2 x 267 pins at a 0.31 um pitch.
+(M4). Banks are placed in mirrored pairs whose pin edges face a common
+channel, so a pair is 2 x 16.72 + 15.12 = 48.56 um wide and a row of eight
+banks is 194.24 um by 84 um. The slot 0 row is flush with the north edge and
+against the notch, and the slot 1 row is flush with the south and east edges.
+Every macro's y is on the 0.048 um M4 track pitch, so that the pins of every
+bank, mirrored or not, sit on tracks.
 
-=====================  ================================================
-quantity               value
-=====================  ================================================
-pair width             2 x 16.72 + 15 = 48.4 um
-row of eight banks     4 x 48.4 = 193.8 um by 84 um
-slot 0 row             north edge of the west leg (224 um wide), 30 um
-                       left for gaps between pairs
-slot 1 row             south edge of the south leg, at its east end,
-                       leaving about 140 um of the south edge to the west
-band between rows      about 78 um tall, from y of about 86 to 164 um
-=====================  ================================================
+The lanes are mirrored so that their gather pins face the common merge column
+between them. Lane 0 sits next to the inner corner.
+
+The inverse memories (16.72 x 42 um) sit in the south-west corner, in two
+tiers of a mirrored pair as high as the slot 1 row, slot 0's pair on top.
+There they do not block slot 1's gather bus on its way into the merge column.
+
+==========================  ==========================================  ===========
+instance                    lower-left corner (um)                      orientation
+==========================  ==========================================  ===========
+slot 0 banks 0, 2, 4, 6     y 190.848, x 45.52, 94.08, 142.64, 191.20   MY
+slot 0 banks 1, 3, 5, 7     y 190.848, x 77.36, 125.92, 174.48, 223.04  R0
+slot 1 banks 8, 10, 12, 14  y 0.576, x 165.67, 214.23, 262.79, 311.35   MY
+slot 1 banks 9, 11, 13, 15  y 0.576, x 197.51, 246.07, 294.63, 343.19   R0
+inverse memories 0, 1       (0.54, 42.576), (28.06, 42.576)             MY, R0
+inverse memories 2, 3       (0.54, 0.576), (28.06, 0.576)               MY, R0
+lane 0                      (140.40, 101.184)                           R0
+lane 1                      (11.34, 101.184)                            MY
+==========================  ==========================================  ===========
+
+Channels
+~~~~~~~~
+
+===========================  =========  ==============================================
+channel                      width      use
+===========================  =========  ==============================================
+bank channel                 15.12 um   bank-side registers of both banks of a pair
+                                        (about 530 flops) on 14 um of rows inside
+                                        0.54 um halos, and 2 x 267 pins
+inverse channel              10.8 um    registers of the inverse memory pair
+merge column                 40.5 um    merge register and both 1,024-bit gather
+                                        buses, slot 0 from above and slot 1 from below
+strip under the lanes        16.2 um    slot 1's gather bus into the merge column
+west strip                   10.8 um    inbound registers beside the west pins
+east of lane 0               10.8 um    lane 0's results, at the inner corner
+lanes to slot 0 row          about 1    no rows
+===========================  =========  ==============================================
+
+The merge column has about 2,600 vertical tracks on M3, M5 and M7 for about
+1,100 wires across any cut. Slot 1's bus reaches it through the strip because
+over the slot 1 banks only M6 runs east-west. The bus turns into the foot of
+the column, where global routing is fullest, so a soft blockage over the strip
+there keeps the placer's cells and their pin access out of the turn. Row
+pieces under 8 um, in the gaps around the lanes, are dropped.
 
 Placement
 ~~~~~~~~~
 
-- The lanes sit in the band between the rows, next to the inner corner, at
-  about equal wire length from both rows. A lane is about 4,200 um2 of cells
-  on a core of 86.4 x 86.4 um, 65% used after placement.
-- The merge register sits between the rows and the lanes, where both 1,024-bit
-  gather buses end. Only the scatter, load and drain buses pass the inner
-  corner. The longest gather hop, from the west end of slot 0's row to the
-  merge register, is about 290 um.
-- The inverse memories (16.72 x 42 um) sit beside the sequencer, near the lanes.
-- The parser sits near the inbound pins on the west edge. The drain and
-  outbound registers sit near the outbound pins on the west part of the south
-  edge, clear of slot 1's row.
+- The parser sits near the inbound pins on the west edge, and the drain and
+  outbound registers near the outbound pins on the south edge, between the
+  inverse memories and slot 1's row.
+- Outside the lanes and macros the top is sparse, so global placement runs at a
+  target density of 0.55 to keep unrelated logic out of the merge column and
+  the bank channels.
 
 Pins
 ~~~~
 
-=============  ===================================================  =====  ============
-edge           pins                                                 count  mean pitch
-=============  ===================================================  =====  ============
-west           inbound stream (131), ``clk``, ``rst_n``, scan (65)  198    1.3 um
-south, west    outbound stream (131), ``status_error``              132    1.05 um
-part
-=============  ===================================================  =====  ============
+No pin is placed on either edge that faces the notch, nor on the north or east
+edges.
 
-No pin is placed on either edge that faces the notch, and none on the north or
-east edges.
+=====  =====  =========  ==============  ===============================================
+edge   layer  pitch      span            order
+=====  =====  =========  ==============  ===============================================
+west   M4     0.864 um   y 51 to 222 um  south to north: ``scan_en``,
+                                         ``scan_in[0..31]``, ``in_data[0..63]``,
+                                         ``in_valid``, ``in_ready``, ``rst_n``,
+                                         ``clk``, ``in_last``, ``in_data[64..127]``,
+                                         ``scan_out[0..31]``
+south  M5     0.672 um   x 60.9 to       west to east: ``status_error``,
+                         148.9 um        ``out_data[0..63]``, ``out_valid``,
+                                         ``out_ready``, ``out_last``,
+                                         ``out_data[64..127]``
+=====  =====  =========  ==============  ===============================================
+
+``clk`` is at mid-height (y = H/2). The 198 west pins take 18 M4 tracks each
+and the 132 south pins 14 M5 tracks each. The south pins are centred between
+the inverse memories and slot 1's row, with the outbound control in the middle
+of the data, where ``out_ready`` reaches every outbound register in the least
+wire.
 
 Layers
 ~~~~~~
 
-- Signals use M1 to M7. ``fold_lane`` routes its signals on M1 to M6, so that
-  the top can cross it on M7.
-- The power grid uses M1 and M2 rails, sparse M5 and M6 straps that also cross
-  the macros' M4 supply pins, and the main mesh on M8 and M9.
+- Signals route on M2 to M7 at the top and on M2 to M6 inside ``fold_lane``,
+  so that the top can cross a lane on M7. M1 carries cell pins only.
+- Clock nets at the top route on M5 to M7.
+- The power grid uses M1 and M2 rails, M5 and M6 straps, and the main mesh on
+  M8 and M9.
+
+Power grid
+~~~~~~~~~~
+
+======  ========  ==========  =====================================================
+layer   width     pitch       note
+======  ========  ==========  =====================================================
+M1, M2  0.018 um  row         rails
+M5      0.12 um   5.4 um      feed the rails and cross the SRAMs' M4 supply bars
+M6      0.288 um  10.8 um     tie the M5 straps together
+M8      1.6 um    10.8 um     offset 6.5 um, midway between the M6 straps, none
+                              over the lanes
+M9      1.6 um    12.5 um     a quarter of the bump pitch, crosses the lanes' M6
+                              supply pins
+======  ========  ==========  =====================================================
+
+The rails are thin (about 28 ohm/um for M1 and M2 together), so M5 keeps a
+5.4 um pitch. At 10.8 um it dropped 20 mV in a bank channel. M7 is left to
+signals, so M5 reaches M8 through stacked vias. The M5 to M8 cuts are spread
+to a 0.078 um pitch and the M8 to M9 cuts to 0.114 um, because the default
+via arrays break the kit's cut spacing there. The SRAMs join the grid through
+M4 to M5 vias, and the lanes' M6 supply pins join M9 through stacked vias.
+
+The chip's bumps stand on a 50 um lattice for each net, VSS offset by 25 um
+both ways from VDD. Each bump is a 16 um pad centred between two M9 straps of
+its net and feeds both, at its centre and 6 um either side. Only bumps whose
+centres lie on the L count, which gives 373 feed points. These points are the
+power sources of the IR analysis.
 
 Power and IR drop
 -----------------
@@ -947,13 +1078,29 @@ drops add.
 level          share      at 0.7 V      fed from
 =============  =========  ============  ==============================
 ``fold_lane``  0.5%       3.5 mV        its own supply pins
-top            2.5%       17.5 mV       M9 points on a 50 um pitch
+top            2.5%       17.5 mV       M9 bump points on a 50 um lattice
 =============  =========  ============  ==============================
 
 The M9 supply points stand for the chip's bumps. The top carries the SRAMs and
 the long supply paths of the L, so it takes the larger share. Sign-off adds
 1.5 mW per bank and 0.5 mW per inverse memory to the SRAM power that the
 Liberty and the workload give. The power estimate is in the integration notes.
+
+The lane's sign-off IR check passes at 0.30%. At the top only the floorplan's
+own static estimate exists, made on the placed top with the 373 bump points as
+ideal sources. It loads the grid with 84.6 mW: 1.75 mW per bank, 0.65 mW per
+inverse memory, a fixed figure for each lane on its supply pins and 15%
+switching activity on the top's cells.
+
+=====  ==========  ============  ===========
+rail   worst drop  of 0.7 V      top's share
+=====  ==========  ============  ===========
+VDD    8.5 mV      1.22%         2.5%
+VSS    11.8 mV     1.69%         2.5%
+=====  ==========  ============  ===========
+
+These are estimates. The sign-off IR check, with the workload's activity on
+the routed top, has not run, because the top does not yet route.
 
 Sizes
 -----
@@ -1032,3 +1179,10 @@ Changes from the architecture plan
   at arity 8, instead of the even and odd halves of a coset in z^2.
 - The 1/k scale is an exact division of v + t * p by k instead of a base
   product.
+- The outline is 360.45 x 275.40 um instead of 336 x 250 um, and utilization
+  is 0.484 instead of 56%, because the hardened lanes and the merge column
+  between them do not fit the planned band between the bank rows (see
+  Outline).
+- The inverse memories sit in the south-west corner instead of beside the
+  sequencer, so that they do not block slot 1's gather bus into the merge
+  column.
