@@ -28,7 +28,7 @@ global_route -end_incremental
 # DETAILED ROUTE
 # The time limit ends a route that does not converge, with its markers left
 # in the report. A second call goes on from the wires of the first, which
-# left 49 shorts on M6 over the westmost slot 1 bank.
+# left about 50 markers on M6 over the westmost slot 1 bank.
 detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 2400 -verbose 1
 set handle [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $handle]]
