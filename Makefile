@@ -180,22 +180,24 @@ help:
 	@echo "route-LEVEL, final-LEVEL          routing and fill, merged GDS and layout picture"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
-	@echo "ci-flow                           the lane through routing, the top through placement, then the checks"
+	@echo "ci-flow                           the lane through routing, the top through its clock tree, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Full size at every level, the lane through detailed routing and the top
-# through placement, then the early sign-off run, the floorplan check and the
-# equivalence check on each level.
+# through its clock tree, then the early sign-off run and the floorplan check
+# on each placed design and the equivalence check on each last netlist. The
+# top's detailed routing does not close yet (signoff/pending), so CI stops it
+# at the clock tree.
 # The last stage that CI reaches at each level must show no negative slack
 # and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
-	place-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
+	cts-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
 	equiv-fold_lane equiv-carlow_fri
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
-	python3 scripts/check_results.py carlow_fri place --build $(BUILD)
+	python3 scripts/check_results.py carlow_fri cts --build $(BUILD)
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
