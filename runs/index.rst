@@ -22,6 +22,8 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 11     fold_lane   route        e182704    +4.0      0         +8.0      0         0         5,221      lane_backend.rst
 12     fold_lane   sign-off     e182704    +6.4      0         +7.4      0         0         5,221      lane_backend.rst
 13     fold_lane   sign-off     c987745    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+14     carlow_fri  cts          7f8c29d    +19.5     0         +6.6      n/a       n/a       n/a        top_backend.rst
+15     carlow_fri  route        b3fb9f1    +40.5     0         +9.2      931       38        n/a        top_backend.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -29,6 +31,8 @@ to 7 were placed by the RTL's owner in a build tree of their own on the
 outline of run 8, run 3 on an earlier outline. Run 10's setup figure was read
 on global-route wire estimates, because the router's extraction did not reach
 the timer; from run 11 on the extraction is written to a SPEF and read back.
+Run 15's slack is on global-route estimates, since extraction does not run
+while markers remain; its overflow counts tracks over the adjusted capacity.
 Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.

@@ -11,8 +11,8 @@ L-shaped outline.
 ![Placed top level: the L outline with the notch at the north-east, slot 0's banks along the north edge, slot 1's along the south edge, the two lanes in the band](doc/images/carlow_fri_placed.png)
 
 The design is not signed off. The lane level is routed and signed off
-(SIGNOFF PASS at commit c987745); the top level is placed, and its clock tree
-and routing are the next work. Every miss stands in `signoff/pending` with
+(SIGNOFF PASS at commit c987745); the top level has its clock tree, and its
+detailed routing does not close yet (38 markers, `runs/top_backend.rst`). Every miss stands in `signoff/pending` with
 its figure.
 
 ## Targets and results
@@ -23,7 +23,9 @@ its figure.
 | fold rate, arity 4 | at most 33 | 32.0 | same run |
 | setup at SS, lane | 0 ps or better | +6.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
 | hold, lane | 0 ps or better | +7.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
-| setup at SS, top | within 5% of the period when placed (-34 ps) | +33.6 ps placed, ideal clocks | `runs/top_placement.rst` |
+| setup at SS, top | within 5% of the period when placed (-34 ps) | +33.6 ps placed, ideal clocks; +19.5 ps after the clock tree | `runs/top_placement.rst`, `runs/top_backend.rst` |
+| hold at FF, top | 0 ps or better | +6.6 ps after the clock tree, placement parasitics | `runs/top_backend.rst` |
+| routing, top | no router markers | 38 markers (open) | `runs/top_backend.rst` |
 | cells, both levels | about 80,000 | 74,225 (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst`, `runs/top_placement.rst` |
 | `LANES` | 1 to 4, nearest 80,000 cells | 2 | `runs/first_synthesis.rst` |
 | utilization of the L | 56% | 48.4% (open) | `runs/top_placement.rst` |
@@ -65,7 +67,7 @@ make ci
 
 This runs the model's own checks and regenerates the cases, the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels, the
-lane through detailed routing and the top through placement at full size, the
+lane through detailed routing and the top through its clock tree at full size, the
 sign-off command's early check on each placed level, and the floorplan and
 scan check. `.ci/run` calls it.
 
@@ -73,4 +75,4 @@ Other targets: `make sim` (testbench in Verilator), `make sim-states`
 (four-state run and random-start runs), `make model`, `make place-carlow_fri`,
 `make route-fold_lane`, `make final-fold_lane`, `make help` for the rest.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off on
-each; it stops at the top today, which has no clock tree or routing yet.
+each; it stops at the top today, whose routing does not close yet.
