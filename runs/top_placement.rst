@@ -54,6 +54,11 @@ Remaining worst paths (run 8)::
   bank 13 read data register -> row 1 drain select register +53.1 ps
   bank 15 SRAM               -> read data register          +77.3 ps
 
+Threshold voltage mix, counted by cell name in the netlists of this run
+(taps and fill left out): the lane's routed netlist holds 17.8% SLVT cells,
+the top's placed netlist 3.1%, and both levels together with two lanes 13.3%,
+against at most 32%. No script makes this count yet.
+
 Not checked
 -----------
 
