@@ -169,6 +169,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # ============================================================ CHECKS
 include tools/equiv.mk
+include scripts/scan_shift.mk
 
 .PHONY: help synth ci ci-flow ci-signoff
 help:
@@ -180,6 +181,9 @@ help:
 	@echo "route-LEVEL, final-LEVEL          routing and fill, merged GDS and layout picture"
 	@echo "check-floorplan-LEVEL             floorplan and scan targets on the placed design"
 	@echo "early-LEVEL                       early sign-off on the placed design"
+	@echo "scan-shift-LEVEL                  scan shift simulation through every chain of the laid-out netlist"
+	@echo "check-usage                       utilization of the L and SLVT share of both levels"
+	@echo "handoff                           GDS, abstract, SS and FF timing views, netlists, SPEF and SDC"
 	@echo "ci-flow                           the lane through routing, the top through its clock tree, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -207,6 +211,34 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
 	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
+
+# HAND-OFF VIEWS
+# What an integration team takes of the chip: the merged GDS, the abstract,
+# the timing views at SS and FF, the routed netlist with its parasitics and
+# the constraints.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: final-carlow_fri views-carlow_fri
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/carlow_fri/final.gds $(HANDOFF)/carlow_fri.gds
+	cp $(BUILD)/carlow_fri/views/carlow_fri.lef $(HANDOFF)/carlow_fri.lef
+	cp $(BUILD)/carlow_fri/views/carlow_fri_ss.lib $(BUILD)/carlow_fri/views/carlow_fri_ff.lib $(HANDOFF)/
+	cp $(BUILD)/carlow_fri/route.v $(HANDOFF)/carlow_fri.v
+	cp $(BUILD)/carlow_fri/route.spef $(HANDOFF)/carlow_fri.spef
+	cp constraints/carlow_fri.sdc $(HANDOFF)/carlow_fri.sdc
+	cp $(BUILD)/fold_lane/final.gds $(HANDOFF)/fold_lane.gds
+	cp $(BUILD)/fold_lane/route.v $(HANDOFF)/fold_lane.v
+	cp $(BUILD)/fold_lane/route.spef $(HANDOFF)/fold_lane.spef
+	@ls -l $(HANDOFF)
+
+# UTILIZATION AND SLVT SHARE
+# Both levels' last DEFs, the lane counted once for each copy.
+USAGE_STAGES ?= carlow_fri=route
+
+.PHONY: check-usage
+check-usage:
+	python3 scripts/check_usage.py --build $(BUILD) $(foreach item,$(USAGE_STAGES),--stage $(item))
 
 ci-signoff:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(level).ci &&) true

@@ -52,10 +52,13 @@ set inverse_channel 10.8
 # top and slot 1 up from the bottom, about 1,100 wires across any cut beside
 # the pin access of 1,242 merge flops. At 40.5 um it has about 2,600 vertical
 # tracks on M3, M5 and M7, of which global routing keeps a quarter back.
-# Slot 1's bits reach the column through a 16.2 um strip under the lanes,
-# because over the slot 1 banks only M6 runs east-west. With more than one
+# Slot 1's bits reach the column through a strip under the lanes, because
+# over the slot 1 banks only M6 runs east-west. At the west edge of the slot 1
+# row about 2,200 nets cross west, against about 1,100 M6 tracks over the
+# bank and 48 tracks a micron in the strip, so the strip is 32.4 um. At
+# 16.2 um global routing overflowed there by 931 tracks. With more than one
 # pair the strip also carries the 1,242 merge register bits to the other
-# columns, so it grows to 34.56 um. The channel east of the lane at the inner
+# columns, so it grows by 18.36 um. The channel east of the lane at the inner
 # corner takes that lane's results, and the west strip keeps rows beside the
 # west pins for the inbound registers.
 set merge_column 40.5
@@ -64,7 +67,7 @@ set west_strip 10.8
 set lane_gap 1.08
 set pair_gap 10.8
 set pairs [expr {([llength $lanes] + 1) / 2}]
-set merge_strip [expr {$pairs > 1 ? 34.56 : 16.2}]
+set merge_strip [expr {$pairs > 1 ? 50.76 : 32.4}]
 set lane_row_width [expr {[llength $lanes] * $lane_width + $pairs * $merge_column + ($pairs - 1) * $pair_gap}]
 
 # OUTLINE

@@ -25,6 +25,24 @@ set_dont_use {HB*_ASAP7_75t_L}
 detailed_placement
 global_route -end_incremental
 
+# The 3,400 hold cells and their legalization took 63 ps of setup at SS
+# from the paths out of the bank read registers, so setup is repaired once
+# more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+
+# TRIAL
+# A trial stops before detailed routing, with the global routes' congestion
+# and slack, so a floorplan or placement change is judged in minutes.
+if {[info exists ::env(ROUTE_TRIAL)]} {
+  report_timing_summary groute
+  save_stage groute
+  exit
+}
+
 # DETAILED ROUTE
 # The time limit ends a route that does not converge, with its markers left
 # in the report. A second call goes on from the wires of the first, which
