@@ -184,24 +184,22 @@ help:
 	@echo "scan-shift-LEVEL                  scan shift simulation through every chain of the laid-out netlist"
 	@echo "check-usage                       utilization of the L and SLVT share of both levels"
 	@echo "handoff                           GDS, abstract, SS and FF timing views, netlists, SPEF and SDC"
-	@echo "ci-flow                           the lane through routing, the top through its clock tree, then the checks"
+	@echo "ci-flow                           both levels through routing, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
-# Full size at every level, the lane through detailed routing and the top
-# through its clock tree, then the early sign-off run and the floorplan check
-# on each placed design and the equivalence check on each last netlist. The
-# top's detailed routing does not close yet (signoff/pending), so CI stops it
-# at the clock tree.
-# The last stage that CI reaches at each level must show no negative slack
-# and no router marker that signoff/pending does not list.
+# Full size at every level through detailed routing, then the early sign-off
+# run and the floorplan check on each placed design, the equivalence check
+# on each routed netlist, the scan shift through every chain and the
+# utilization and SLVT count. The routed stage of each level must show no
+# negative slack and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
-	cts-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
-	equiv-fold_lane equiv-carlow_fri
+	route-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
+	equiv-fold_lane equiv-carlow_fri scan-shift-carlow_fri check-usage
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
-	python3 scripts/check_results.py carlow_fri cts --build $(BUILD)
+	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
@@ -211,6 +209,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
 	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
+	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: the merged GDS, the abstract,

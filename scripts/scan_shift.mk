@@ -1,10 +1,9 @@
 # SCAN SHIFT
 include tools/scan_shift_sim.mk
 
-# The lane's latest netlist is its route stage. The top's is its route
-# stage once that exists, and its clock tree stage until then.
+# Each level's latest netlist is its route stage.
 scan_shift_stage_fold_lane ?= route
-scan_shift_stage_carlow_fri ?= $(if $(wildcard $(BUILD)/carlow_fri/route.v),route,cts)
+scan_shift_stage_carlow_fri ?= route
 scan_shift_lane = $(BUILD)/fold_lane/$(scan_shift_stage_fold_lane)
 scan_shift_top = $(BUILD)/carlow_fri/$(scan_shift_stage_carlow_fri)
 

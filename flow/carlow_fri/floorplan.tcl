@@ -145,9 +145,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Two tiers of a mirrored pair, slot 0 on top, in the south-west corner under
 # the mirrored lane and as high as the slot 1 row. This keeps the ground under
 # the merge column free for the slot 1 gather bus.
+# The upper tier stands 0.576 um clear of the lower one. Its read data pins
+# lie 0.024 um above its lower edge, and abutted, their M4 wires broke the
+# spacing to the lower memory's obstruction.
 set inverse_x $core_left
+set inverse_gap 0.576
 foreach tier {0 1} {
-  set y [expr {$slot1_y + (1 - $tier) * $inverse_height}]
+  set y [expr {$slot1_y + (1 - $tier) * ($inverse_height + $inverse_gap)}]
   place_on_track [lindex $inverse_memories [expr {2 * $tier}]] $inverse_x $y MY
   place_on_track [lindex $inverse_memories [expr {2 * $tier + 1}]] \
     [expr {$inverse_x + $bank_width + $inverse_channel}] $y R0
