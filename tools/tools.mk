@@ -1,7 +1,7 @@
 # Tool commands of the flow. Every other file calls these through the
 # variables below, so a change of tools stays in this folder.
 
-THREADS ?= 3
+THREADS ?= 6
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
