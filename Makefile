@@ -170,6 +170,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # ============================================================ CHECKS
 include tools/equiv.mk
 include scripts/scan_shift.mk
+include tools/flat_timing.mk
+
+# FLAT TIMING
+# The top with both lanes' netlists and parasitics, func and shift at SS and
+# FF, one session each. It reads the routed stages as they stand, and never
+# starts a route. The -dev target runs without the top's SPEF and says so.
+.PHONY: flat-timing flat-timing-dev
+flat-timing:
+	$(flat_timing_run) --build $(BUILD)
+
+flat-timing-dev:
+	$(flat_timing_run) --build $(BUILD) --no-top-spef
 
 .PHONY: help synth ci ci-flow ci-signoff
 help:
@@ -183,6 +195,7 @@ help:
 	@echo "early-LEVEL                       early sign-off on the placed design"
 	@echo "scan-shift-LEVEL                  scan shift simulation through every chain of the laid-out netlist"
 	@echo "check-usage                       utilization of the L and SLVT share of both levels"
+	@echo "flat-timing, flat-timing-dev      flat timing of the top and both lanes; -dev without the top's SPEF"
 	@echo "handoff                           GDS, abstract, SS and FF timing views, netlists, SPEF and SDC"
 	@echo "ci-flow                           both levels through routing, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
@@ -192,14 +205,15 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # Full size at every level through detailed routing, then the early sign-off
 # run and the floorplan check on each placed design, the equivalence check
-# on each routed netlist, the scan shift through every chain and the
-# utilization and SLVT count. The routed stage of each level must show no
+# on each routed netlist, the scan shift through every chain, the
+# utilization and SLVT count and the flat timing of both levels. The routed stage of each level must show no
 # negative slack and no router marker that signoff/pending does not list.
 ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
 	route-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
 	equiv-fold_lane equiv-carlow_fri scan-shift-carlow_fri check-usage
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
+	$(MAKE) flat-timing
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
@@ -209,7 +223,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
 	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
-	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage
+	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: the merged GDS, the abstract,

@@ -72,6 +72,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the reset pin is asynchronous and enters the two-flop reset synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "in mission mode scan_en holds every scan flop of the lanes on its functional input, so nothing reads the lanes' scan inputs; scan_in moves only in shift mode, where it is timed against clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

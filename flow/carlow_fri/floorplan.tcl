@@ -88,6 +88,19 @@ set width [expr {max(sqrt($box_area * 336.0 / 250.0), $fit_width)}]
 set height [expr {max($box_area / $width, $fit_height)}]
 set width [format %.3f [expr {ceil($width / 0.162 - 1e-6) * 0.162}]]
 set height [format %.3f [expr {ceil($height / 0.54 - 1e-6) * 0.54}]]
+puts [format "carlow_fri outline asked for: %.3f x %.3f um at 56%%, %.3f x %.3f um to fit the rows, lanes and strip" \
+        [expr {sqrt($box_area * 336.0 / 250.0)}] [expr {$box_area / sqrt($box_area * 336.0 / 250.0)}] $fit_width $fit_height]
+
+# FROZEN OUTLINE
+# The outline is frozen with the RTL. A netlist that needs a larger box
+# stops here rather than moving the pins and the macros.
+set frozen_width 360.450
+set frozen_height 291.600
+if {$width > $frozen_width || $height > $frozen_height} {
+  error "floorplan: the netlist needs $width x $height um, beyond the frozen outline $frozen_width x $frozen_height um"
+}
+set width $frozen_width
+set height $frozen_height
 set notch_x [format %.3f [expr {$width * 2.0 / 3.0}]]
 set notch_y [format %.3f [expr {$height / 2.0}]]
 

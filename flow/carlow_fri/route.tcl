@@ -16,8 +16,12 @@ set_global_routing_layer_adjustment M4-M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Slew is repaired with a margin, because on the extracted wires 49 pins,
+# most of them scan enables of bank registers, came out up to 68 ps over
+# the 320 ps limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup
 unset_dont_use {HB*_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5

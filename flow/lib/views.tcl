@@ -13,6 +13,20 @@ set_parasitics $stage
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner [block_lib $design $corner]
+
+# The abstract states that the block may be mirrored. Without SYMMETRY,
+# KLayout's DEF reader placed a mirrored copy one block width west of its
+# place in the merged GDS.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  set lef $build_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\n  CLASS BLOCK ;\n} $text "\n  CLASS BLOCK ;\n  SYMMETRY X Y ;\n" text]} {
+    error "views: no CLASS BLOCK line in $lef"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
 }
