@@ -103,9 +103,12 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 # The routed DEF merged with the kit's drawn cells and, at the top, the
 # hardened blocks' own GDS, and a picture of the layout for the documents.
 # The kit's SRAM models ship without a layout, so their cells may stay empty.
+# KLayout looks for a relative LEF path beside the DEF, and without the
+# block's LEF it placed a mirrored lane one lane width west of its place, so
+# the block's abstract is named by its full path.
 kit = $(shell echo 'source flow/lib/platform.tcl; puts [set $(1)]' | tclsh)
 layout_lefs = $(call kit,tech_lef) $(call kit,cell_lefs) $(foreach macro,$($(1)_MACROS),$(call kit,lef_dir)/$(macro).lef) \
-	$(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/views/$(block).lef)
+	$(foreach block,$($(1)_BLACKBOXES),$(abspath $(BUILD)/$(block)/views/$(block).lef))
 layout_gds = $(call kit,cell_gds) $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final.gds)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/route.odb flow/lib/merge_gds.py $$(foreach block,$$($$*_BLACKBOXES),$$(BUILD)/$$(block)/final.gds)
@@ -213,7 +216,14 @@ ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
 	equiv-fold_lane equiv-carlow_fri scan-shift-carlow_fri check-usage
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing ci-layout
+
+# The sign-off command's checks of each routed layout that CI must not pass
+# with a fault: an unconstrained endpoint, an exception that matches nothing,
+# an illegal macro, an unconnected supply, an unrouted net or a router marker.
+.PHONY: ci-layout
+ci-layout: $(BUILD)/fold_lane/final.gds
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only constrained,exceptions,macros,grid,routing --out $(BUILD)/signoff_layout/$(level) &&) true
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.

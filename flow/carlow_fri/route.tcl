@@ -18,7 +18,8 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 # REPAIR ON GLOBAL ROUTES
 # Slew is repaired with a margin, because on the extracted wires 49 pins,
 # most of them scan enables of bank registers, came out up to 68 ps over
-# the 320 ps limit.
+# the 320 ps limit. It is repaired once more after the hold cells, which
+# left 14 pins over, up to 382 ps, on SRAM read data and hold cell outputs.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
@@ -31,10 +32,15 @@ global_route -end_incremental
 
 # The 3,400 hold cells and their legalization took 63 ps of setup at SS
 # from the paths out of the bank read registers, so setup is repaired once
-# more on the new routes.
+# more on the new routes, then slew, and hold again after the slew buffers
+# (they took a scan input's hold at SS to -2.9 ps).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
+repair_design -slew_margin 25 -cap_margin 10
+unset_dont_use {HB*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_L}
 detailed_placement
 global_route -end_incremental
 
