@@ -33,13 +33,18 @@ global_route -end_incremental
 # The 3,400 hold cells and their legalization took 63 ps of setup at SS
 # from the paths out of the bank read registers, so setup is repaired once
 # more on the new routes, then slew, and hold again after the slew buffers
-# (they took a scan input's hold at SS to -2.9 ps).
+# (they took a scan input's hold at SS to -2.9 ps). Sign-off's own
+# extraction read hold at FF up to 7 ps worse than these routes foretold, and
+# a hold cell's output broke the slew limit, so hold is repaired to 12 ps and
+# slew once more between two hold repairs.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_design -slew_margin 25 -cap_margin 10
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -hold -hold_margin 12
 set_dont_use {HB*_ASAP7_75t_L}
 detailed_placement
 global_route -end_incremental
