@@ -143,22 +143,23 @@ Liberty        SS (0.63 V, 100 C) and FF corners from the routed block. Arcs tha
                pass through an SRAM rest on its typical-only view and are estimates
 GDS            the routed block merged with the kit's cell and SRAM layouts
 netlist        Verilog of the routed block, scan inserted
-SPEF           parasitics at each corner
+SPEF           parasitics from the kit's one set of extraction rules, for both corners
 SDC            ``func`` and ``shift`` modes with the boundary budgets above
 =============  =================================================================
 
-The current floorplan gives W x H = 360.45 x 275.40 um, with a notch of
-120.15 x 137.70 um whose inner corner is at (240.30, 137.70). The notch is
-blocked on every layer inside the block and holds no rows. The outline is
-fixed at RTL freeze, which has not been declared, so the Merkle-hash tile
-should plan for a change in these figures until then. The specification gives
-the pin order and positions.
+The outline is frozen with the RTL at W x H = 360.45 x 291.60 um, with a
+notch of 120.15 x 145.80 um whose inner corner is at (240.30, 145.80). The
+notch is blocked on every layer inside the block and holds no rows. The
+specification gives the pin order and positions.
 
-None of these views of the whole block has been built yet. The lane has been
-placed and routed and has its own timing views. The top has been placed and
-has its clock tree, but its detailed routing does not close yet (38 markers),
-so the top has no extracted parasitics and no routed timing. A flat timing
-run over both levels and the sign-off runs of the block are still to come.
+``make handoff`` builds these views from the routed block into
+``build/handoff``: ``carlow_fri.gds``, ``carlow_fri.lef``,
+``carlow_fri_ss.lib``, ``carlow_fri_ff.lib``, ``carlow_fri.v``,
+``carlow_fri.spef`` and ``carlow_fri.sdc``, with the lane's own GDS, netlist
+and SPEF beside them for a flat run. Each timing view is written in a session
+of its own corner, from constraints without driving cells. The kit has one set of
+extraction rules, so one SPEF serves SS and FF, and the lane's SPEF is read
+under each lane instance.
 
 Power
 -----
@@ -166,14 +167,14 @@ Power
 The block expects supply points on M9 on a 50 um pitch, standing for the
 chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
 ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
-fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%. For
-the top only the floorplan's own estimate on the placed design exists, 1.22%
-on VDD and 1.69% on VSS at 84.6 mW, and the sign-off IR check has not run
-there.
+fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%,
+and the top's 1.64% on VDD and 1.56% on VSS, both on the routed layouts.
 
-The figures below are estimates for the sustained workload at 1.47 GHz and
-0.7 V with two lanes. None of them has been measured. The power check of the
-sign-off run, from the workload's activity, will replace them.
+The sign-off power check runs the testbench's workload on the routed netlist
+at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.73 mW for
+the block, of which 54.3 mW are the lanes and the SRAMs (the SRAMs from their
+typical-only Liberty and the per-macro estimates below) and 2.6 mW leakage.
+The figures below were the estimates before that run, kept for their basis.
 
 ==================================  ============  =============================================
 part                                estimate      basis

@@ -748,32 +748,50 @@ what is left over. Each gate drives its SRAM through a ``BUFx8`` of its own,
 because ``ICGx1`` alone gives the SRAM's 25 fF clock pin about 400 ps of slew.
 
 Hold repair, the only step that may use the kit's delay cells, runs at SS and
-FF together with a 5 ps margin. The figures below use placement
-parasitics, and the SRAM figures rest on the typical-only SRAM view, so all
-are estimates.
+FF together with a 5 ps margin. The figures below are those of the clock tree
+under the signed-off layout (commit eb164e2, reused unchanged up to 481ef50).
+They use placement parasitics, and the SRAM figures rest on the typical-only
+SRAM view, so all are estimates. Bank 7's advance at FF is 3.5 ps under the
+45 ps floor. Its hold is not repaired by the advance alone there, and hold
+into it passes at sign-off on the routed top with the hold cells in place.
 
 =============================================  ===========================  =================
 quantity                                       after the clock tree         limit
 =============================================  ===========================  =================
-SRAM clock ahead of its registers, SS          92 to 120 ps                 at most 150 ps
-SRAM clock ahead of its registers, FF          46 to 98 ps                  at least 45 ps
-port registers from the mean clock arrival     -10 to +12 ps                within 30 ps
-worst setup slack at SS                        +19.5 ps                     0
+SRAM clock ahead of its registers, SS          88.9 to 110.6 ps             at most 150 ps
+SRAM clock ahead of its registers, FF          41.5 to 77.1 ps              at least 45 ps
+port registers from the mean clock arrival     -7.1 to +10.6 ps             within 30 ps
+worst setup slack at SS                        +13.7 ps                     0
 worst hold slack at FF                         +6.6 ps                      0
-hold cells                                     1,758, of which 213 before
+hold cells                                     1,921, of which 350 before
                                                SRAM inputs
 =============================================  ===========================  =================
 
 At the route stage the clock nets keep to M5 to M7, where the tree was
 priced. On the lower layers the nets that turn round a lane in the merge
 column reached 400 ps of slew at global routing, and hold at FF failed by
-130 ps. Repair on the global routes reaches +40.5 ps of setup at SS and
-+9.2 ps of hold, with 3,403 more hold cells.
+130 ps.
 
-The top does not route yet. Detailed routing leaves 38 markers, 36 of them
-M6 shorts along the west edge of the westmost slot 1 bank (x = 165.67 um).
-Extraction and routed timing have therefore not run at
-the top, and the figures above are not yet confirmed on the routed design.
+On the global routes, slew is repaired with a 25 ps margin and setup twice,
+then hold to a 12 ps margin with a slew repair between two hold repairs.
+Sign-off's own extraction read hold at FF up to 7 ps worse than the global
+routes foretold, which sets that margin. The routed top (commit 481ef50) has
+no router marker and 7,392 hold cells in all. Its sign-off timing, with
+extracted parasitics and the lanes timed by their views:
+
+======  ======  ==============  =============  ==========================================
+mode    corner  setup           hold           worst paths
+======  ======  ==============  =============  ==========================================
+func    SS      +20.9 ps        +21.2 ps       setup ``out_ready`` to the drain's fill
+                                               count, hold an SRAM read to its read data
+                                               register
+func    TT      +126.8 ps       +16.8 ps
+func    FF      +183.4 ps       +10.0 ps       hold a bank address register to a write
+                                               data register's scan input
+shift   SS      +2,385.2 ps     +21.2 ps
+shift   TT      +2,540.4 ps     +16.8 ps
+shift   FF      +2,633.2 ps     +10.0 ps
+======  ======  ==============  =============  ==========================================
 
 SRAM clock timing
 ~~~~~~~~~~~~~~~~~
@@ -827,9 +845,9 @@ The read path gains the advance. With the SRAM clock 60 ps late it would have
 about 320 ps of slack. These SRAM figures rest on the typical-only SRAM view and
 are estimates. The advance has been measured per SRAM on the built tree at both
 corners, with placement parasitics (see Clock tree), and setup and hold at SS
-and FF pass there. Hold repair still put 213 hold cells in front of SRAM
-inputs. The proof is the hold and setup check on the routed top with extracted
-parasitics, which has not run.
+and FF pass there. Hold repair still put 350 hold cells in front of SRAM
+inputs. On the routed top with extracted parasitics, sign-off's setup and
+hold checks pass at SS, TT and FF (see Clock tree).
 
 Timing budgets
 --------------
@@ -883,8 +901,11 @@ Lane boundary
 ``fold_lane`` is registered on both sides of its boundary. The lane's
 constraints give its inputs and outputs 60% of the period outside (408 ps),
 which leaves 272 ps inside. The merge register's fan-out to the lanes uses the
-outside share. A flat timing run over both levels is to check the split, and
-it has not run yet.
+outside share. The flat timing run over both levels (``make flat-timing``)
+checks the split with both lanes' netlists and parasitics in place. On the
+routed top at commit 31ae955 it passes in both modes at SS and FF, with
++4.0 ps of setup at SS inside a lane, +16.9 ps at the top's own endpoints,
+and +4.1 ps of hold at FF.
 
 Floorplan
 ---------
@@ -899,45 +920,61 @@ on every edge. The notch also carries a placement blockage and obstructions on
 M1 to M9, so that no step which works on the bounding box can use it.
 
 The floorplan script first sizes the box from the 56% target at the planning
-aspect ratio, which gives about 336 x 250 um. It then grows W and H until the
-lanes and their routing fit, and with two lanes the fit decides both.
+aspect ratio, which gives 336.9 x 250.7 um on the netlist after scan
+insertion. It then grows W and H until the lanes and their routing fit, and
+with two lanes the fit decides both.
 
 - W = 1.5 x (1.08 + 10.8 + 2 x 88.56 + 40.5 + 10.8) = 360.45 um. The sum is
   the lane row with its margins and channels, and the factor makes the west
   leg (2W/3) exactly that wide.
-- H = 1.08 + 2 x 84 + 1.08 + 88.56 + 16.2 = 274.92 um, rounded up to
-  275.40 um. The sum is the margins, the two bank rows, the gap above the
+- H = 1.08 + 2 x 84 + 1.08 + 88.56 + 32.4 = 291.12 um, rounded up to
+  291.60 um. The sum is the margins, the two bank rows, the gap above the
   lanes, a lane and the strip under the lanes.
 
 W is kept a multiple of 0.162 um so that 2W/3 falls on the site and M1 grid,
 and H a multiple of 0.54 um so that H/2 falls on a row boundary.
 
+The strip under the lanes carries slot 1's gather bus west to the foot of
+the merge column, because over the slot 1 banks only M6 runs east-west. At
+the west edge of the slot 1 row about 2,200 nets cross west. With a 16.2 um
+strip, global routing overflowed there by 931 tracks and detailed routing left
+36 shorts on M6. At 32.4 um the top routes with no marker.
+
 ====================================  ===========================================
 quantity                              value
 ====================================  ===========================================
-W x H                                 360.45 x 275.40 um
-notch                                 120.15 x 137.70 um, inner corner at
-                                      (240.30, 137.70)
-core L area                           82,038 um2
-cells of both levels and macros       39,226 um2
-utilization                           0.478, or 0.484 with the tap cells
+W x H (frozen)                        360.45 x 291.60 um
+bounding box area                     105,107 um2
+notch                                 120.15 x 145.80 um, inner corner at
+                                      (240.30, 145.80)
+core L area                           86,886 um2
+cells of both levels and macros       39,423 um2 at the floorplan,
+                                      41,659 um2 routed
+utilization                           0.454 at the floorplan, 0.479 routed
 target                                56% (0.55 to 0.57)
 ====================================  ===========================================
 
 Utilization counts all standard cells at both levels and all macros, over the
-core L, on the netlist after scan insertion.
+core L. Tap, fill and decap cells are left out. The routed figure comes from
+``scripts/check_usage.py`` on both levels' routed layouts.
 
-The 56% target is missed. The floorplan check reports 0.484, and the miss is
-listed as open with that figure. The cause is the hardened lane, which is
-88.56 um square (4,657 um2 of cells at 62% core use) where the plan assumed an
+The 56% target is missed, and the miss is listed as open with its figure. The
+cause is the hardened lane, which is 88.56 um square (4,657 um2 of cells at
+62% core use after scan insertion, 70% routed) where the plan assumed an
 outline of about 5,000 um2. The plan's band between the bank rows is 78 um
-tall, and a lane needs about 89 um. The merge register's 1,242-bit bus also
-needs a 40.5 um column between the two lanes, because at 30.24 um global
-routing peaked at 199% at its foot. Lanes at 75% core use (about 80.6 um
-square) would still reach only about 53%.
+tall, and a lane with the strip under it needs about 122 um. The merge
+register's 1,242-bit bus also needs a 40.5 um column between the two lanes,
+because at 30.24 um global routing peaked at 199% at its foot. Lanes at 75%
+core use (about 80.6 um square) would still reach only about 53%.
 
-The outline is fixed at RTL freeze. RTL freeze has not been declared, so the
-outline and every figure in this section can still change.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 697773e, and the outline with it at
+360.45 x 291.60 um. The floorplan script holds both numbers and stops on a
+netlist that needs a larger box. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, given in its
+commit message.
 
 Macros and lanes
 ~~~~~~~~~~~~~~~~
@@ -956,18 +993,21 @@ between them. Lane 0 sits next to the inner corner.
 The inverse memories (16.72 x 42 um) sit in the south-west corner, in two
 tiers of a mirrored pair as high as the slot 1 row, slot 0's pair on top.
 There they do not block slot 1's gather bus on its way into the merge column.
+The upper tier stands 0.576 um clear of the lower one, because its read data
+pins lie 0.024 um above its lower edge and their M4 wires broke the spacing
+to an abutted memory.
 
 ==========================  ==========================================  ===========
 instance                    lower-left corner (um)                      orientation
 ==========================  ==========================================  ===========
-slot 0 banks 0, 2, 4, 6     y 190.848, x 45.52, 94.08, 142.64, 191.20   MY
-slot 0 banks 1, 3, 5, 7     y 190.848, x 77.36, 125.92, 174.48, 223.04  R0
+slot 0 banks 0, 2, 4, 6     y 207.024, x 45.52, 94.08, 142.64, 191.20   MY
+slot 0 banks 1, 3, 5, 7     y 207.024, x 77.36, 125.92, 174.48, 223.04  R0
 slot 1 banks 8, 10, 12, 14  y 0.576, x 165.67, 214.23, 262.79, 311.35   MY
 slot 1 banks 9, 11, 13, 15  y 0.576, x 197.51, 246.07, 294.63, 343.19   R0
-inverse memories 0, 1       (0.54, 42.576), (28.06, 42.576)             MY, R0
+inverse memories 0, 1       (0.54, 43.152), (28.06, 43.152)             MY, R0
 inverse memories 2, 3       (0.54, 0.576), (28.06, 0.576)               MY, R0
-lane 0                      (140.40, 101.184)                           R0
-lane 1                      (11.34, 101.184)                            MY
+lane 0                      (140.40, 117.504)                           R0
+lane 1                      (11.34, 117.504)                            MY
 ==========================  ==========================================  ===========
 
 Channels
@@ -982,7 +1022,7 @@ bank channel                 15.12 um   bank-side registers of both banks of a p
 inverse channel              10.8 um    registers of the inverse memory pair
 merge column                 40.5 um    merge register and both 1,024-bit gather
                                         buses, slot 0 from above and slot 1 from below
-strip under the lanes        16.2 um    slot 1's gather bus into the merge column
+strip under the lanes        32.4 um    slot 1's gather bus into the merge column
 west strip                   10.8 um    inbound registers beside the west pins
 east of lane 0               10.8 um    lane 0's results, at the inner corner
 lanes to slot 0 row          about 1    no rows
@@ -1014,7 +1054,7 @@ edges.
 =====  =====  =========  ==============  ===============================================
 edge   layer  pitch      span            order
 =====  =====  =========  ==============  ===============================================
-west   M4     0.864 um   y 51 to 222 um  south to north: ``scan_en``,
+west   M4     0.864 um   y 59 to 230 um  south to north: ``scan_en``,
                                          ``scan_in[0..31]``, ``in_data[0..63]``,
                                          ``in_valid``, ``in_ready``, ``rst_n``,
                                          ``clk``, ``in_last``, ``in_data[64..127]``,
@@ -1100,7 +1140,10 @@ VSS    11.8 mV     1.69%         2.5%
 =====  ==========  ============  ===========
 
 These are estimates. The sign-off IR check, with the workload's activity on
-the routed top, has not run, because the top does not yet route.
+the routed top (commit 481ef50), gives 1.64% on VDD (11.5 mV, inside lane 0)
+and 1.56% on VSS (11.0 mV, inside lane 1), at 60.7 mW. That counts each lane
+with the 11.69 mW of its own run and the SRAMs with their Liberty power and
+the estimates per macro.
 
 Sizes
 -----
@@ -1179,10 +1222,10 @@ Changes from the architecture plan
   at arity 8, instead of the even and odd halves of a coset in z^2.
 - The 1/k scale is an exact division of v + t * p by k instead of a base
   product.
-- The outline is 360.45 x 275.40 um instead of 336 x 250 um, and utilization
-  is 0.484 instead of 56%, because the hardened lanes and the merge column
-  between them do not fit the planned band between the bank rows (see
-  Outline).
+- The outline is 360.45 x 291.60 um instead of 336 x 250 um, and utilization
+  is 0.479 routed instead of 56%, because the hardened lanes, the merge column
+  between them and the strip under them do not fit the planned band between
+  the bank rows (see Outline).
 - The inverse memories sit in the south-west corner instead of beside the
   sequencer, so that they do not block slot 1's gather bus into the merge
   column.

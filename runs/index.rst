@@ -24,6 +24,15 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 13     fold_lane   sign-off     c987745    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
 14     carlow_fri  cts          7f8c29d    +19.5     0         +6.6      n/a       n/a       n/a        top_backend.rst
 15     carlow_fri  route        b3fb9f1    +40.5     0         +9.2      931       38        n/a        top_backend.rst
+16     carlow_fri  groute       cb2eaec    -38.8     -59.5     +9.5      139       n/a       n/a        top_route.rst
+17     carlow_fri  route        cb2eaec    +35.1     0         +7.3      139       2         n/a        top_route.rst
+18     carlow_fri  route        a7bd7b5    +60.9     0         +8.7      139       0         6,003      top_route.rst
+19     carlow_fri  sign-off     a7bd7b5    +42.8     0         +8.5      n/a       0         6,003      top_route.rst
+20     carlow_fri  route        eb164e2    +13.6     0         +9.1      162       0         6,050      top_route.rst
+21     fold_lane   sign-off     eb164e2    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+22     carlow_fri  route        31ae955    +16.9     0         +4.1      n/a       0         6,099      top_route.rst
+23     carlow_fri  route        481ef50    +23.3     0         +10.2     142       0         6,107      top_route.rst
+24     carlow_fri  sign-off     481ef50    +20.9     0         +10.0     n/a       0         6,107      signoff_carlow_fri.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -33,6 +42,9 @@ on global-route wire estimates, because the router's extraction did not reach
 the timer; from run 11 on the extraction is written to a SPEF and read back.
 Run 15's slack is on global-route estimates, since extraction does not run
 while markers remain; its overflow counts tracks over the adjusted capacity.
-Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+Run 16 stopped after global routing. Runs 19 and 24 are whole sign-off runs
+of the top; run 24 fails on drc alone, with its four rules listed in
+``signoff/pending``. Run 21 is the lane's whole run on the GDS that the top
+holds, which the top's levels check needs. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.

@@ -8,31 +8,40 @@ in ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C), with two hardened fold
 lanes, sixteen 256x128 slice banks and four 256x64 inverse memories in an
 L-shaped outline.
 
-![Placed top level: the L outline with the notch at the north-east, slot 0's banks along the north edge, slot 1's along the south edge, the two lanes in the band](doc/images/carlow_fri_placed.png)
+![Routed top level: the L outline with the notch at the north-east, slot 0's banks along the north edge, slot 1's along the south edge, the two lanes in the band](doc/images/carlow_fri.png)
 
-The design is not signed off. The lane level is routed and signed off
-(SIGNOFF PASS at commit c987745); the top level has its clock tree, and its
-detailed routing does not close yet (38 markers, `runs/top_backend.rst`). Every miss stands in `signoff/pending` with
-its figure.
+Both levels are routed with no router marker. The lane is signed off
+(SIGNOFF PASS, `runs/signoff_fold_lane.txt`). The top is not: its whole
+sign-off run (`runs/signoff_carlow_fri.txt`) passes every check but drc, where
+the power grid's stacked vias break four rules of M6, M7 and V6. Every miss
+stands in `signoff/pending` with its figure and cause, and utilization of the
+L (48.1% against 56%) is open as well.
+
+The RTL is frozen at commit 697773e, and the outline with it at
+360.45 x 291.60 um (see the specification, RTL freeze). From then on an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit message.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | testbench `+test=workload`, commit 89fba05 and later |
+| fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | testbench `+test=workload`, sign-off goals |
 | fold rate, arity 4 | at most 33 | 32.0 | same run |
-| setup at SS, lane | 0 ps or better | +6.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
-| hold, lane | 0 ps or better | +7.4 ps routed, sign-off timing | `runs/signoff_fold_lane.txt` |
-| setup at SS, top | within 5% of the period when placed (-34 ps) | +33.6 ps placed, ideal clocks; +19.5 ps after the clock tree | `runs/top_placement.rst`, `runs/top_backend.rst` |
-| hold at FF, top | 0 ps or better | +6.6 ps after the clock tree, placement parasitics | `runs/top_backend.rst` |
-| routing, top | no router markers | 38 markers (open) | `runs/top_backend.rst` |
-| cells, both levels | about 80,000 | 74,225 (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst`, `runs/top_placement.rst` |
+| setup, lane | 0 ps or better, every mode and corner | +6.4 ps (func, SS) | `runs/signoff_fold_lane.txt` |
+| hold, lane | 0 ps or better | +7.4 ps (FF) | `runs/signoff_fold_lane.txt` |
+| setup, top | 0 ps or better, every mode and corner | +20.9 ps (func, SS); TT +126.8, FF +183.4; shift +2,385 at SS | `runs/signoff_carlow_fri.txt` |
+| hold, top | 0 ps or better | +10.0 ps (FF); SS +21.2, TT +16.8, same in shift | `runs/signoff_carlow_fri.txt` |
+| flat timing, both levels | 0 ps or better | setup +4.0 ps (SS, in a lane), hold +8.0 ps (FF) | `make flat-timing`, commit 481ef50 |
+| routing | no router markers | 0 at both levels | `runs/top_route.rst` |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 1.64% VDD, 1.56% VSS | sign-off runs |
+| power (workload, TT) | none | lane 11.7 mW; top 60.7 mW with both lanes and the SRAM estimates | sign-off runs |
+| cells, both levels | about 80,000 | 74,225 synthesized (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst` |
 | `LANES` | 1 to 4, nearest 80,000 cells | 2 | `runs/first_synthesis.rst` |
-| utilization of the L | 56% | 48.4% (open) | `runs/top_placement.rst` |
-| SLVT share | at most 32% per level | lane 17.8% routed, top 3.1% placed | `runs/top_placement.rst` |
-| scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664 | floorplan check |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top not run | `runs/signoff_fold_lane.txt` |
-| sign-off | SIGNOFF PASS at every level | lane: PASS; top: not run | `runs/signoff_fold_lane.txt` |
+| utilization of the L | 56% | 48.1% routed (open) | `make check-usage`, commit 481ef50 |
+| SLVT share of cells | at most 32% per level and overall | lane 17.8%, top 3.5%, overall 12.6% | `make check-usage`, commit 481ef50 |
+| scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-carlow_fri` |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL on drc alone: four rules broken by the grid's stacked vias (open) | sign-off runs |
 
 ## Layout of the repository
 
@@ -48,7 +57,7 @@ its figure.
 | `flow/` | layout scripts over OpenROAD commands (`flow/README.rst`) |
 | `tools/` | synthesis script and the make include of the tools (`tools/README.rst`) |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | own checks: floorplan and scan, slack and markers, utilization and SLVT, scan shift, flat timing |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Required tools
@@ -66,13 +75,21 @@ make ci
 ```
 
 This runs the model's own checks and regenerates the cases, the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels, the
-lane through detailed routing and the top through its clock tree at full size, the
-sign-off command's early check on each placed level, and the floorplan and
-scan check. `.ci/run` calls it.
+command's lock, design, bench, coverage and mutant checks at both levels, and
+both levels at full size through detailed routing. On the routed layouts it
+then runs the sign-off command's early check on each placed level, the
+floorplan and scan check, the equivalence check, the check of each level's
+slack and router markers against `signoff/pending`, the scan shift through
+every chain, the utilization and SLVT count, the flat timing of both levels,
+and the sign-off command's constrained, exceptions, macros, grid and routing
+checks. `.ci/run` calls it.
 
 Other targets: `make sim` (testbench in Verilator), `make sim-states`
-(four-state run and random-start runs), `make model`, `make place-carlow_fri`,
-`make route-fold_lane`, `make final-fold_lane`, `make help` for the rest.
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off on
-each; it stops at the top today, whose routing does not close yet.
+(four-state run and random-start runs), `make model`, `make handoff` (GDS,
+abstract, SS and FF timing views, netlists, SPEF and SDC in
+`build/handoff`), `make help` for the rest. `make signoff` rebuilds both
+levels to GDS and runs the whole sign-off and the project's own checks on
+each.
+
+The SDC sets no clock slew limit, so the project has no clock-pin slew check
+of its own. The sign-off command's clocks check judges clock slew.
