@@ -17,9 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8-M9 cuts to 0.114 um, because pdngen's default arrays break the cut
 # spacing of the kit's deck there. The stack keeps its M6 and M7 pads at
 # minimum width: across a 1.6 um M8 strap they broke the 0.64 um maximum
-# width of M6 at sign-off. Its M7-M8 cuts stop at 19 rows, short of the
-# strap's edges: with 21 rows the end cuts sat 4 nm inside the M7 pad, under
-# the deck's 11 nm enclosure.
+# width of M6 at sign-off.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -30,7 +28,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers {M6 M7} -max_rows 19
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers {M6 M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
