@@ -112,8 +112,8 @@ covers it and its outcome. The runs are listed under Status of the runs.
        finding 11, without buffers on the pins.
      - cell counts per level at the first synthesis, ``LANES`` set to 2 from
        them, in runs/. The lane has 3,239 hold cells after its clock tree.
-       The routed top has 7,392, most of them on scan inputs and on SRAM
-       read data, and 350 of the 1,921 after its clock tree sat before SRAM
+       The routed top has 6,017, most of them on scan inputs and on SRAM
+       read data, and 230 of the 1,768 after its clock tree sat before SRAM
        inputs.
    * - 11
      - The SRAM clock delay had the wrong sign. A bank-side register launches at
@@ -127,8 +127,8 @@ covers it and its outcome. The runs are listed under Status of the runs.
        write-data setup paths, which have over 350 ps of slack, and the read
        path gains it.
      - fixed in the specification and built by the top's clock tree: the
-       SRAMs are 88.9 to 110.6 ps ahead at SS and 41.5 to 77.1 ps at FF
-       (bank 7 3.5 ps under the 45 ps floor). Sign-off timing of the routed
+       SRAMs are 95.0 to 125.7 ps ahead at SS and 43.8 to 90.5 ps at FF
+       (bank 14 1.2 ps under the 45 ps floor). Sign-off timing of the routed
        top passes setup and hold at SS, TT and FF.
    * - 12
      - A challenge from an abandoned slice folds the next one. Slot 0 takes
@@ -222,9 +222,9 @@ The other checks stand as follows:
 - The lane is routed and signed off: +6.4 ps setup at SS, +7.4 ps hold at
   FF, 0 router markers.
 - The top is routed with 0 router markers. Its whole sign-off run gives
-  +20.9 ps setup at SS and +10.0 ps hold at FF (``runs/top_route.rst``).
+  +84.0 ps setup at SS and +2.3 ps hold at FF (``runs/top_route.rst``).
 - The flat timing run over both levels passes in both modes at SS and FF,
-  with +4.0 ps setup at SS inside a lane and +8.0 ps hold at FF.
+  with +4.0 ps setup at SS inside a lane and +5.8 ps hold at FF.
 - The scan shift simulation of the routed netlists passes through all 32
   chains.
 

@@ -168,10 +168,10 @@ The block expects supply points on M9 on a 50 um pitch, standing for the
 chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
 ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
 fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%,
-and the top's 1.64% on VDD and 1.56% on VSS, both on the routed layouts.
+and the top's 2.11% on VDD and 2.02% on VSS, both on the routed layouts.
 
 The sign-off power check runs the testbench's workload on the routed netlist
-at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.73 mW for
+at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.44 mW for
 the block, of which 54.3 mW are the lanes and the SRAMs (the SRAMs from their
 typical-only Liberty and the per-macro estimates below) and 2.6 mW leakage.
 The figures below were the estimates before that run, kept for their basis.

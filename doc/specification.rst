@@ -749,21 +749,21 @@ because ``ICGx1`` alone gives the SRAM's 25 fF clock pin about 400 ps of slew.
 
 Hold repair, the only step that may use the kit's delay cells, runs at SS and
 FF together with a 5 ps margin. The figures below are those of the clock tree
-under the signed-off layout (commit eb164e2, reused unchanged up to 481ef50).
+under the signed-off layout (commit 890ce89).
 They use placement parasitics, and the SRAM figures rest on the typical-only
-SRAM view, so all are estimates. Bank 7's advance at FF is 3.5 ps under the
+SRAM view, so all are estimates. Bank 14's advance at FF is 1.2 ps under the
 45 ps floor. Its hold is not repaired by the advance alone there, and hold
 into it passes at sign-off on the routed top with the hold cells in place.
 
 =============================================  ===========================  =================
 quantity                                       after the clock tree         limit
 =============================================  ===========================  =================
-SRAM clock ahead of its registers, SS          88.9 to 110.6 ps             at most 150 ps
-SRAM clock ahead of its registers, FF          41.5 to 77.1 ps              at least 45 ps
-port registers from the mean clock arrival     -7.1 to +10.6 ps             within 30 ps
-worst setup slack at SS                        +13.7 ps                     0
-worst hold slack at FF                         +6.6 ps                      0
-hold cells                                     1,921, of which 350 before
+SRAM clock ahead of its registers, SS          95.0 to 125.7 ps             at most 150 ps
+SRAM clock ahead of its registers, FF          43.8 to 90.5 ps              at least 45 ps
+port registers from the mean clock arrival     -7.9 to +9.6 ps              within 30 ps
+worst setup slack at SS                        +0.7 ps                      0
+worst hold slack at FF                         +7.9 ps                      0
+hold cells                                     1,768, of which 230 before
                                                SRAM inputs
 =============================================  ===========================  =================
 
@@ -775,22 +775,21 @@ column reached 400 ps of slew at global routing, and hold at FF failed by
 On the global routes, slew is repaired with a 25 ps margin and setup twice,
 then hold to a 12 ps margin with a slew repair between two hold repairs.
 Sign-off's own extraction read hold at FF up to 7 ps worse than the global
-routes foretold, which sets that margin. The routed top (commit 481ef50) has
-no router marker and 7,392 hold cells in all. Its sign-off timing, with
+routes foretold, which sets that margin. The routed top (commit 890ce89) has
+no router marker and 6,017 hold cells in all. Its sign-off timing, with
 extracted parasitics and the lanes timed by their views:
 
 ======  ======  ==============  =============  ==========================================
 mode    corner  setup           hold           worst paths
 ======  ======  ==============  =============  ==========================================
-func    SS      +20.9 ps        +21.2 ps       setup ``out_ready`` to the drain's fill
-                                               count, hold an SRAM read to its read data
-                                               register
-func    TT      +126.8 ps       +16.8 ps
-func    FF      +183.4 ps       +10.0 ps       hold a bank address register to a write
-                                               data register's scan input
-shift   SS      +2,385.2 ps     +21.2 ps
-shift   TT      +2,540.4 ps     +16.8 ps
-shift   FF      +2,633.2 ps     +10.0 ps
+func    SS      +84.0 ps        +15.8 ps       setup the drain's read pointer to
+                                               ``out_last``
+func    TT      +173.0 ps       +10.0 ps
+func    FF      +209.0 ps       +2.3 ps        hold ``scan_in[0]`` to the first scan
+                                               input of its chain
+shift   SS      +2,442.5 ps     +15.8 ps
+shift   TT      +2,593.6 ps     +10.0 ps
+shift   FF      +2,684.3 ps     +2.3 ps
 ======  ======  ==============  =============  ==========================================
 
 SRAM clock timing
@@ -903,9 +902,9 @@ constraints give its inputs and outputs 60% of the period outside (408 ps),
 which leaves 272 ps inside. The merge register's fan-out to the lanes uses the
 outside share. The flat timing run over both levels (``make flat-timing``)
 checks the split with both lanes' netlists and parasitics in place. On the
-routed top at commit 31ae955 it passes in both modes at SS and FF, with
-+4.0 ps of setup at SS inside a lane, +16.9 ps at the top's own endpoints,
-and +4.1 ps of hold at FF.
+routed top at commit 890ce89 it passes in both modes at SS and FF, with
++4.0 ps of setup at SS inside a lane, +59.2 ps at the top's own endpoints,
+and +5.8 ps of hold at FF.
 
 Floorplan
 ---------
@@ -1140,8 +1139,8 @@ VSS    11.8 mV     1.69%         2.5%
 =====  ==========  ============  ===========
 
 These are estimates. The sign-off IR check, with the workload's activity on
-the routed top (commit 481ef50), gives 1.64% on VDD (11.5 mV, inside lane 0)
-and 1.56% on VSS (11.0 mV, inside lane 1), at 60.7 mW. That counts each lane
+the routed top (commit 890ce89), gives 2.11% on VDD (14.8 mV, inside lane 0)
+and 2.02% on VSS (14.2 mV, inside lane 1), at 60.4 mW. That counts each lane
 with the 11.69 mW of its own run and the SRAMs with their Liberty power and
 the estimates per macro.
 

@@ -32,7 +32,11 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 21     fold_lane   sign-off     eb164e2    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
 22     carlow_fri  route        31ae955    +16.9     0         +4.1      n/a       0         6,099      top_route.rst
 23     carlow_fri  route        481ef50    +23.3     0         +10.2     142       0         6,107      top_route.rst
-24     carlow_fri  sign-off     481ef50    +20.9     0         +10.0     n/a       0         6,107      signoff_carlow_fri.txt
+24     carlow_fri  sign-off     481ef50    +20.9     0         +10.0     n/a       0         6,107      top_route.rst
+25     carlow_fri  route        890ce89    +71.9     0         +11.3     357       0         5,997      top_route.rst
+26     carlow_fri  sign-off     890ce89    +84.0     0         +2.3      n/a       0         5,997      signoff_carlow_fri.txt
+27     carlow_fri  route        e6e1216    +4.7      0         +10.8     446       0         6,113      top_route.rst
+28     carlow_fri  sign-off     e6e1216    +12.4     0         +9.3      n/a       0         6,113      top_route.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -42,9 +46,11 @@ on global-route wire estimates, because the router's extraction did not reach
 the timer; from run 11 on the extraction is written to a SPEF and read back.
 Run 15's slack is on global-route estimates, since extraction does not run
 while markers remain; its overflow counts tracks over the adjusted capacity.
-Run 16 stopped after global routing. Runs 19 and 24 are whole sign-off runs
-of the top; run 24 fails on drc alone, with its four rules listed in
-``signoff/pending``. Run 21 is the lane's whole run on the GDS that the top
+Run 16 stopped after global routing. Runs 19, 24, 26 and 28 are whole
+sign-off runs of the top. Run 25 was first built from the grid script of
+commit 890ce89 before that commit, and rebuilt from it unchanged; run 26 is
+the sign-off of that layout, SIGNOFF OPEN: it fails on drc alone, on the
+rule listed in ``signoff/pending``. Run 21 is the lane's whole run on the GDS that the top
 holds, which the top's levels check needs. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.

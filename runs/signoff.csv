@@ -6,19 +6,19 @@ carlow_fri,bench_arity8_coset_cycles,64
 carlow_fri,bench_arity8_from_ns,7112.46
 carlow_fri,bench_arity8_to_ns,19820.3
 carlow_fri,bench_cycles,66790
-carlow_fri,cell_area_um2,6107.34
+carlow_fri,cell_area_um2,5997.1
 carlow_fri,core_area_um2,104404
 carlow_fri,die_area_um2,105107
 carlow_fri,excepted_endpoints,68
 carlow_fri,exceptions,5
-carlow_fri,hold_slack_ns,0.010003
+carlow_fri,hold_slack_ns,0.002343
 carlow_fri,max_delays_ns,5.68
 carlow_fri,period_ns,0.68
-carlow_fri,power_mw,60.7316
-carlow_fri,setup_slack_ns,0.02089
+carlow_fri,power_mw,60.4413
+carlow_fri,setup_slack_ns,0.083959
 carlow_fri,synth_cells,21555
 carlow_fri,timed_endpoints,52802
-carlow_fri,wire_length_um,1.00073e+06
+carlow_fri,wire_length_um,969694
 fold_lane,bench_arity4_coset_cycles,32
 fold_lane,bench_arity4_from_ns,28286.3
 fold_lane,bench_arity4_to_ns,42909

@@ -81,21 +81,50 @@ hold, sign-off                         not run    +8.5 ps    +9.0 ps    -2.6 ps 
 pins over slew, sign-off               not run    49         14         2          0
 =====================================  =========  =========  =========  =========  =========
 
-Run 23 is the layout that is signed off. The flat timing run over both levels
-on it passes in both modes at SS and FF: setup +4.0 ps at SS inside a lane
-and +19.3 ps at the top's endpoints, hold +8.0 ps at FF. Runs from run 20 on
-use 6 threads, the default of the flow, so that they repeat exactly.
+The flat timing run over both levels on run 23 passes in both modes at SS
+and FF: setup +4.0 ps at SS inside a lane and +19.3 ps at the top's
+endpoints, hold +8.0 ps at FF. Runs from run 20 on use 6 threads, the default
+of the flow, so that they repeat exactly.
 
 Sign-off of run 23
 ------------------
 
-The whole sign-off run on run 23 (run 24, ``runs/signoff_carlow_fri.txt``)
-passes 28 checks, among them slack, electrical, clocks, lvs, routing, ir
-(1.64% on VDD, 1.56% on VSS) and power (60.7 mW), and the levels check with
-the lane's own whole run. It fails drc alone, on four rules that the power
-grid's stacked vias break: the core grid's stacks from M5 to the 1.6 um M8
-straps leave M6 pads 1.54 um tall (M6.W.2, 694 markers in the 222 windows
-that the deck ran), and the stacks from the lanes' M6 pins to the M9 straps
-leave M7 pads 1.58 um wide (M7.W.2) with 0.288 um V6 bars 0.034 um apart
-(V6.S.1-2-3). Narrower via arrays in those stacks are the fix. They stand in
-``signoff/pending`` until then.
+The whole sign-off run on run 23 (run 24) passes 28 checks, among them
+slack, electrical, clocks, lvs, routing, ir (1.64% on VDD, 1.56% on VSS) and
+power (60.7 mW), and the levels check with the lane's own whole run. It
+fails drc alone, on four rules that the power grid's stacked vias break:
+the core grid's stacks from M5 to the 1.6 um M8 straps leave M6 pads 1.54 um
+tall (M6.W.2, 694 markers in the 222 windows that the deck ran), the stacks
+from the lanes' M6 pins to the M9 straps leave M7 pads 1.58 um wide
+(M7.W.2) with 0.288 um V6 bars 0.034 um apart (V6.S.1-2-3), and 150 V7 cuts
+are short of their M7 enclosure (V7.M7.EN.1).
+
+Grid vias
+---------
+
+Both stacks now keep their middle pads at minimum width
+(``-min_width_layers``). That cleared M6.W.2, M7.W.2 and V6.S.1-2-3 on the
+rerouted top (run 25), and its sign-off run (run 26) fails drc on
+V7.M7.EN.1 alone: 137 markers, each a 32 nm V7 cut in a 54 nm M7 pad of a
+core stack, 11 nm on either side. We stopped those cuts at 19 rows, clear of
+the strap's ends (run 27). The same 137 markers stood, and that reroute
+missed the slew limit on one scan-enable branch (17 pins, up to 345 ps), so
+we went back to the layout of run 25. The next step is a wider M7 pad in the
+core stacks.
+
+================================  ==============  ===========
+figure (sign-off)                 run 26          run 28
+================================  ==============  ===========
+commit                            890ce89         e6e1216
+setup, func SS                    +84.0 ps        +12.4 ps
+hold, func FF                     +2.3 ps         +9.3 ps
+pins over slew                    0               17
+IR drop VDD / VSS                 2.11% / 2.02%   not kept
+power                             60.4 mW         not kept
+drc rules failed                  V7.M7.EN.1      V7.M7.EN.1
+================================  ==============  ===========
+
+The narrower grid vias raised the top's IR drop from 1.64% to 2.11% on VDD,
+within the top's 2.5%. The flat timing run on run 25 passes in both modes at
+SS and FF: setup +4.0 ps at SS inside a lane and +59.2 ps at the top's
+endpoints, hold +5.8 ps at FF.

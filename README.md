@@ -12,10 +12,10 @@ L-shaped outline.
 
 Both levels are routed with no router marker. The lane is signed off
 (SIGNOFF PASS, `runs/signoff_fold_lane.txt`). The top is not: its whole
-sign-off run (`runs/signoff_carlow_fri.txt`) passes every check but drc, where
-the power grid's stacked vias break four rules of M6, M7 and V6. Every miss
-stands in `signoff/pending` with its figure and cause, and utilization of the
-L (48.1% against 56%) is open as well.
+sign-off run (`runs/signoff_carlow_fri.txt`, SIGNOFF OPEN) passes every check but drc, where
+the power grid's stacked vias leave 137 V7 cuts short of their M7 enclosure.
+Every miss stands in `signoff/pending` with its figure and cause, and
+utilization of the L (47.9% against 56%) is open as well.
 
 The RTL is frozen at commit 697773e, and the outline with it at
 360.45 x 291.60 um (see the specification, RTL freeze). From then on an RTL
@@ -30,18 +30,18 @@ given in its commit message.
 | fold rate, arity 4 | at most 33 | 32.0 | same run |
 | setup, lane | 0 ps or better, every mode and corner | +6.4 ps (func, SS) | `runs/signoff_fold_lane.txt` |
 | hold, lane | 0 ps or better | +7.4 ps (FF) | `runs/signoff_fold_lane.txt` |
-| setup, top | 0 ps or better, every mode and corner | +20.9 ps (func, SS); TT +126.8, FF +183.4; shift +2,385 at SS | `runs/signoff_carlow_fri.txt` |
-| hold, top | 0 ps or better | +10.0 ps (FF); SS +21.2, TT +16.8, same in shift | `runs/signoff_carlow_fri.txt` |
-| flat timing, both levels | 0 ps or better | setup +4.0 ps (SS, in a lane), hold +8.0 ps (FF) | `make flat-timing`, commit 481ef50 |
+| setup, top | 0 ps or better, every mode and corner | +84.0 ps (func, SS); TT +173.0, FF +209.0; shift +2,443 at SS | `runs/signoff_carlow_fri.txt` |
+| hold, top | 0 ps or better | +2.3 ps (FF); SS +15.8, TT +10.0, same in shift | `runs/signoff_carlow_fri.txt` |
+| flat timing, both levels | 0 ps or better | setup +4.0 ps (SS, in a lane), hold +5.8 ps (FF) | `make flat-timing`, commit 890ce89 |
 | routing | no router markers | 0 at both levels | `runs/top_route.rst` |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 1.64% VDD, 1.56% VSS | sign-off runs |
-| power (workload, TT) | none | lane 11.7 mW; top 60.7 mW with both lanes and the SRAM estimates | sign-off runs |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 2.11% VDD, 2.02% VSS | sign-off runs |
+| power (workload, TT) | none | lane 11.7 mW; top 60.4 mW with both lanes and the SRAM estimates | sign-off runs |
 | cells, both levels | about 80,000 | 74,225 synthesized (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst` |
 | `LANES` | 1 to 4, nearest 80,000 cells | 2 | `runs/first_synthesis.rst` |
-| utilization of the L | 56% | 48.1% routed (open) | `make check-usage`, commit 481ef50 |
-| SLVT share of cells | at most 32% per level and overall | lane 17.8%, top 3.5%, overall 12.6% | `make check-usage`, commit 481ef50 |
+| utilization of the L | 56% | 47.9% routed (open) | `make check-usage`, commit 890ce89 |
+| SLVT share of cells | at most 32% per level and overall | lane 17.8%, top 2.8%, overall 12.5% | `make check-usage`, commit 890ce89 |
 | scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-carlow_fri` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL on drc alone: four rules broken by the grid's stacked vias (open) | sign-off runs |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top OPEN: every check passes but drc, on V7 enclosure in the grid's stacked vias (listed) | sign-off runs |
 
 ## Layout of the repository
 
