@@ -53,3 +53,10 @@ max = 66
 [[goal]]
 figure = "bench_arity4_coset_cycles"
 max = 33
+
+# Outline fixed at RTL freeze: 56% starting utilization (0.555 to 0.565) of the
+# core L for the frozen netlists' 39,423 um2 of cells and macros at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 84480
+max = 86010
