@@ -48,30 +48,19 @@ set inverse_height 42.0
 set inverse_channel 10.8
 set inverse_pair_width [expr {2 * $inverse_width + $inverse_channel}]
 
-# Both bank rows stand in the west leg, slot 0 on top of slot 1, and every
-# slot 0 bank sits straight above the slot 1 bank whose data shares its
-# gather bits. The lanes stand under them along the south edge, in mirrored
-# pairs whose gather pins face a merge column between them. Both gather
-# buses then come down into the top of the column, and the slot select can
-# sit beside the slot 1 read registers, so about 1,250 wires enter the
-# column. The column is centred under the channel of the fourth bank pair,
-# so that they come down through the channel on M3, M5 and M7 and over the
-# banks beside it on M5 and M7. The column keeps 40.5 um for the 1,242 merge
-# flops and their pin access. The rows stand 0.576 um apart, because the
-# slot 0 banks' lowest read data pins lie 0.048 um above their lower edge and
-# the M4 wires broke the spacing to an abutted bank. The 2.7 um gap above
-# the lanes carries east-west wires, which cannot cross a lane.
-#
-# West of the lanes the south leg holds the inverse memories and the drain
-# and outbound registers, under the west strip where the parser meets the
-# inbound pins, so that the parser's writes, the drain's reads of the first
-# channels and the outbound pins stay close. Lane 1's results leave into
-# that corner and lane 0's into the channel east of it.
+# The bank rows are flush with the north and south edges of the west leg,
+# and the lanes stand between them, in mirrored pairs whose gather pins face
+# a merge column between them. Every slot 0 bank sits straight above the
+# slot 1 bank whose data shares its gather bits, so slot 0's gather bus comes
+# down into the top of the column and slot 1's comes up into its foot, each
+# over its own row, about 1,100 wires at either end. The column keeps
+# 40.5 um for the 1,242 merge flops and their pin access. Each lane's results
+# leave its outer edge into a channel, lane 0's also straight into the east
+# leg below the notch. The lanes stand 1.08 um from either row.
 set merge_column 40.5
-set lane_channel 10.8
+set lane_channel 4.32
 set west_strip 10.8
-set row_gap 0.576
-set lane_gap 2.7
+set lane_gap 1.08
 set pair_gap 10.8
 set pairs [expr {([llength $lanes] + 1) / 2}]
 set lane_row_width [expr {[llength $lanes] * $lane_width + $pairs * $merge_column + ($pairs - 1) * $pair_gap}]
@@ -82,18 +71,17 @@ set lane_row_width [expr {[llength $lanes] * $lane_width + $pairs * $merge_colum
 # it and the two bank rows, rounded up to 0.54 um so that H/2 falls on a row
 # boundary. W then gives the core L its 56%, rounded up to 0.162 um so that
 # 2W/3 falls on the site and M1 grid. W must also hold the bank rows with
-# the west strip in the west leg, and the lane row with a channel and the
-# inverse memories in the south leg. The core is inset by two rows.
+# the west strip in the west leg, and the lane row with its channels and a
+# pair of inverse memories in the south leg. The core is inset by two rows.
 set utilization 0.56
 set core_margin 0.54
 set used_area [expr {[cell_area] + [cell_area macros] + [llength $lanes] * [lane_cell_area]}]
 set core_area [expr {$used_area / $utilization}]
-set height [expr {2 * $core_margin + $lane_height + $lane_gap + 2 * $bank_height + $row_gap}]
+set height [expr {2 * $core_margin + 2 * $bank_height + $lane_height + 2 * $lane_gap}]
 set height [format %.3f [expr {ceil($height / 0.54 - 1e-6) * 0.54}]]
 set width [expr {($core_area + 2 * $core_margin * ($height - 2 * $core_margin)) / (5.0 * $height / 6.0 - 2 * $core_margin)}]
-set fit_width [expr {max(1.5 * (2 * $core_margin + $west_strip + $row_width), \
-                         2 * $core_margin + $lane_channel + $lane_row_width + $inverse_pair_width)}]
-puts [format "carlow_fri outline asked for: %.3f x %.3f um at 56%%, %.3f um wide to fit the rows, lanes and inverse memories" \
+set fit_width [expr {1.5 * max(2 * $core_margin + $west_strip + $row_width, 2 * $core_margin + 2 * $lane_channel + $lane_row_width)}]
+puts [format "carlow_fri outline asked for: %.3f x %.3f um at 56%%, %.3f um wide to fit the rows and lanes in the west leg" \
         $width $height $fit_width]
 set width [expr {max($width, $fit_width)}]
 set width [format %.3f [expr {ceil($width / 0.162 - 1e-6) * 0.162}]]
@@ -101,8 +89,8 @@ set width [format %.3f [expr {ceil($width / 0.162 - 1e-6) * 0.162}]]
 # FROZEN OUTLINE
 # The outline is frozen with the RTL. A netlist that needs a larger box
 # stops here rather than moving the pins and the macros.
-set frozen_width 326.268
-set frozen_height 261.360
+set frozen_width 312.660
+set frozen_height 272.700
 if {$width > $frozen_width || $height > $frozen_height} {
   error "floorplan: the netlist needs $width x $height um, beyond the frozen outline $frozen_width x $frozen_height um"
 }
@@ -141,15 +129,15 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # BANK ROWS
 # Pairs abut back to back, and both rows are flush with the notch edge,
-# which leaves the west strip beside the west pins. Slot 0 is flush with the
-# north edge. Bank y stays on the 0.048 um M4 pitch so that the pins of
-# every bank, mirrored or not, sit on tracks.
+# which leaves the west strip beside the west pins. Bank y stays on the
+# 0.048 um M4 pitch so that the pins of every bank, mirrored or not, sit on
+# tracks.
 proc place_on_track {name x y orientation} {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
 }
 
 set slot0_y [expr {floor(($core_top - $bank_height) / 0.048) * 0.048}]
-set slot1_y [expr {$slot0_y - $bank_height - $row_gap}]
+set slot1_y [expr {ceil($core_bottom / 0.048) * 0.048}]
 set row_x [expr {$core_notch_x - $row_width}]
 if {$row_x < $core_left + $west_strip} {
   error "floorplan: the bank rows start at $row_x um, which leaves less than $west_strip um for the west strip"
@@ -164,48 +152,22 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
 }
 
-# INVERSE MEMORIES
-# Two tiers of a mirrored pair in the south-west corner, flush with the west
-# edge and 0.576 um under the slot 1 row, slot 0's pair on top. The tiers
-# stand 0.576 um apart as well, because a memory's read data pins lie
-# 0.024 um above its lower edge and their M4 wires broke the spacing to an
-# abutted memory.
-set inverse_x $core_left
-set inverse_gap 0.576
-set inverse_top [expr {floor(($slot1_y - $inverse_gap - $inverse_height) / 0.048) * 0.048}]
-set inverse_bottom [expr {$inverse_top - $inverse_height - $inverse_gap}]
-if {$inverse_bottom < $core_bottom} {
-  error "floorplan: the inverse memories reach down to $inverse_bottom um, below the core"
-}
-foreach tier {0 1} {
-  set y [expr {$inverse_top - $tier * ($inverse_height + $inverse_gap)}]
-  place_on_track [lindex $inverse_memories [expr {2 * $tier}]] $inverse_x $y MY
-  place_on_track [lindex $inverse_memories [expr {2 * $tier + 1}]] \
-    [expr {$inverse_x + $inverse_width + $inverse_channel}] $y R0
-}
-set inverse_east [expr {$inverse_x + $inverse_pair_width}]
-
 # LANES
-# One row along the south edge: a mirrored lane, the merge column, a plain
-# lane, then the next pair. The first column is centred under the fourth
-# pair's channel, which leaves the south-west corner west of the lanes and
-# a channel east of them. Lane y is on both the M4 and the M6 pitch, so
-# that the lane's pins sit on the top's tracks.
-set lane_y [expr {ceil($core_bottom / 0.192) * 0.192}]
-if {$lane_y + $lane_height + $lane_gap > $slot1_y} {
-  error "floorplan: the lanes reach [expr {$lane_y + $lane_height}] um, too close to the slot 1 row at $slot1_y um"
+# One row between the bank rows, centred in the west leg: a mirrored lane,
+# the merge column, a plain lane, then the next pair. Lane y is on both the
+# M4 and the M6 pitch, so that the lane's pins sit on the top's tracks.
+set lane_y [expr {ceil(($slot1_y + $bank_height + $lane_gap) / 0.192) * 0.192}]
+if {$lane_y + $lane_height + $lane_gap > $slot0_y} {
+  error "floorplan: the lanes reach [expr {$lane_y + $lane_height}] um, too close to the slot 0 row at $slot0_y um"
 }
-set column_centre [expr {$row_x + 3 * $pair_width + $bank_width + $bank_channel / 2.0}]
-set pair_west [expr {round(($column_centre - $merge_column / 2.0 - $lane_width) / 0.054) * 0.054}]
+set spare [expr {$core_notch_x - $core_left - $lane_row_width}]
+if {$spare < 2 * $lane_channel} {
+  error "floorplan: the west leg leaves [format %.2f $spare] um beside the lanes, less than two $lane_channel um channels"
+}
+set pair_west [expr {round(($core_left + $spare / 2.0) / 0.054) * 0.054}]
 set lane_row_west $pair_west
 set lane_row_east [expr {$pair_west + $lane_row_width}]
 set column_west [expr {$pair_west + $lane_width}]
-if {$lane_row_east > $core_right - $lane_channel} {
-  error "floorplan: the lanes end at $lane_row_east um, which leaves less than $lane_channel um east of them"
-}
-if {$lane_row_west < $inverse_east + 2 * $lane_channel} {
-  error "floorplan: the lanes start at $lane_row_west um, too close to the inverse memories at $inverse_east um"
-}
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set mirrored [lindex $lanes [expr {2 * $pair + 1}]]
   if {$mirrored ne ""} {
@@ -215,14 +177,32 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   set pair_west [expr {$pair_west + 2 * $lane_width + $merge_column + $pair_gap}]
 }
 
+# INVERSE MEMORIES
+# Two tiers of a mirrored pair in the east leg, flush with its east edge and
+# with the notch, slot 0's pair on top. The tiers stand 0.576 um apart,
+# because a memory's read data pins lie 0.024 um above its lower edge and
+# their M4 wires broke the spacing to an abutted memory. Below them the east
+# leg keeps the drain and outbound registers beside the south pins.
+set inverse_x [expr {$core_right - $inverse_pair_width}]
+set inverse_gap 0.576
+set inverse_top [expr {floor(($core_notch_y - $inverse_height) / 0.048) * 0.048}]
+set inverse_bottom [expr {$inverse_top - $inverse_height - $inverse_gap}]
+foreach tier {0 1} {
+  set y [expr {$inverse_top - $tier * ($inverse_height + $inverse_gap)}]
+  place_on_track [lindex $inverse_memories [expr {2 * $tier}]] $inverse_x $y MY
+  place_on_track [lindex $inverse_memories [expr {2 * $tier + 1}]] \
+    [expr {$inverse_x + $inverse_width + $inverse_channel}] $y R0
+}
+
 # REGIONS
-# Global placement keeps each unit below in its box, and other cells may
-# share it. Left free, the placer filled the merge column with the drain's
+# Global placement keeps each unit below in its box. Left free, the placer filled the merge column with the drain's
 # buffer, the sequencer and the scatter queue, and global routing then found
 # about 2,800 nets crossing into the column against 1,800 tracks. Only the
-# merge register has the column to itself, the drain and the outbound port
-# stay in the south-west corner beside their pins, and the parser stays in
-# the west strip beside its pins.
+# merge register stays in the column, the drain and the outbound port stay
+# under the inverse memories beside their pins, the sequencer and the
+# scatter queue take the corner east of the rows, between the lanes' two
+# result edges and the rows that they write, and the parser stays in the
+# west strip and channel beside its pins.
 proc place_in_region {name type boxes insts} {
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType $type
@@ -258,12 +238,11 @@ proc lane_input_drivers {} {
   return [lsort -unique $drivers]
 }
 
-place_in_region merge_region EXCLUSIVE [list [list $column_west $core_bottom [expr {$column_west + $merge_column}] [expr {$lane_y + $lane_height}]]] \
+place_in_region merge_region EXCLUSIVE [list [list $column_west $lane_y [expr {$column_west + $merge_column}] [expr {$lane_y + $lane_height}]]] \
   [lsort -unique [concat [cells_matching {^u_crossbar\.(gather_|u_merge_gate)}] [lane_input_drivers]]]
-place_in_region drain_region INCLUSIVE [list [list [expr {$inverse_east + $core_margin}] $core_bottom \
-                                                [expr {$lane_row_west - $core_margin}] [expr {$slot1_y - $inverse_gap}]]] \
+place_in_region drain_region INCLUSIVE [list [list [expr {$core_notch_x + $core_margin}] $core_bottom $core_right $inverse_bottom]] \
   [cells_matching {^u_(drain|outbound)\.}]
-place_in_region parser_region INCLUSIVE [list [list $core_left $slot1_y $row_x $core_top]] \
+place_in_region parser_region INCLUSIVE [list [list $core_left $core_bottom $row_x $core_top]] \
   [cells_matching {^u_parser\.}]
 
 # ROWS AND TAPS
@@ -273,14 +252,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 0.54 -halo_width_y 0.54 -row_min_width 8.0
 
 # PINS
-# West edge, beside the west strip, south to north: scan_en and the scan
+# West edge, centred on the die, south to north: scan_en and the scan
 # inputs, the inbound stream with clk and rst_n, then the scan outputs.
-# South edge, centred between the west edge and the lanes: status_error and
-# the outbound stream with its control in the middle of the data, where
-# out_ready reaches every outbound register in the least wire. A west pin
-# takes 17 M4 tracks (0.816 um), so that the 198 west pins fit beside the
-# bank rows, clear of the inverse memories' M4 blockage. A south pin takes
-# 13 M5 tracks (0.624 um), so that the 132 south pins fit beside the lanes.
+# South edge, centred in the east leg: status_error and the outbound stream
+# with its control in the middle of the data, where out_ready reaches every
+# outbound register in the least wire. A west pin takes 18 M4 tracks
+# (0.864 um) and a south pin 14 M5 tracks (0.672 um).
 proc ports_by_index {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
 }
@@ -298,21 +275,17 @@ proc place_pin_column {names layer edge start step} {
   }
 }
 
-set west_step 0.816
+set west_step 0.864
 set inbound_data [ports_by_index {in_data[*]}]
 set inbound [concat [lrange $inbound_data 0 63] in_valid in_ready rst_n clk in_last [lrange $inbound_data 64 end]]
 set scan_inputs [concat scan_en [ports_by_index {scan_in[*]}]]
 set scan_outputs [ports_by_index {scan_out[*]}]
-set west_start [expr {ceil($slot1_y / $west_step - 1e-6) * $west_step}]
-if {$west_start + ([llength $scan_inputs] + [llength $inbound] + [llength $scan_outputs]) * $west_step > $core_top} {
-  error "floorplan: the west pins do not fit between $west_start um and the north edge"
-}
-place_pin_column $scan_inputs M4 west $west_start $west_step
-place_pin_column $inbound M4 west [expr {$west_start + [llength $scan_inputs] * $west_step}] $west_step
-place_pin_column $scan_outputs M4 west [expr {$west_start + ([llength $scan_inputs] + [llength $inbound]) * $west_step}] $west_step
+set west_pins [concat $scan_inputs $inbound $scan_outputs]
+set west_start [expr {round(($height - [llength $west_pins] * $west_step) / 2.0 / $west_step) * $west_step}]
+place_pin_column $west_pins M4 west $west_start $west_step
 
-set south_step 0.624
+set south_step 0.672
 set outbound_data [ports_by_index {out_data[*]}]
 set outbound [concat status_error [lrange $outbound_data 0 63] out_valid out_ready out_last [lrange $outbound_data 64 end]]
-set outbound_start [expr {($core_left + $lane_row_west - [llength $outbound] * $south_step) / 2.0}]
+set outbound_start [expr {($core_notch_x + $core_right - [llength $outbound] * $south_step) / 2.0}]
 place_pin_column $outbound M5 south $outbound_start $south_step
