@@ -1,14 +1,14 @@
 # OUTLINE
-# A core at 62% of the scan netlist's cell area leaves room for the
+# A square core at 62% of the scan netlist's cell area leaves room for the
 # taps, the scan_en and reset trees, port buffers and the clock tree, which
 # together add about 8 points. The core keeps a margin of four rows to the
 # die edge for the pins.
 set row_height 0.27
 set site_width 0.054
 set margin [expr {4 * $row_height}]
-set side [expr {sqrt([cell_area] / $core_utilization / $core_aspect)}]
+set side [expr {sqrt([cell_area] / $core_utilization)}]
 set width [expr {ceil($side / $site_width / 2) * 2 * $site_width}]
-set height [expr {ceil($side * $core_aspect / $row_height / 2) * 2 * $row_height}]
+set height [expr {ceil($side / $row_height / 2) * 2 * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 initialize_floorplan -site $site \
