@@ -17,7 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8-M9 cuts to 0.114 um, because pdngen's default arrays break the cut
 # spacing of the kit's deck there. The stack keeps its M6 and M7 pads at
 # minimum width: across a 1.6 um M8 strap they broke the 0.64 um maximum
-# width of M6 at sign-off.
+# width of M6 at sign-off. The M7-M8 step of the stack is an array of the
+# kit's VIA78, whose M7 pad runs 11 nm past the first and last cut. The
+# generated M8_M7 via ends its pad flush with the end cuts, and the deck asks
+# for 11 nm of M7 on two opposite sides of every V7, which a minimum-width
+# M7 pad can only give along its length.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -28,7 +32,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -min_width_layers {M6 M7} -fixed_vias VIA78
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
