@@ -4,6 +4,16 @@
 # must keep room for hold buffers on the SRAM inputs.
 global_placement -timing_driven -routability_driven -density 0.55
 
+# The floorplan's regions only steer global placement. Legalization, repair
+# and the clock tree may put any cell anywhere, so that hold and repair
+# buffers stay beside the pins that they serve.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # SCAN
 stitch_scan_chains $scan_chains $scan_chain_limit
 
