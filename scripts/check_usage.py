@@ -11,7 +11,7 @@ LANE = "fold_lane"
 TOP = "carlow_fri"
 LEVELS = (LANE, TOP)
 SLVT_LIMIT = 0.32
-UTILIZATION_BAND = (0.55, 0.57)
+UTILIZATION_BAND = (0.555, 0.565)
 UTILIZATION_KEY = f"floorplan.{TOP}.utilization"
 PLATFORM = Path(__file__).resolve().parent.parent / "flow" / "lib" / "platform.tcl"
 
@@ -270,6 +270,7 @@ def main():
         for lef in kit("tech_lef") + kit("cell_lefs"):
             read_lef(Path(lef), masters, sites)
         usage = {level: level_usage(level, stages[level], build, masters, sites, lef_dir) for level in LEVELS}
+        start_usage = {level: level_usage(level, "floorplan", build, masters, sites, lef_dir) for level in LEVELS}
     except (InputError, OSError, ValueError) as error:
         print(f"FAIL  input                  {error}")
         print("check_usage: input failed")
@@ -299,26 +300,38 @@ def main():
     # BOTH LEVELS
     # The top holds each lane as a block, so the lane's own cells and macros
     # are counted once for every placed copy.
-    lane, top = usage[LANE], usage[TOP]
-    copies = top["macros"][LANE]
-    if not copies:
-        print(f"FAIL  input                  no {LANE} instance in {top['path']}")
+    def both_levels(usage):
+        lane, top = usage[LANE], usage[TOP]
+        copies = top["macros"][LANE]
+        if not copies:
+            raise InputError(f"no {LANE} instance in {top['path']}")
+        area = {flavor: top["area"][flavor] + copies * lane["area"][flavor] for flavor in FLAVORS.values()}
+        count = {flavor: top["count"][flavor] + copies * lane["count"][flavor] for flavor in FLAVORS.values()}
+        macros = sum(area for master, area in top["macro_area"].items() if master != LANE) + copies * sum(lane["macro_area"].values())
+        return copies, area, count, macros, top["core"]
+
+    try:
+        copies, area, count, macros, core = both_levels(usage)
+        start = both_levels(start_usage)
+    except InputError as error:
+        print(f"FAIL  input                  {error}")
         return 1
-    area = {flavor: top["area"][flavor] + copies * lane["area"][flavor] for flavor in FLAVORS.values()}
-    count = {flavor: top["count"][flavor] + copies * lane["count"][flavor] for flavor in FLAVORS.values()}
-    macros = sum(area for master, area in top["macro_area"].items() if master != LANE) + copies * sum(lane["macro_area"].values())
     used = sum(area.values()) + macros
-    utilization = share(used, top["core"])
     print(f"both levels, {copies} lanes:")
     print(f"      standard cells {sum(area.values()):.1f} um2 ({sum(count.values())} cells), macros {macros:.1f} um2")
+    print(f"      utilization of the L {share(used, core):.3f} at the stages above ({used:.1f} of {core:.1f} um2)")
     slvt_area = share(area["SLVT"], sum(area.values()))
     slvt_count = share(count["SLVT"], sum(count.values()))
     results.append(("overall.slvt_area", slvt_area <= SLVT_LIMIT, f"{100 * slvt_area:.1f}% of standard cell area"))
     results.append(("overall.slvt_cells", slvt_count <= SLVT_LIMIT, f"{100 * slvt_count:.1f}% of standard cells"))
+
+    # Utilization starts at the floorplan, on the netlists after scan insertion.
+    start_used = sum(start[1].values()) + start[3]
+    utilization = share(start_used, start[4])
     low, high = UTILIZATION_BAND
     results.append((UTILIZATION_KEY, low <= utilization <= high,
-                    f"{utilization:.3f} of the L, {utilization - sum(UTILIZATION_BAND) / 2:+.3f} from 0.56"
-                    f" (band {low:.2f} to {high:.2f}, {used:.1f} of {top['core']:.1f} um2)"))
+                    f"{utilization:.3f} of the L at the floorplan, {utilization - sum(UTILIZATION_BAND) / 2:+.3f} from 0.56"
+                    f" (band {low:.3f} to {high:.3f}, {start_used:.1f} of {start[4]:.1f} um2)"))
 
     # A miss listed in signoff/pending is OPEN; a listed item that passes fails.
     failures = 0
