@@ -918,62 +918,59 @@ drawn as this rectilinear shape, and the core is inset by 0.54 um (two rows)
 on every edge. The notch also carries a placement blockage and obstructions on
 M1 to M9, so that no step which works on the bounding box can use it.
 
-The floorplan script first sizes the box from the 56% target at the planning
-aspect ratio, which gives 336.9 x 250.7 um on the netlist after scan
-insertion. It then grows W and H until the lanes and their routing fit, and
-with two lanes the fit decides both.
+Both bank rows stand in the west leg, slot 0 on top of slot 1, and the two
+lanes stand along the south edge with the merge column between them. The
+strip between the lanes and the slot 1 row carries the gather buses east-west
+into the top of the column. H is set by this stack, and W by the 56% target
+or, where it needs more, by the west leg, which must hold a bank row and the
+west strip.
 
-- W = 1.5 x (1.08 + 10.8 + 2 x 88.56 + 40.5 + 10.8) = 360.45 um. The sum is
-  the lane row with its margins and channels, and the factor makes the west
-  leg (2W/3) exactly that wide.
-- H = 1.08 + 2 x 84 + 1.08 + 88.56 + 32.4 = 291.12 um, rounded up to
-  291.60 um. The sum is the margins, the two bank rows, the gap above the
-  lanes, a lane and the strip under the lanes.
+- H = 1.08 + 88.56 + 20 + 84 + 0.576 + 84 = 278.22 um, rounded up to
+  278.64 um. The sum is the margins, a lane, the strip, the two bank rows and
+  the gap between them.
+- W = 1.5 x (1.08 + 9.72 + 194.24) = 307.56 um, rounded up to 307.638 um.
+  At this H the 56% target alone asks for 305.9 um, which would not leave
+  the west strip beside the rows.
 
 W is kept a multiple of 0.162 um so that 2W/3 falls on the site and M1 grid,
 and H a multiple of 0.54 um so that H/2 falls on a row boundary.
 
-The strip under the lanes carries slot 1's gather bus west to the foot of
-the merge column, because over the slot 1 banks only M6 runs east-west. At
-the west edge of the slot 1 row about 2,200 nets cross west. With a 16.2 um
-strip, global routing overflowed there by 931 tracks and detailed routing left
-36 shorts on M6. At 32.4 um the top routes with no marker.
-
 ====================================  ===========================================
 quantity                              value
 ====================================  ===========================================
-W x H (frozen)                        360.45 x 291.60 um
-bounding box area                     105,107 um2
-notch                                 120.15 x 145.80 um, inner corner at
-                                      (240.30, 145.80)
-core L area                           86,886 um2
-cells of both levels and macros       39,423 um2 at the floorplan,
-                                      41,659 um2 routed
-utilization                           0.454 at the floorplan, 0.479 routed
-target                                56% (0.55 to 0.57)
+W x H (frozen)                        307.638 x 278.64 um
+bounding box area                     85,720 um2
+notch                                 102.546 x 139.32 um, inner corner at
+                                      (205.092, 139.32)
+core L area                           70,802 um2
+cells of both levels and macros       39,358 um2 at the floorplan
+utilization at the floorplan          0.556 (target 56%, 0.555 to 0.565)
 ====================================  ===========================================
 
 Utilization counts all standard cells at both levels and all macros, over the
-core L. Tap, fill and decap cells are left out. The routed figure comes from
-``scripts/check_usage.py`` on both levels' routed layouts.
+core L, on the netlists after scan insertion. Tap, fill and decap cells are
+left out. ``scripts/check_usage.py`` reads it from both levels' floorplans and
+reports the routed figure beside it.
 
-The 56% target is missed, and the miss is listed as open with its figure. The
-cause is the hardened lane, which is 88.56 um square (4,657 um2 of cells at
-62% core use after scan insertion, 70% routed) where the plan assumed an
-outline of about 5,000 um2. The plan's band between the bank rows is 78 um
-tall, and a lane with the strip under it needs about 122 um. The merge
-register's 1,242-bit bus also needs a 40.5 um column between the two lanes,
-because at 30.24 um global routing peaked at 199% at its foot. Lanes at 75%
-core use (about 80.6 um square) would still reach only about 53%.
+The strip is as tall as the gather buses need. Over the banks only M6 runs
+east-west, and no top wire can cross a lane, so the strip is the only other
+way across. Without it (2.7 um) global routing found 3,140 nets crossing into
+the column's mouth against 2,340 tracks. At 15.12 um it finished with 8% of
+the die over what detailed routing can fill, and at 20 um the top routes with
+no marker. The runs behind these figures are recorded with the floorplan
+attempts (runs 29 to 33).
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 697773e, and the outline with it at
-360.45 x 291.60 um. The floorplan script holds both numbers and stops on a
-netlist that needs a larger box. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, given in its
-commit message.
+307.638 x 278.64 um (commit 41d38f1). The outline first frozen,
+360.45 x 291.60 um, came from the first floorplan's fit and missed the 56%
+target, so the outline was fixed again with this floorplan while the RTL
+stayed frozen. The floorplan script holds both numbers and stops on a netlist
+that needs a larger box. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit
+message.
 
 Macros and lanes
 ~~~~~~~~~~~~~~~~
@@ -981,32 +978,38 @@ Macros and lanes
 A bank is 16.72 um wide and 84 um tall, with all of its pins on its west edge
 (M4). Banks are placed in mirrored pairs whose pin edges face a common
 channel, so a pair is 2 x 16.72 + 15.12 = 48.56 um wide and a row of eight
-banks is 194.24 um by 84 um. The slot 0 row is flush with the north edge and
-against the notch, and the slot 1 row is flush with the south and east edges.
-Every macro's y is on the 0.048 um M4 track pitch, so that the pins of every
-bank, mirrored or not, sit on tracks.
+banks is 194.24 um by 84 um. Both rows start east of the west strip, so they
+end at the notch. Slot 0's row is flush with the north edge and slot 1's
+stands 0.576 um under it, because the slot 0 banks' lowest read data pins lie
+0.048 um above their lower edge and their M4 wires broke the spacing to an
+abutted bank. Every slot 0 bank sits straight above the slot 1 bank whose
+data shares its gather bits, so the slot select can sit beside the pair's
+channel. Every macro's y is on the 0.048 um M4 track pitch, so that the pins
+of every bank, mirrored or not, sit on tracks.
 
 The lanes are mirrored so that their gather pins face the common merge column
-between them. Lane 0 sits next to the inner corner.
+between them, and the column is centred under the third pair's channel. Lane
+1 stands to the west, lane 0 to the east. Each lane's results leave its outer
+edge, lane 0's into the east leg and lane 1's into the channel along the west
+edge. A lane's y is on both the M4 and the M6 pitch.
 
-The inverse memories (16.72 x 42 um) sit in the south-west corner, in two
-tiers of a mirrored pair as high as the slot 1 row, slot 0's pair on top.
-There they do not block slot 1's gather bus on its way into the merge column.
-The upper tier stands 0.576 um clear of the lower one, because its read data
-pins lie 0.024 um above its lower edge and their M4 wires broke the spacing
-to an abutted memory.
+The inverse memories (16.72 x 42 um) sit in the east leg in two tiers of a
+mirrored pair, flush with its east edge and with the notch, slot 0's pair on
+top. The tiers stand 0.576 um apart, because a memory's read data pins lie
+0.024 um above its lower edge and their M4 wires broke the spacing to an
+abutted memory.
 
 ==========================  ==========================================  ===========
 instance                    lower-left corner (um)                      orientation
 ==========================  ==========================================  ===========
-slot 0 banks 0, 2, 4, 6     y 207.024, x 45.52, 94.08, 142.64, 191.20   MY
-slot 0 banks 1, 3, 5, 7     y 207.024, x 77.36, 125.92, 174.48, 223.04  R0
-slot 1 banks 8, 10, 12, 14  y 0.576, x 165.67, 214.23, 262.79, 311.35   MY
-slot 1 banks 9, 11, 13, 15  y 0.576, x 197.51, 246.07, 294.63, 343.19   R0
-inverse memories 0, 1       (0.54, 43.152), (28.06, 43.152)             MY, R0
-inverse memories 2, 3       (0.54, 0.576), (28.06, 0.576)               MY, R0
-lane 0                      (140.40, 117.504)                           R0
-lane 1                      (11.34, 117.504)                            MY
+slot 0 banks 0, 2, 4, 6     y 194.064, x 10.26, 58.82, 107.38, 155.94   MY
+slot 0 banks 1, 3, 5, 7     y 194.064, x 42.10, 90.66, 139.22, 187.78   R0
+slot 1 banks 8, 10, 12, 14  y 109.488, x 10.26, 58.82, 107.38, 155.94   MY
+slot 1 banks 9, 11, 13, 15  y 109.488, x 42.10, 90.66, 139.22, 187.78   R0
+inverse memories 0, 1       (262.858, 96.768), (290.378, 96.768)        MY, R0
+inverse memories 2, 3       (262.858, 54.192), (290.378, 54.192)        MY, R0
+lane 0                      (151.902, 0.576)                            R0
+lane 1                      (22.842, 0.576)                             MY
 ==========================  ==========================================  ===========
 
 Channels
@@ -1015,34 +1018,32 @@ Channels
 ===========================  =========  ==============================================
 channel                      width      use
 ===========================  =========  ==============================================
-bank channel                 15.12 um   bank-side registers of both banks of a pair
-                                        (about 530 flops) on 14 um of rows inside
-                                        0.54 um halos, and 2 x 267 pins
-inverse channel              10.8 um    registers of the inverse memory pair
-merge column                 40.5 um    merge register and both 1,024-bit gather
-                                        buses, slot 0 from above and slot 1 from below
-strip under the lanes        32.4 um    slot 1's gather bus into the merge column
-west strip                   10.8 um    inbound registers beside the west pins
-east of lane 0               10.8 um    lane 0's results, at the inner corner
-lanes to slot 0 row          about 1    no rows
+bank channel                 15.12 um   bank-side registers of the four banks of a
+                                        pair, both slots, and the slot select of
+                                        the pair's 256 gather bits
+strip above the lanes        20.4 um    both gather buses into the top of the merge
+                                        column, and the other east-west wires
+merge column                 40.5 um    merge register, 1,242 flops with the
+                                        inverters that drive the lanes
+west strip                   9.72 um    inbound registers and parser beside the
+                                        west pins
+west channel                 22.3 um    lane 1's results, scan inputs
+east leg                     66.6 um    lane 0's results, inverse memories, drain
+                                        and outbound registers beside the south
+                                        pins
 ===========================  =========  ==============================================
-
-The merge column has about 2,600 vertical tracks on M3, M5 and M7 for about
-1,100 wires across any cut. Slot 1's bus reaches it through the strip because
-over the slot 1 banks only M6 runs east-west. The bus turns into the foot of
-the column, where global routing is fullest, so a soft blockage over the strip
-there keeps the placer's cells and their pin access out of the turn. Row
-pieces under 8 um, in the gaps around the lanes, are dropped.
 
 Placement
 ~~~~~~~~~
 
-- The parser sits near the inbound pins on the west edge, and the drain and
-  outbound registers near the outbound pins on the south edge, between the
-  inverse memories and slot 1's row.
+- Global placement keeps three units in regions of their own, which the place
+  stage drops once it has run: the merge register (with the inverters that
+  drive the lanes, since the scan flop has only QN) alone in the column, the
+  drain and outbound port in the east leg under the inverse memories, and the
+  parser in the west strip. Left free, the placer filled the column with the
+  drain's buffer, the sequencer and the scatter queue.
 - Outside the lanes and macros the top is sparse, so global placement runs at a
-  target density of 0.55 to keep unrelated logic out of the merge column and
-  the bank channels.
+  target density of 0.55 to keep unrelated logic out of the bank channels.
 
 Pins
 ~~~~
@@ -1053,22 +1054,22 @@ edges.
 =====  =====  =========  ==============  ===============================================
 edge   layer  pitch      span            order
 =====  =====  =========  ==============  ===============================================
-west   M4     0.864 um   y 59 to 230 um  south to north: ``scan_en``,
+west   M4     0.864 um   y 81 to 252 um  south to north: ``scan_en``,
                                          ``scan_in[0..31]``, ``in_data[0..63]``,
                                          ``in_valid``, ``in_ready``, ``rst_n``,
                                          ``clk``, ``in_last``, ``in_data[64..127]``,
                                          ``scan_out[0..31]``
-south  M5     0.672 um   x 60.9 to       west to east: ``status_error``,
-                         148.9 um        ``out_data[0..63]``, ``out_valid``,
+south  M5     0.48 um    x 242.1 to      west to east: ``status_error``,
+                         305.0 um        ``out_data[0..63]``, ``out_valid``,
                                          ``out_ready``, ``out_last``,
                                          ``out_data[64..127]``
 =====  =====  =========  ==============  ===============================================
 
-``clk`` is at mid-height (y = H/2). The 198 west pins take 18 M4 tracks each
-and the 132 south pins 14 M5 tracks each. The south pins are centred between
-the inverse memories and slot 1's row, with the outbound control in the middle
-of the data, where ``out_ready`` reaches every outbound register in the least
-wire.
+The inbound pins start level with the slot 1 row, beside the west strip, and
+the scan inputs sit below them beside the west channel. The 198 west pins take
+18 M4 tracks each and the 132 south pins 10 M5 tracks each. The south pins
+are centred in the east leg, with the outbound control in the middle of the
+data, where ``out_ready`` reaches every outbound register in the least wire.
 
 Layers
 ~~~~~~
@@ -1221,10 +1222,8 @@ Changes from the architecture plan
   at arity 8, instead of the even and odd halves of a coset in z^2.
 - The 1/k scale is an exact division of v + t * p by k instead of a base
   product.
-- The outline is 360.45 x 291.60 um instead of 336 x 250 um, and utilization
-  is 0.479 routed instead of 56%, because the hardened lanes, the merge column
-  between them and the strip under them do not fit the planned band between
-  the bank rows (see Outline).
-- The inverse memories sit in the south-west corner instead of beside the
-  sequencer, so that they do not block slot 1's gather bus into the merge
-  column.
+- The outline is 307.638 x 278.64 um instead of 336 x 250 um. Both bank rows
+  stand in the west leg and the lanes along the south edge, instead of the
+  lanes between the rows, because a lane is 88.56 um square and two lanes with
+  the column do not fit the planned band (see Outline).
+- The inverse memories sit in the east leg instead of beside the sequencer.

@@ -37,6 +37,11 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 26     carlow_fri  sign-off     890ce89    +84.0     0         +2.3      n/a       0         5,997      signoff_carlow_fri.txt
 27     carlow_fri  route        e6e1216    +4.7      0         +10.8     446       0         6,113      top_route.rst
 28     carlow_fri  sign-off     e6e1216    +12.4     0         +9.3      n/a       0         6,113      top_route.rst
+29     carlow_fri  groute       df0fe51    n/a       n/a       n/a       48,859    n/a       n/a        top_floorplan.rst
+30     carlow_fri  groute       13c83f1    n/a       n/a       n/a       77,859    n/a       n/a        top_floorplan.rst
+31     carlow_fri  groute       585d13e    n/a       n/a       n/a       98,301    n/a       n/a        top_floorplan.rst
+32     carlow_fri  groute       (tree)     -141.0    -4,037.8  -12.0     3,944     n/a       n/a        top_floorplan.rst
+33     carlow_fri  route        41d38f1    -5.4      -5.4      +10.6     612       0         n/a        top_floorplan.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -51,6 +56,9 @@ sign-off runs of the top. Run 25 was first built from the grid script of
 commit 890ce89 before that commit, and rebuilt from it unchanged; run 26 is
 the sign-off of that layout, SIGNOFF OPEN: it fails on drc alone, on the
 rule listed in ``signoff/pending``. Run 21 is the lane's whole run on the GDS that the top
-holds, which the top's levels check needs. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+holds, which the top's levels check needs. Runs 29 to 32 are trial floorplans for 56% utilization, stopped after
+global routing; runs 29 to 31 did not finish it, so they have no slack on
+global routes. Run 32 was made from an uncommitted working tree. Run 33 is
+the first route of the floorplan at 56%. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.

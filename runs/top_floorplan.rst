@@ -1,0 +1,82 @@
+Top floorplan at 56%
+====================
+
+The outline fixed at the first freeze, 360.45 x 291.60 um (105,107 um2), gave
+0.453 utilization at the floorplan against the specification's 56%. The goal
+is a bounding box of 84,480 to 86,010 um2 (0.565 to 0.555). We tried three
+floorplans, each stopped after global routing, then a fourth that routes.
+
+Attempts
+--------
+
+Every attempt keeps the square lane (88.56 um) unless stated, the merge
+column of 40.5 um and the RTL of the freeze. Placed WNS is at SS after the
+placement repair and after the clock tree stage, on ideal and on propagated
+clocks. Overflow is in tracks over the adjusted capacity at the last pass of
+global routing. Runs 29 to 31 were run again at their commits in build
+folders of their own, and the table gives those figures.
+
+===  =======  =========================================  ===================  =======  =====  ===============  ========  ==========================
+run  commit   floorplan                                  W x H (um)           box um2  util   WNS place / cts  overflow  limit
+===  =======  =========================================  ===================  =======  =====  ===============  ========  ==========================
+29   df0fe51  1: rows stacked in the west leg, lanes     326.268 x 261.36     85,274   0.560  -336.8 / +3.9    48,859    3,140 nets into the
+              along the south edge, column under the                                                                     column's mouth against
+              third channel, inverse memories and                                                                        2,340 tracks
+              drain in the east leg, 2.7 um gap
+30   13c83f1  2: as 1 with the lanes east, the column    326.268 x 261.36     85,274   0.560  -346.0 / +18.6   77,859    2,822 nets across the
+              under the fourth channel, inverse                                                                          column's west edge against
+              memories and drain in the south-west                                                                       2,338 tracks
+31   585d13e  3: slot rows on the north and south        312.66 x 272.70      85,262   0.560  -141.3 / -63.3   98,301    3,385 nets across the
+              edges, lanes between them, each lane                                                                       lane band against 2,293
+              77.98 x 100.98 um                                                                                          tracks
+32   (tree)   as 1 with a 15.12 um strip above the       311.364 x 273.78     85,245   0.560  -88.1 / +24.9    3,944     8% of the die over what
+              lanes                                                                                                      detailed routing can fill
+33   41d38f1  4: as 1 with a 20 um strip and a 9.72 um   307.638 x 278.64     85,720   0.557  -109.4 / +34.1   612       routes, 0 markers,
+              west strip                                                                                                 -5.4 ps at SS
+===  =======  =========================================  ===================  =======  =====  ===============  ========  ==========================
+
+Run 32 was made from the working tree of floorplan 1 with the strip raised,
+before the strip's height was settled, and was not committed on its own.
+
+Cause
+-----
+
+In every floorplan the two lanes form a band that no top wire crosses east to
+west: they block M1 to M6 and the top's M7 runs north-south. Over a bank only
+M6 runs east-west, since the banks block M1 to M4. So across any line from the
+lanes up through both bank rows the top has the M6 tracks over 168 um of banks,
+about 2,300 at the router's settings, plus whatever strip of standard cell
+rows the floorplan leaves. Global routing asked for 2,800 to 3,400 nets across
+such lines: the gather data of the channels on the far side of the column, the
+drain's reads, the write data of both rows and the parser's and sequencer's
+control. The old outline had a 32.4 um strip under the lanes for the same
+reason.
+
+Floorplans 1 to 3 left no strip, and no placement of the logic made up for
+it. We tried, on floorplan 1, placement regions for the merge register, the
+drain and the parser (in every committed attempt), regions that held each
+pair's slot select under its channel, and regions that also held the pair's
+bank registers. The last two moved the slot selects as asked but raised the
+overflow to 132,410 and 192,238 tracks, because the regions pushed the bank
+registers and the drain's select logic out of the channels. The merge
+register's inverters (the scan flop has only QN) had to join its region: left
+out, they sat above the column and doubled the nets through its mouth.
+
+With the strip of floorplan 4 the overflow fell to 612 tracks over the
+adjusted capacity and none over the real one, with the fullest spot at 133%
+in the strip west of the column's mouth (x 80 to 120 um, y 80 to 120 um). The
+detailed route converged with no marker in 6.3 minutes for the whole stage.
+
+The lane of floorplan 3, 1.3 times as tall as wide, routed at -25.1 ps at SS
+on its own, on the path from ``gather_valid`` into the input clock gate,
+against +4.0 ps for the square lane. The lane stayed square.
+
+What is left
+------------
+
+- The utilization at the floorplan is 0.557 by the floorplan script and 0.556
+  by the utilization check, 0.001 inside the band. The
+  west leg sets W, because the rows and a 9.72 um west strip must fit beside
+  the notch.
+- The south pins stand on 10 M5 tracks (0.48 um) instead of 14, so that the
+  132 of them fit in the east leg beside the lanes.
