@@ -70,14 +70,22 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
 	$(call stamp,$(BUILD)/$*/place.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
 
-# An ECO works on the level's latest database, now its clock tree stage.
-ECO_STAGE ?= cts
+# ECO
+# The lane's ECO works on its clock tree stage, the top's on its routed
+# layout. A level whose ECO works on the routed layout ends on it, so its
+# GDS, DEF, netlist and SPEF come from the ECO's database. With nothing to
+# repair, its DEF and netlist equal the routed ones.
+fold_lane_ECO_STAGE := cts
+carlow_fri_ECO_STAGE := route
+eco_stage = $(or $(ECO_STAGE),$($(1)_ECO_STAGE))
+last_stage = $(if $(filter route,$($(1)_ECO_STAGE)),eco,route)
 
-$(BUILD)/%/eco.stamp: $(BUILD)/%/$(ECO_STAGE).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(ECO_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(ECO_STAGE))
+$(BUILD)/%/eco.stamp: $(BUILD)/%/$$(call eco_stage,$$*).odb FORCE
+	$(call stamp,$(BUILD)/$*/$(call eco_stage,$*).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(call eco_stage,$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
-	ECO_STAGE=$(ECO_STAGE) $(call pnr_run,$*,eco,$(@D)) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	ECO_STAGE=$(call eco_stage,$*) $(call pnr_run,$*,eco,$(@D)) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/reports/eco_change.rpt
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call pnr_run,$*,floorplan,$(@D)) > $(@D)/floorplan.log 2>&1 || { tail -30 $(@D)/floorplan.log; exit 1; }
@@ -111,15 +119,15 @@ layout_lefs = $(call kit,tech_lef) $(call kit,cell_lefs) $(foreach macro,$($(1)_
 	$(foreach block,$($(1)_BLACKBOXES),$(abspath $(BUILD)/$(block)/views/$(block).lef))
 layout_gds = $(call kit,cell_gds) $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final.gds)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/route.odb flow/lib/merge_gds.py $$(foreach block,$$($$*_BLACKBOXES),$$(BUILD)/$$(block)/final.gds)
-	klayout -zz -r flow/lib/merge_gds.py -rd design=$* -rd def_file=$(@D)/route.def -rd out=$@ \
+$(BUILD)/%/final.gds: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/merge_gds.py $$(foreach block,$$($$*_BLACKBOXES),$$(BUILD)/$$(block)/final.gds)
+	klayout -zz -r flow/lib/merge_gds.py -rd design=$* -rd def_file=$(@D)/$(call last_stage,$*).def -rd out=$@ \
 	  -rd technology=$(call kit,layer_map) -rd lefs="$(call layout_lefs,$*)" -rd gds_files="$(call layout_gds,$*)" \
 	  -rd allow_empty="$($*_MACROS)" > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 	@tail -1 $(@D)/final.log
 
-doc/images/%.png: $(BUILD)/%/route.odb flow/lib/picture.tcl
+doc/images/%.png: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/route.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/$(call last_stage,$*).def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
 # Picture of a placed level, for a level that is not routed yet.
@@ -166,12 +174,13 @@ check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	@tail -3 $(BUILD)/$(1)/check_floorplan.log
 
 early-$(1): $(BUILD)/$(1)/place.odb
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff/$(1).early
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff/$(1).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # ============================================================ CHECKS
 include tools/equiv.mk
+scan_shift_stage_carlow_fri := $(call last_stage,carlow_fri)
 include scripts/scan_shift.mk
 include tools/flat_timing.mk
 
@@ -181,7 +190,8 @@ include tools/flat_timing.mk
 # starts a route. The -dev target runs without the top's SPEF and says so.
 .PHONY: flat-timing flat-timing-dev
 flat-timing:
-	$(flat_timing_run) --build $(BUILD)
+	$(flat_timing_run) --build $(BUILD) --top-netlist $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v \
+	  --top-spef $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef
 
 flat-timing-dev:
 	$(flat_timing_run) --build $(BUILD) --no-top-spef
@@ -200,30 +210,74 @@ help:
 	@echo "check-usage                       utilization of the L and SLVT share of both levels"
 	@echo "flat-timing, flat-timing-dev      flat timing of the top and both lanes; -dev without the top's SPEF"
 	@echo "handoff                           GDS, abstract, SS and FF timing views, netlists, SPEF and SDC"
-	@echo "ci-flow                           both levels through routing, then the checks"
-	@echo "ci                                model checks, sign-off lock to mutants at each level, then ci-flow"
+	@echo "ci-flow                           both levels through their last stage, then the checks"
+	@echo "ci                                model checks, sign-off lock to mutants at each level and ci-flow, side by side"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
-# Full size at every level through detailed routing, then the early sign-off
-# run and the floorplan check on each placed design, the equivalence check
-# on each routed netlist, the scan shift through every chain, the
-# utilization and SLVT count and the flat timing of both levels. The routed stage of each level must show no
-# negative slack and no router marker that signoff/pending does not list.
-ci-flow: route-fold_lane early-fold_lane check-floorplan-fold_lane \
-	route-carlow_fri early-carlow_fri check-floorplan-carlow_fri \
-	equiv-fold_lane equiv-carlow_fri scan-shift-carlow_fri check-usage
-	python3 scripts/check_results.py fold_lane route --build $(BUILD)
-	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
-	$(MAKE) flat-timing ci-layout
+# CONTINUOUS INTEGRATION
+# CI runs the two levels side by side, CI_JOBS recipes at a time. Every
+# layout run keeps THREADS, so a layout is the same as in a serial run, and
+# every sign-off run is held to a core count of its own. The top waits only
+# for the lane's views and GDS, so the lane's sign-off checks overlap the
+# top's flow.
+CI_JOBS ?= 6
+SIGNOFF_CORES ?= 3
 
-# The sign-off command's checks of each routed layout that CI must not pass
-# with a fault: an unconstrained endpoint, an exception that matches nothing,
-# an illegal macro, an unconnected supply, an unrouted net or a router marker.
-.PHONY: ci-layout
-ci-layout: $(BUILD)/fold_lane/final.gds
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only constrained,exceptions,macros,grid,routing --out $(BUILD)/signoff_layout/$(level) &&) true
+# A layout check times each mode and corner in a session of one core, and
+# the lane's two SS sessions take about 24 minutes each. At 3 cores the
+# shift session waited for the mission-mode one and the lane's check took
+# 55 minutes, against 28 at 6 cores.
+SIGNOFF_LAYOUT_CORES ?= 6
+
+# The results script counts router markers at the route stage only, so the
+# markers that an ECO's route left are counted here.
+eco_markers = grep -qx 'router_violations 0' $(BUILD)/$(1)/reports/eco_wire.rpt \
+	|| { echo "FAIL  $(1) eco: router markers left, see $(BUILD)/$(1)/reports/eco_wire.rpt"; exit 1; }
+
+define ci_level
+.PHONY: ci-signoff-$(1) ci-flow-$(1) ci-layout-$(1)
+
+# Sign-off's lock, design, bench, coverage and mutant checks, which read no
+# layout
+ci-signoff-$(1):
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).ci
+
+# The level at full size through its last stage, the early sign-off run and
+# the floorplan check on the placed design, and the equivalence check on the
+# netlist. The last stage must show no negative slack and no router marker
+# that signoff/pending does not list.
+ci-flow-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb early-$(1) check-floorplan-$(1) equiv-$(1)
+	python3 scripts/check_results.py $(1) $(call last_stage,$(1)) --build $(BUILD)
+	$(if $(filter eco,$(call last_stage,$(1))),$(call eco_markers,$(1)))
+
+# Sign-off's checks of the routed layout that CI must not pass with a fault:
+# an unconstrained endpoint, an exception that matches nothing, an illegal
+# macro, an unconnected supply, an unrouted net or a router marker. They
+# read the level's DEF, not its GDS, so they start before the merge. A
+# hardened block is named with its GDS.
+ci-layout-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final.gds)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing --out $(BUILD)/signoff_layout/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+# Across the levels: the scan shift of the top with both lanes, the
+# utilization and SLVT count, and the flat timing
+.PHONY: ci-joint ci-layout
+ci-joint: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call last_stage,$(level)).odb)
+	$(MAKE) check-usage
+	$(MAKE) flat-timing
+
+ci-layout: $(foreach level,$(LEVELS),ci-layout-$(level))
+
+ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds) ci-layout scan-shift-carlow_fri ci-joint
+
+ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level))
+
+# Each target's output is printed whole once it ends.
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
@@ -232,7 +286,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	signoff run signoff/fold_lane.toml --out $(BUILD)/signoff/fold_lane
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
-	python3 scripts/check_results.py carlow_fri route --build $(BUILD)
+	python3 scripts/check_results.py carlow_fri $(call last_stage,carlow_fri) --build $(BUILD)
 	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
 
 # HAND-OFF VIEWS
@@ -247,8 +301,8 @@ handoff: final-carlow_fri views-carlow_fri
 	cp $(BUILD)/carlow_fri/final.gds $(HANDOFF)/carlow_fri.gds
 	cp $(BUILD)/carlow_fri/views/carlow_fri.lef $(HANDOFF)/carlow_fri.lef
 	cp $(BUILD)/carlow_fri/views/carlow_fri_ss.lib $(BUILD)/carlow_fri/views/carlow_fri_ff.lib $(HANDOFF)/
-	cp $(BUILD)/carlow_fri/route.v $(HANDOFF)/carlow_fri.v
-	cp $(BUILD)/carlow_fri/route.spef $(HANDOFF)/carlow_fri.spef
+	cp $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v $(HANDOFF)/carlow_fri.v
+	cp $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef $(HANDOFF)/carlow_fri.spef
 	cp constraints/carlow_fri.sdc $(HANDOFF)/carlow_fri.sdc
 	cp $(BUILD)/fold_lane/final.gds $(HANDOFF)/fold_lane.gds
 	cp $(BUILD)/fold_lane/route.v $(HANDOFF)/fold_lane.v
@@ -257,13 +311,8 @@ handoff: final-carlow_fri views-carlow_fri
 
 # UTILIZATION AND SLVT SHARE
 # Both levels' last DEFs, the lane counted once for each copy.
-USAGE_STAGES ?= carlow_fri=route
+USAGE_STAGES ?= carlow_fri=$(call last_stage,carlow_fri)
 
 .PHONY: check-usage
 check-usage:
 	python3 scripts/check_usage.py --build $(BUILD) $(foreach item,$(USAGE_STAGES),--stage $(item))
-
-ci-signoff:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(level).ci &&) true
-
-ci: model ci-signoff ci-flow

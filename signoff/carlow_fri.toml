@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/carlow_fri/synth.v"
-def = "build/carlow_fri/route.def"
+def = "build/carlow_fri/eco.def"
 gds = "build/carlow_fri/final.gds"
 
 [[mode]]
