@@ -211,7 +211,8 @@ help:
 	@echo "flat-timing, flat-timing-dev      flat timing of the top and both lanes; -dev without the top's SPEF"
 	@echo "handoff                           GDS, abstract, SS and FF timing views, netlists, SPEF and SDC"
 	@echo "ci-flow                           both levels through their last stage, then the checks"
-	@echo "ci                                model checks, sign-off lock to mutants at each level and ci-flow, side by side"
+	@echo "ci                                model checks, sign-off lock to mutants at each level, ci-flow and proofs, side by side"
+	@echo "proofs                            formal properties of the RTL behind the surviving mutants"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -277,7 +278,14 @@ ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level))
 
 # Each target's output is printed whole once it ends.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model proofs
+
+# FORMAL PROOFS
+# Properties of the RTL that stand for the mutants that no port can tell
+# apart (doc/design_review.rst, Surviving mutants)
+.PHONY: proofs
+proofs:
+	PROOF_DIR=$(abspath $(BUILD))/proofs tb/proofs/run.sh
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.

@@ -231,56 +231,153 @@ The other checks stand as follows:
 Surviving mutants
 -----------------
 
-Each surviving mutant below was simulated with the ports traced on every edge
-over all eight runs, from three power-up states, and gave the same traces as
-the RTL. That rests on the existing stimuli. The argument given for each claims
-that it changes no port behaviour for any stimulus. The top's numbers are
-those of the whole sign-off run of the routed top, the lane's those of the
-lane's run at commit c987745. An earlier run of the top numbered its
-mutants 28, 95 and 103 where this one has 29, 96 and 105, with the same
-changes.
+The mutant check of sign-off 1.6d, run on the RTL and testbench of commit
+8318eba, leaves the mutants below. Each one changes the contents of a
+register at a time when nothing reads them, or moves a load within a
+schedule that never reads and writes in the same cycle. The testbench drives
+and samples only the ports, and the sign-off's bench rules keep it out of the
+design, so no run can tell these mutants from the RTL. A check that a clock
+gate stays closed in idle cycles would need to reach inside the design, so
+we state each claim as a formal property of the unchanged RTL instead. The
+sign-off still counts these nine as survivors, because it judges the
+testbench runs alone.
+
+==========  ========  ======  ========  ========  ==========================
+level       draw      caught  survived  bar       survivors
+==========  ========  ======  ========  ========  ==========================
+top         all       28      2         26 of 30  18, 29
+top         control   16      4         14 of 20  93, 96, 97, 105
+lane        all       29      1         26 of 30  8
+lane        control   18      2         14 of 20  100, 106
+==========  ========  ======  ========  ========  ==========================
+
+One more mutant of the top's draw was found equivalent by the sign-off
+command itself and replaced. Both checks pass. The top run took 476 s and the
+lane run 217 s.
+
+Proofs
+~~~~~~
+
+Each proof is a property of the RTL as it stands, written in a checker module
+under ``tb/proofs/`` that is bound into the unit, and proved with sby and
+ABC's PDR on a model with every clock edge (``multiclock``) and the clock
+gate cell model in ``sim/models/``. Where the mutant changes when a
+register loads, the checker holds a shadow register that loads the way the
+mutant's does, and the property compares the two wherever the register is
+read. The properties are judged from the first reset on (the product stages
+from the first edge), because power-up contents are free, and with
+``scan_en`` held at 0 as in mission mode, since the test enable opens every
+gate. ``tb/proofs/run.sh`` runs them all, or the ones named, and prints the
+verdict and time of each. ``make proofs`` runs them all, and ``make ci``
+runs that target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 12 30 28 30
 
    * - mutant
      - change
-     - why no port behaviour changes
-   * - top 18, lane 100 and 106
-     - a multiplier stage's clock gate enable stuck open
-     - The next stage loads only on the edge after a valid load, so the extra
-       loads are never read. Only power changes.
+     - proof
+     - what it shows
+   * - top 18, lane 100
+     - clock gate of product stage 3 stuck open (enable at 1, or the reset
+       term at 1)
+     - ``product_stage3``, PASS
+     - Whenever stage 3 is valid, its registers hold what an always-open
+       gate would have loaded. Stage 4 loads only from a valid stage 3.
+   * - lane 106
+     - clock gate of product stage 1 stuck open (the reset term at 1)
+     - ``product_stage1``, PASS
+     - The same for stage 1.
    * - top 29
-     - the lane's ``combine_half`` tests only one bit of the step
-     - The mutant also takes a step-0 result as the second half, but a step-0
-       result never loads the combine registers.
+     - ``combine_half`` decoded from step bit 0 alone (bit 1 stuck at 1)
+     - ``combine_step``, PASS
+     - Wherever the combine registers load outside reset, the mutated
+       decode gives the RTL's value. It differs only for step 0, which
+       never loads them.
    * - top 93
-     - reset removed from the clock gate enable of a round-3 challenge
-       register
-     - Reset clears the round's present flag, and the register is read only
-       after a new CHALLENGE has loaded it.
+     - reset term removed from the gate enable of slot 0's round-3
+       challenge register
+     - ``beta_reset``, PASS
+     - Whenever the merge register loads outside reset with that challenge
+       selected, the register holds what it would without the reset load.
+       The steps (present flag, wait, issue register, each crossbar stage)
+       are proved with it.
    * - top 96
-     - a READY slot moves to FOLDING without being picked
-     - The sequencer treats READY and FOLDING alike for gathers, and the only
-       exit from FOLDING needs the round's writes to be counted.
+     - a READY slot 0 moves to FOLDING without being picked
+     - ``ready_count``, PASS
+     - No result is counted for a slot in READY. The sequencer treats READY
+       and FOLDING alike except in ``finish``, which needs a counted result,
+       so the early FOLDING changes nothing.
    * - top 97
-     - the all-banks flag of slot 0's second row request register stuck at 1
-     - Every slot 0 request then reads all eight banks of the slot, but write
-       enables and write data are unchanged, so the SRAM contents stay the
-       same and only the read data registers load more often. The merge
-       register samples them on the edge after a gather's own read has
-       loaded them, and the drain select register on the edge after a drain's
-       own read. Any other request of the row reaches the read data registers
-       no earlier than that sample edge, which still takes the old word. Only
-       power changes. Its port traces equalled the RTL's on 340,710 edges of
-       the eight runs and from four power-up states.
+     - all-banks flag of slot 0's last row request stage stuck at 1
+     - ``row_read``, PASS
+     - The merge register takes slot 0's read data exactly one edge after a
+       gather's own read loaded them, and the drain select register one
+       edge after a drain's own read. An extra read started by another
+       request of the row reaches the read data registers on that sample
+       edge at the earliest, so the old word is taken.
    * - top 105
-     - reset removed from the clock gate enable of the merge register
-     - ``gather_valid`` is reset, and it rises only on the edge that loads the
-       merge register.
+     - reset term removed from the gate enable of the merge register
+     - ``merge_reset``, PASS
+     - Whenever a lane sees ``gather_valid``, the merge register holds what
+       it would without the reset load.
    * - lane 8
-     - a position register's clock gate fed an inverted clock
-     - Within the frame this register is written at phases 14, 26 and 42 and
-       read at 24, 40 and 50, so no write meets a read. This is a timing
-       fault only.
+     - the clock gate of position register 3, half 0, fed an inverted clock,
+       so the register loads at the falling edge of its write cycle
+     - ``position_read``, PASS
+     - Outside reset that register is never written in a cycle whose edge
+       samples it, through the butterfly operands or the pending copy.
+
+The proofs and their times, from one ``tb/proofs/run.sh`` run of all eight
+(8 min 47 s) on the RTL of commit 8318eba:
+
+==============  ======  =======
+proof           time    verdict
+==============  ======  =======
+beta_reset      35 s    PASS
+combine_step    11 s    PASS
+merge_reset     388 s   PASS
+position_read   11 s    PASS
+product_stage1  37 s    PASS
+product_stage3  36 s    PASS
+ready_count     2 s     PASS
+row_read        7 s     PASS
+==============  ======  =======
+
+Each proof but ``product_stage1``, which shares the checker of
+``product_stage3``, was also run once on a broken copy of the RTL, and each
+failed there. For ``combine_step`` and ``position_read`` PDR reached the
+failing frame within a second, and the replay of its trace was cut.
+
+==============  ================================================  =================
+proof           broken copy                                       failure
+==============  ================================================  =================
+product_stage3  stage 3 gate opened by its own valid, one edge    step 3
+                late
+combine_step    combine registers loaded on step 0 as well        frame 27
+position_read   pending copy at phase 42, where pass 3 writes     frame 89
+ready_count     write order assumption left out                   step 5
+merge_reset     merge gate opened one stage early                 step 15
+row_read        crossbar valids reset to 1, so the merge          step 5
+                register loads with no gather behind it
+beta_reset      round-3 register loaded by no CHALLENGE           step 15
+==============  ================================================  =================
+
+The proofs leave some things open:
+
+- A register behind a gate also loads during reset, and there the mutant
+  can load a different value. Such a value sits behind a cleared valid and is
+  written again before it is read. This rests on the reset rule in the
+  specification, section Reset, and on the four-state and random-start
+  simulator runs of reset_min, not on these proofs.
+- ``position_read`` takes the lane's own frame assertion (a gather that finds
+  work in flight lands on a frame boundary) as its environment, and
+  ``ready_count`` takes the sequencer's write order assertion. Both
+  assertions are live in every testbench run but are not proved here.
+- ``row_read`` shows the sample timing only. That an extra read leaves the
+  SRAM contents alone, because the write enables and data are unchanged, is
+  read from the RTL.
+- The lanes and SRAMs are black boxes in ``beta_reset`` and ``row_read``, so
+  their outputs are free there.
+
