@@ -1,6 +1,6 @@
 # LAST NETLIST IN CI
 equiv_stage_fold_lane := route
-equiv_stage_carlow_fri := route
+equiv_stage_carlow_fri := $(call last_stage,carlow_fri)
 
 # A proof takes under half a minute, so the budget only stops a search that
 # has lost its way. Running out of it exits 2, which fails the target.
