@@ -290,10 +290,13 @@ proofs:
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
 .PHONY: signoff
+# Each run writes its figures to runs/signoff.csv.
+SIGNOFF_RUN_CORES ?= 8
+
 signoff: final-fold_lane views-fold_lane final-carlow_fri
-	signoff run signoff/fold_lane.toml --out $(BUILD)/signoff/fold_lane
+	signoff run signoff/fold_lane.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
-	signoff run signoff/carlow_fri.toml --out $(BUILD)/signoff/carlow_fri
+	signoff run signoff/carlow_fri.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri
 	python3 scripts/check_results.py carlow_fri $(call last_stage,carlow_fri) --build $(BUILD)
 	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
 

@@ -733,7 +733,7 @@ Clocking
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on the west edge at mid-height. The top's tree is built of
+The clock enters on the west edge at y = 167.6 um, among the inbound pins. The top's tree is built of
 LVT buffers (``BUFx4`` to ``BUFx16f``, with a ``BUFx16f`` root), like the
 registers, to a skew target of 25 ps and a slew limit of 60 ps. It balances
 against each lane's internal insertion delay, taken from the lane's timing
@@ -955,7 +955,7 @@ reports the routed figure beside it.
 The strip is as tall as the gather buses need. Over the banks only M6 runs
 east-west, and no top wire can cross a lane, so the strip is the only other
 way across. Without it (2.7 um) global routing found 3,140 nets crossing into
-the column's mouth against 2,340 tracks. At 15.12 um it finished with 8% of
+the column's mouth against the 2,340 tracks that it counted there. At 15.12 um it finished with 8% of
 the die over what detailed routing can fill, and at 20 um the top routes with
 no marker. The runs behind these figures are recorded with the floorplan
 attempts (runs 29 to 33).
@@ -983,8 +983,7 @@ end at the notch. Slot 0's row is flush with the north edge and slot 1's
 stands 0.576 um under it, because the slot 0 banks' lowest read data pins lie
 0.048 um above their lower edge and their M4 wires broke the spacing to an
 abutted bank. Every slot 0 bank sits straight above the slot 1 bank whose
-data shares its gather bits, so the slot select can sit beside the pair's
-channel. Every macro's y is on the 0.048 um M4 track pitch, so that the pins
+data shares its gather bits. Every macro's y is on the 0.048 um M4 track pitch, so that the pins
 of every bank, mirrored or not, sit on tracks.
 
 The lanes are mirrored so that their gather pins face the common merge column
@@ -1019,11 +1018,10 @@ Channels
 channel                      width      use
 ===========================  =========  ==============================================
 bank channel                 15.12 um   bank-side registers of the four banks of a
-                                        pair, both slots, and the slot select of
-                                        the pair's 256 gather bits
-strip above the lanes        20.4 um    both gather buses into the top of the merge
+                                        pair, both slots
+strip above the lanes        20.35 um   both gather buses into the top of the merge
                                         column, and the other east-west wires
-merge column                 40.5 um    merge register, 1,242 flops with the
+merge column                 40.5 um    merge register, 1,243 flops with the
                                         inverters that drive the lanes
 west strip                   9.72 um    inbound registers and parser beside the
                                         west pins
@@ -1065,8 +1063,9 @@ south  M5     0.48 um    x 242.1 to      west to east: ``status_error``,
                                          ``out_data[64..127]``
 =====  =====  =========  ==============  ===============================================
 
-The inbound pins start level with the slot 1 row, beside the west strip, and
-the scan inputs sit below them beside the west channel. The 198 west pins take
+The inbound pins start level with the slot 1 row, beside the west strip.
+``scan_en`` and ``scan_in[0..8]`` sit below them beside the west channel, and
+the other scan inputs beside the strip. The 198 west pins take
 18 M4 tracks each and the 132 south pins 10 M5 tracks each. The south pins
 are centred in the east leg, with the outbound control in the middle of the
 data, where ``out_ready`` reaches every outbound register in the least wire.

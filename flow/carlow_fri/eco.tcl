@@ -4,12 +4,15 @@
 # sign-off read its thinnest hold at FF (+2.3 ps) 4.6 ps under this flow's
 # figure for the same path.
 set hold_margin 12
-set setup_slack [corner_slack ss max]
-set hold_slack [corner_slack ff min]
-set misses [slew_load_misses]
-puts "eco: setup $setup_slack ps at SS, hold $hold_slack ps at FF, $misses slew and load misses"
+proc eco_needs {} {
+  set setup_slack [corner_slack ss max]
+  set hold_slack [corner_slack ff min]
+  set misses [slew_load_misses]
+  puts "eco: setup $setup_slack ps at SS, hold $hold_slack ps at FF, $misses slew and load misses"
+  return [expr {$setup_slack < 0 || $hold_slack < $::hold_margin || $misses > 0}]
+}
 
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $misses == 0} {
+if {![eco_needs]} {
   puts "eco: nothing to repair, the routed database is kept as it is"
   file copy -force $report_dir/$::env(ECO_STAGE)_drc.rpt $drc_report
   return
@@ -21,79 +24,104 @@ set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.1
 
-# REPAIR
-# Cells keep their places and the clock tree stays, so that only new and
-# resized cells need legal sites.
-remove_fillers
-global_route -start_incremental
-if {$setup_slack < 0} {
-  repair_timing -setup -skip_cell_moves -skip_placing_again
-}
-if {[corner_slack ff min] < $hold_margin} {
-  unset_dont_use {HB*_ASAP7_75t_L}
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-  set_dont_use {HB*_ASAP7_75t_L}
-}
-if {[slew_load_misses]} {
-  repair_design -slew_margin 25 -cap_margin 10
+# ROUNDS
+# A changed net can detour round the full strip above the lanes and miss
+# the slew limit anew, so the stage extracts the new wires after each route
+# and repairs again, up to three rounds.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set round_cells [cell_states]
+  set round_nets [net_pins]
+
+  # REPAIR
+  # Cells keep their places and the clock tree stays, so that only new and
+  # resized cells need legal sites. Slew is repaired with a small margin,
+  # because on these wires the flow's figures came within 10 ps of
+  # sign-off's. The route stage's margin of 25 ps took in 59 nets on the
+  # routed top of commit 41d38f1, against 5 pins that sign-off found over,
+  # and routing them again through the strip cost 86 ps of setup.
+  remove_fillers
+  global_route -start_incremental
+  if {[corner_slack ss max] < 0} {
+    repair_timing -setup -skip_cell_moves -skip_placing_again
+  }
   if {[corner_slack ff min] < $hold_margin} {
     unset_dont_use {HB*_ASAP7_75t_L}
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
     set_dont_use {HB*_ASAP7_75t_L}
   }
-}
-
-# LEGAL PLACEMENT
-# Every cell that the repair left alone is locked, so that the placer moves
-# only the new and resized ones.
-set edited [dict create]
-foreach name [changed_cells $start_cells] { dict set edited $name 1 }
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $edited [$inst getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# WIRES OF CHANGED NETS
-set rewired [changed_nets $start_nets [changed_cells $start_cells]]
-set block [ord::get_db_block]
-foreach name $rewired {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $edited] cells placed, [llength $rewired] nets routed again"
-global_route -end_incremental
-
-# DETAILED ROUTE
-# A pin without an access point (DRT-1231) can stop the route on a net that
-# the change did not touch. Such nets lose their wires too, and the route
-# runs once more.
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  puts "eco: $message"
-  set again {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word "'\".,;:()"]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend again [$iterm getNet] }
+  if {[slew_load_misses]} {
+    repair_design -slew_margin 10 -cap_margin 5
+    if {[corner_slack ss max] < 0} {
+      repair_timing -setup -skip_cell_moves -skip_placing_again
+    }
+    if {[corner_slack ff min] < $hold_margin} {
+      unset_dont_use {HB*_ASAP7_75t_L}
+      repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+      set_dont_use {HB*_ASAP7_75t_L}
+    }
   }
-  if {![llength $again]} { error "eco: no pin named in $message" }
-  foreach net $again {
-    set wire [$net getWire]
+
+  # LEGAL PLACEMENT
+  # Every cell that the repair left alone is locked, so that the placer
+  # moves only the new and resized ones.
+  set edited [dict create]
+  foreach name [changed_cells $round_cells] { dict set edited $name 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $edited [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # WIRES OF CHANGED NETS
+  set rewired [changed_nets $round_nets [changed_cells $round_cells]]
+  foreach name $rewired {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-}
-set handle [open $drc_report]
-set markers [regexp -all -line {^violation type} [read $handle]]
-close $handle
-if {$markers} {
-  puts "eco: $markers markers after the first detailed route"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-}
+  puts "eco: round $round, [dict size $edited] cells placed, [llength $rewired] nets routed again"
+  global_route -end_incremental
 
-# FILL
-filler_placement $fill_cells
-global_connect
+  # DETAILED ROUTE
+  # A pin without an access point (DRT-1231) can stop the route on a net
+  # that the change did not touch. Such nets lose their wires too, and the
+  # route runs once more.
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: $message"
+    set again {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      set iterm [$block findITerm [string trim $word "'\".,;:()"]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend again [$iterm getNet] }
+    }
+    if {![llength $again]} { error "eco: no pin named in $message" }
+    foreach net $again {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+  }
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  if {$markers} {
+    puts "eco: $markers markers after the first detailed route"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+  }
+
+  # FILL
+  filler_placement $fill_cells
+  global_connect
+
+  # NEW WIRES
+  # The extraction reaches the timer only through a SPEF.
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $build_dir/eco_round.spef
+  read_spef $build_dir/eco_round.spef
+  file delete $build_dir/eco_round.spef
+  read_constraints
+  if {![eco_needs]} break
+}

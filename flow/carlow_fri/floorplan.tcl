@@ -58,7 +58,7 @@ set inverse_pair_width [expr {2 * $inverse_width + $inverse_channel}]
 # routing found 3,140 nets crossing into the column's mouth against 2,340
 # tracks, at 15.12 um it left 8% of the die over what detailed routing can
 # fill, and at 20 um it routes. The column is centred under the third
-# pair's channel and keeps 40.5 um for the 1,242 merge flops and their pin
+# pair's channel and keeps 40.5 um for the 1,243 merge flops and their pin
 # access. Each lane's results leave its outer edge: lane 0's into the east
 # leg, lane 1's into the channel along the west edge. The rows stand
 # 0.576 um apart, because the slot 0 banks' lowest read data pins lie
