@@ -97,7 +97,7 @@ Clocking and timing at the boundary
 -----------------------------------
 
 The block has one clock, ``clk``, at 680 ps (1.47 GHz) in mission mode, timed
-at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at mid-height, and
+at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at y = 167.628 um, and
 the block's Liberty gives the insertion delay to its port registers.
 
 ==================================================  ======================
@@ -147,10 +147,35 @@ SPEF           parasitics from the kit's one set of extraction rules, for both c
 SDC            ``func`` and ``shift`` modes with the boundary budgets above
 =============  =================================================================
 
-The outline is frozen with the RTL at W x H = 360.45 x 291.60 um, with a
-notch of 120.15 x 145.80 um whose inner corner is at (240.30, 145.80). The
-notch is blocked on every layer inside the block and holds no rows. The
-specification gives the pin order and positions.
+Outline and pins
+----------------
+
+The outline is frozen with the RTL at W x H = 307.638 x 278.64 um, with a
+notch of 102.546 x 139.32 um whose inner corner is at (205.092, 139.32). The
+notch is blocked on every layer inside the block and holds no rows. The block
+keeps 0.59 um between its macros and the notch edges. No pin is on the north
+or east edge or on either edge that faces the notch. Positions are pin
+centres, in um from the die's lower-left corner.
+
+=====  =====  =====================  =========  ======================================
+edge   layer  pins                   pitch      position
+=====  =====  =====================  =========  ======================================
+west   M4     ``scan_en``            0.864 um   y 81.228
+west   M4     ``scan_in[0..31]``     0.864 um   y 82.092 to 108.876
+west   M4     ``in_data[0..63]``     0.864 um   y 109.740 to 164.172
+west   M4     ``in_valid``,          0.864 um   y 165.036, 165.900, 166.764, 167.628,
+              ``in_ready``,                     168.492
+              ``rst_n``, ``clk``,
+              ``in_last``
+west   M4     ``in_data[64..127]``   0.864 um   y 169.356 to 223.788
+west   M4     ``scan_out[0..31]``    0.864 um   y 224.652 to 251.436
+south  M5     ``status_error``       0.48 um    x 242.124
+south  M5     ``out_data[0..63]``    0.48 um    x 242.604 to 272.844
+south  M5     ``out_valid``,         0.48 um    x 273.324, 273.804, 274.284
+              ``out_ready``,
+              ``out_last``
+south  M5     ``out_data[64..127]``  0.48 um    x 274.764 to 305.004
+=====  =====  =====================  =========  ======================================
 
 ``make handoff`` builds these views from the routed block into
 ``build/handoff``: ``carlow_fri.gds``, ``carlow_fri.lef``,
