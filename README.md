@@ -74,11 +74,13 @@ The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 make ci
 ```
 
-This runs the model's own checks and regenerates the cases, the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels, and
-both levels at full size through detailed routing. On the routed layouts it
-then runs the sign-off command's early check on each placed level, the
-floorplan and scan check, the equivalence check, the check of each level's
+This runs, side by side, the model's own checks and the generation of the
+cases, the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, the formal proofs behind the surviving mutants, and both
+levels at full size: the lane through detailed routing, the top through
+detailed routing and its ECO stage. On the layouts it then runs the sign-off
+command's early check on each placed level, the floorplan and scan check, the
+equivalence check of each level's last netlist, the check of each level's
 slack and router markers against `signoff/pending`, the scan shift through
 every chain, the utilization and SLVT count, the flat timing of both levels,
 and the sign-off command's constrained, exceptions, macros, grid and routing
@@ -87,9 +89,9 @@ checks. `.ci/run` calls it.
 Other targets: `make sim` (testbench in Verilator), `make sim-states`
 (four-state run and random-start runs), `make model`, `make handoff` (GDS,
 abstract, SS and FF timing views, netlists, SPEF and SDC in
-`build/handoff`), `make help` for the rest. `make signoff` rebuilds both
-levels to GDS and runs the whole sign-off and the project's own checks on
-each.
+`build/handoff`), `make proofs` (the formal proofs), `make help` for the
+rest. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
+each with `--record`, and the project's own checks.
 
 The SDC sets no clock slew limit, so the project has no clock-pin slew check
 of its own. The sign-off command's clocks check judges clock slew.
