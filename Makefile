@@ -301,24 +301,59 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
 
 # HAND-OFF VIEWS
-# What an integration team takes of the chip: the merged GDS, the abstract,
-# the timing views at SS and FF, the routed netlist with its parasitics and
-# the constraints.
-HANDOFF := $(BUILD)/handoff
+# What an integration team takes of the chip: both levels' GDS, the top's
+# abstract and its timing views at SS, TT and FF, the lane's abstract and
+# views that the top's netlist and SPEF need, both levels' netlists with and
+# without physical cells, their SPEF and the top's SDC of each mode.
+# The top's views come from its last stage, each corner in a session of its
+# own, into the hand-off folder. The kit's extraction rules have one corner,
+# so one SPEF a level serves SS, TT and FF.
+HANDOFF ?= $(BUILD)/handoff
+handoff_stage := $(call last_stage,carlow_fri)
+handoff_modes := func shift
+physical_cells = $(call kit,fill_cells) $(call kit,tap_cell)
 
-.PHONY: handoff
-handoff: final-carlow_fri views-carlow_fri
-	@mkdir -p $(HANDOFF)
+$(HANDOFF)/logs/views.log: $(BUILD)/carlow_fri/$(handoff_stage).odb $(BUILD)/fold_lane/views.log \
+    flow/lib/views.tcl $(FLOW_LIB) constraints/carlow_fri.sdc
+	@mkdir -p $(@D)
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner VIEW_STAGE=$(handoff_stage) VIEW_DIR=$(HANDOFF) $(call pnr_run,carlow_fri,views,$(BUILD)/carlow_fri) \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/views_*.log > $@
+
+$(HANDOFF)/%_logic.v: $(BUILD)/%/$$(call last_stage,$$*).odb scripts/logic_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/logic_netlist.py $(BUILD)/$*/$(call last_stage,$*).v $@ --cells $(physical_cells)
+
+# Each mode's constraints resolved on the routed top, since the port budgets
+# count from its clock tree.
+$(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(BUILD)/fold_lane/views.log constraints/carlow_fri.sdc scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/logs
+	MODE=$* NETLIST=$< SPEF=$(BUILD)/carlow_fri/$(handoff_stage).spef BLOCK_VIEWS=$(BUILD)/fold_lane/views OUT=$@ \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+
+.PHONY: handoff check-handoff compare-models
+handoff: $(BUILD)/carlow_fri/final.gds $(BUILD)/fold_lane/final.gds $(HANDOFF)/logs/views.log \
+    $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_logic.v) $(foreach mode,$(handoff_modes),$(HANDOFF)/carlow_fri_$(mode).sdc)
 	cp $(BUILD)/carlow_fri/final.gds $(HANDOFF)/carlow_fri.gds
-	cp $(BUILD)/carlow_fri/views/carlow_fri.lef $(HANDOFF)/carlow_fri.lef
-	cp $(BUILD)/carlow_fri/views/carlow_fri_ss.lib $(BUILD)/carlow_fri/views/carlow_fri_ff.lib $(HANDOFF)/
-	cp $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v $(HANDOFF)/carlow_fri.v
-	cp $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef $(HANDOFF)/carlow_fri.spef
-	cp constraints/carlow_fri.sdc $(HANDOFF)/carlow_fri.sdc
 	cp $(BUILD)/fold_lane/final.gds $(HANDOFF)/fold_lane.gds
-	cp $(BUILD)/fold_lane/route.v $(HANDOFF)/fold_lane.v
-	cp $(BUILD)/fold_lane/route.spef $(HANDOFF)/fold_lane.spef
+	cp $(BUILD)/fold_lane/views/fold_lane.lef $(BUILD)/fold_lane/views/fold_lane_*.lib $(HANDOFF)/
+	cp $(BUILD)/carlow_fri/$(handoff_stage).v $(HANDOFF)/carlow_fri.v
+	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).v $(HANDOFF)/fold_lane.v
+	cp $(BUILD)/carlow_fri/$(handoff_stage).spef $(HANDOFF)/carlow_fri.spef
+	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).spef $(HANDOFF)/fold_lane.spef
 	@ls -l $(HANDOFF)
+
+# Every view read back in a session of its own, as an integrator reads it.
+check-handoff:
+	python3 scripts/check_handoff.py --handoff $(HANDOFF) --threads $(THREADS)
+
+# The top's timing models against its own timing on the routed netlist and
+# SPEF, port by port, at SS and FF.
+compare-models:
+	python3 scripts/compare_models.py --handoff $(HANDOFF) --threads $(THREADS)
 
 # UTILIZATION AND SLVT SHARE
 # Both levels' last DEFs, the lane counted once for each copy.

@@ -11,12 +11,31 @@ set ::env(SDC_DRIVERS) 0
 open_stage $stage $corner
 set_parasitics $stage
 
-file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$corner [block_lib $design $corner]
+set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+file mkdir $view_dir
+set lib $view_dir/${design}_[string tolower $corner].lib
+write_timing_model -library_name ${design}_$corner $lib
+
+# The kit's SRAMs have a typical view only, which serves every corner with
+# the constraints' derate, so any arc through them is an estimate.
+if {[llength $macros]} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set note "Arcs through the SRAM macros ([join $macros {, }]) are estimates,\
+    from their typical-only view at every corner, derated by 10% each way."
+  if {![regsub {\n  comment : "";\n} $text "\n  comment : \"$note\";\n" text]} {
+    error "views: no comment line in $lib"
+  }
+  set handle [open $lib w]
+  puts -nonewline $handle $text
+  close $handle
+}
 
 # The abstract states that the block may be mirrored, as the top places it.
 if {$corner eq "SS"} {
-  set lef $build_dir/views/$design.lef
+  set lef $view_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set handle [open $lef]
   set text [read $handle]
