@@ -129,24 +129,6 @@ netlist.
   not kept across a scan test.
 - ``rst_n`` is not used during shift.
 
-Views of the hard macro
------------------------
-
-=============  =================================================================
-view           content
-=============  =================================================================
-LEF            bounding box W x H with the north-east notch (W/3 by H/2) given as an
-               overlap boundary, so that the Merkle-hash tile can be placed in it.
-               Pins on the west edge and the west part of the south edge, signals
-               on M1 to M7, power on M8 and M9
-Liberty        SS (0.63 V, 100 C) and FF corners from the routed block. Arcs that
-               pass through an SRAM rest on its typical-only view and are estimates
-GDS            the routed block merged with the kit's cell and SRAM layouts
-netlist        Verilog of the routed block, scan inserted
-SPEF           parasitics from the kit's one set of extraction rules, for both corners
-SDC            ``func`` and ``shift`` modes with the boundary budgets above
-=============  =================================================================
-
 Outline and pins
 ----------------
 
@@ -177,14 +159,71 @@ south  M5     ``out_valid``,         0.48 um    x 273.324, 273.804, 274.284
 south  M5     ``out_data[64..127]``  0.48 um    x 274.764 to 305.004
 =====  =====  =====================  =========  ======================================
 
-``make handoff`` builds these views from the routed block into
-``build/handoff``: ``carlow_fri.gds``, ``carlow_fri.lef``,
-``carlow_fri_ss.lib``, ``carlow_fri_ff.lib``, ``carlow_fri.v``,
-``carlow_fri.spef`` and ``carlow_fri.sdc``, with the lane's own GDS, netlist
-and SPEF beside them for a flat run. Each timing view is written in a session
-of its own corner, from constraints without driving cells. The kit has one set of
-extraction rules, so one SPEF serves SS and FF, and the lane's SPEF is read
-under each lane instance.
+Views of the hard macro
+-----------------------
+
+``make handoff`` writes the views into ``build/handoff`` from the last stage
+of each level (the top's ECO, the lane's routing), and ``make check-handoff``
+reads each of them back in a fresh session of OpenROAD, OpenSTA or KLayout
+and fails on any view that does not read.
+
+========================================  =====================================================
+file                                      content
+========================================  =====================================================
+``carlow_fri.gds``, ``fold_lane.gds``     the routed top merged with the kit's cells and both
+                                          lanes' own GDS, and the routed lane. The kit's SRAM
+                                          cells are empty
+``carlow_fri.lef``                        abstract, 307.638 x 278.64 um, CLASS BLOCK, 330 signal
+                                          pins and VDD and VSS. Obstructions lie over the L
+                                          only, in two slabs a layer, so the notch is free for
+                                          the Merkle-hash tile
+``carlow_fri_ss.lib``, ``_tt.lib``,       timing model: setup and hold at every input, clock to
+``_ff.lib``                               output at every output, one session a corner, from
+                                          the routed netlist and its extraction with the
+                                          mission-mode constraints and no driving cells
+``fold_lane.lef``, ``fold_lane_*.lib``    the lane's abstract and views, as the top was built
+                                          with them
+``carlow_fri.v``, ``fold_lane.v``         routed netlists with fill, decap and tap cells
+``*_logic.v``                             the same without physical cells
+``carlow_fri.spef``, ``fold_lane.spef``   extracted parasitics. The kit has one set of
+                                          extraction rules, so one file a level serves every
+                                          corner, and the lane's is read under each lane
+``carlow_fri_func.sdc``,                  the top's constraints of each mode, resolved on the
+``carlow_fri_shift.sdc``                  routed top: port budgets from the register nearest the
+                                          mean clock arrival at SS, ``scan_en`` held at 0
+                                          (680 ps) or 1 (5 ns)
+========================================  =====================================================
+
+The models are written in mission mode. They have no setup arc at
+``scan_in``, where setup is a false path in that mode, and they keep clock to
+output arcs at ``scan_out``. Arcs that pass an SRAM rest on the macros'
+typical-only view with a 10% derate, and the library comment says so. No
+port's worst arc passes an SRAM.
+
+Read the models with a propagated clock. With an ideal clock, OpenSTA
+subtracts the block's clock tree latency, given on ``clk`` (303.6 ps min and
+511.7 ps max at SS), from every arc. The clock to output arcs leave out the
+constraints' 5% on-chip variation, while setup and hold include it, so the
+chip's constraints must apply that derate to the block.
+
+``make compare-models`` sets the models against the block's own timing on its
+routed netlist and SPEF, at every stream and scan port, with the same
+constraints. On the routed top of commit d135f5d the largest differences,
+with a positive figure where the model is pessimistic, were:
+
+==========================  ======================  ======================
+check                       SS                      FF
+==========================  ======================  ======================
+input setup and hold        -0.2 to +0.3 ps;        within 0.1 ps
+                            ``out_ready`` hold
+                            +4.7 ps
+clock to output, stream     -35.1 ps                -19.4 ps
+outputs, as written         (``out_data``)
+clock to output,            -51.5 ps                -30.4 ps
+``scan_out``, as written
+clock to output with the    -0.1 to +1.7 ps         -0.1 to +0.9 ps
+5% derate applied
+==========================  ======================  ======================
 
 Power
 -----
