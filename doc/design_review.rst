@@ -187,6 +187,124 @@ covers it and its outcome. The runs are listed under Status of the runs.
      - layer check of the lane in CI, which finds no signal net or pin above
        M6. Passes. The routed lane has 0 router DRC markers.
 
+Floorplan review at 56%
+-----------------------
+
+The floorplan of commit 41d38f1 was reviewed from the specification and the
+floorplan script and its placed DEF alone, by working concrete cases through
+them before the first whole sign-off run. Track counts use the DEF's own
+track grid less the power straps, and net counts are the nets with placed
+pins on both sides of a cut. The last column names the run that covers each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - no.
+     - case and numbers
+     - verdict
+     - covered by
+   * - FP-1
+     - Outline, notch and core L: 307.638 x 278.64 um, box 85,720 um2, notch
+       102.546 x 139.32 um, core L 70,802 um2, as in the specification. The
+       bank rows end 0.052 um inside the core's notch edge.
+     - holds
+     - floorplan check, run 33; sign-off goals (die area), run 36
+   * - FP-2
+     - Utilization 39,358 / 70,802 = 0.556 at the floorplan. The placed top
+       reads 0.564, since repair and hold cells come on top.
+     - holds
+     - utilization check at the floorplan, run 36
+   * - FP-3
+     - All 22 macro and lane positions and orientations as in the table, on
+       the track grid.
+     - holds
+     - floorplan check, run 33
+   * - FP-4
+     - Column mouth: 1,399 nets against 2,535 tracks (55%, 74% after the
+       router's reserve). The track figures that the specification quoted
+       for the mouth did not match the grid.
+     - holds
+     - global routing of run 33; the text now gives the grid's figure
+   * - FP-5
+     - Vertical cuts beside the column, over the strip and both rows: about
+       2,130 nets west of the column against 3,630 tracks (59%, 78% after
+       the reserve), 1,700 east of it (47%).
+     - tight
+     - global routing of run 33 (612 tracks over the adjusted capacity,
+       none over the real one), detailed route with no marker
+   * - FP-6
+     - The strip holds 1,660 flops (the challenge registers, the write
+       queue, both drain selects). At x = 110 um, 902 nets that must use it
+       cross against 1,170 tracks (77%, 103% after the reserve).
+     - tight
+     - global routing of run 33, fullest at 133% in the strip west of the
+       mouth; the four nets that detoured past the slew limit there are
+       repaired by the ECO stage, run 36. A partial placement blockage over
+       the strip made global routing worse (14,831 tracks over) and was
+       dropped.
+   * - FP-7
+     - Other cuts (into the east leg, across the row gap, the foot of the
+       slot 1 row) at 20 to 24% of their tracks.
+     - holds
+     - global routing of run 33
+   * - FP-8
+     - Read data registers of banks 0, 1, 7, 8 and 9 lie partly outside
+       their pair channel (0 to 46 of 128), and slot 0's drain select sits in
+       the strip. The read path has about 490 ps to spare.
+     - tight
+     - setup at SS in the sign-off run, run 36
+   * - FP-9
+     - 198 west pins on M4 at 0.864 um, y 81.2 to 251.4 um, clear of every
+       M4 blockage, port registers a median 2.8 um from their pins.
+       scan_in[9..31] face the strip, not the west channel.
+     - holds
+     - floorplan check, run 33; the text is corrected
+   * - FP-10
+     - 132 south pins on M5 at 0.48 um. Nine sit on an M5 track that a power
+       strap takes from 0.52 or 0.79 um above the edge and must leave on M4
+       at once. The out_data registers lie a median 53 um from their pins.
+     - tight
+     - detailed route with no marker (run 33), sign-off drc and the output
+       budgets of the timing check, run 36
+   * - FP-11
+     - Three of lane 0's M6 result pins face an M6 strap that starts 0.32 um
+       from the lane's edge.
+     - tight
+     - detailed route with no marker (run 33), sign-off drc, run 36
+   * - FP-12
+     - Lane result channels: about 1,400 northward tracks for 150 to 200
+       nets on either side.
+     - holds
+     - global routing of run 33
+   * - FP-13
+     - Hold buffers beside the SRAM inputs: the slot 1 channel segments are
+       40 to 44% used, the slot 0 ones 14 to 17%.
+     - holds
+     - hold repair of runs 33 and run 36
+   * - FP-14
+     - IR drop: up to about 8.7 mV at the slot 1 SRAMs' VSS bars from the M5
+       run to the nearest M8 strap, and the lanes fed only through M9, about
+       12 to 15 mV likely against the 17.5 mV of the 2.5% limit.
+     - tight
+     - sign-off ir check, run 36
+   * - FP-15
+     - The clock pin is at y 167.6 um, not at mid-height. The farthest sink
+       is 453 um away, and the outbound port registers are 360 to 453 um
+       from the pin against 4 to 66 um for the inbound ones.
+     - tight
+     - port-register skew and clock checks of the sign-off run, run 36; the
+       text is corrected
+   * - FP-16
+     - Text against script and DEF: strip 20.4 against 20.352 um, 1,242
+       against 1,243 merge flops (with both ``gather_valid`` flops), hold
+       cells in front of the SRAMs given as 230 and as 350, and figures of
+       the earlier outline quoted without saying so.
+     - problem (text)
+     - the specification now gives the DEF's figures and names the run of
+       each figure
+
 Status of the runs
 ------------------
 

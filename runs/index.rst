@@ -42,6 +42,10 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 31     carlow_fri  groute       585d13e    n/a       n/a       n/a       98,301    n/a       n/a        top_floorplan.rst
 32     carlow_fri  groute       (tree)     -141.0    -4,037.8  -12.0     3,944     n/a       n/a        top_floorplan.rst
 33     carlow_fri  route        41d38f1    -5.4      -5.4      +10.6     612       0         n/a        top_floorplan.rst
+34     carlow_fri  eco          d135f5d    +3.0      0         +12.1     n/a       0         6,442      top_floorplan.rst
+35     fold_lane   sign-off     d135f5d    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+36     carlow_fri  sign-off     d135f5d    +10.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+37     carlow_fri  eco          (tree)     +3.5      0         +12.1     n/a       0         n/a        top_floorplan.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -59,6 +63,12 @@ rule listed in ``signoff/pending``. Run 21 is the lane's whole run on the GDS th
 holds, which the top's levels check needs. Runs 29 to 32 are trial floorplans for 56% utilization, stopped after
 global routing; runs 29 to 31 did not finish it, so they have no slack on
 global routes. Run 32 was made from an uncommitted working tree. Run 33 is
-the first route of the floorplan at 56%. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+the first route of the floorplan at 56%, and run 34 its ECO stage. Runs 35
+and 36 are the whole sign-off runs of ``make signoff`` from a clean checkout
+with ``build/`` empty, with ``--record``: the lane passes, and the top fails
+on one slew pin, listed as open (and on a stale open-list row, since
+removed). Run 37 was an ECO from an uncommitted script that counted slew with
+``scan_en`` free; sign-off's slack and electrical checks on it left another
+pin at 0.483 ns, so it was not kept. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.

@@ -8,40 +8,50 @@ in ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C), with two hardened fold
 lanes, sixteen 256x128 slice banks and four 256x64 inverse memories in an
 L-shaped outline.
 
-![Routed top level: the L outline with the notch at the north-east, slot 0's banks along the north edge, slot 1's along the south edge, the two lanes in the band](doc/images/carlow_fri.png)
+![Routed top level: the L outline with the notch at the north-east, both bank rows in the west leg, the two lanes along the south edge under the strip, the inverse memories in the east leg](doc/images/carlow_fri.png)
 
-Both levels are routed with no router marker. The lane is signed off
-(SIGNOFF PASS, `runs/signoff_fold_lane.txt`). The top is not: its whole
-sign-off run (`runs/signoff_carlow_fri.txt`, SIGNOFF OPEN) passes every check but drc, where
-the power grid's stacked vias leave 137 V7 cuts short of their M7 enclosure.
-Every miss stands in `signoff/pending` with its figure and cause, and
-utilization of the L (47.9% against 56%) is open as well.
+Both levels are routed with no router marker, on the floorplan at 56%
+starting utilization (307.638 x 278.64 um). The block is not signed off.
+`make signoff` from a clean checkout at commit d135f5d gave the lane SIGNOFF
+PASS (`runs/signoff_fold_lane.txt`). The top's run
+(`runs/signoff_carlow_fri.txt`) passed every check but one: electrical, where
+one buffer input of the `scan_en` tree reads 0.339 ns of slew at SS against
+0.32 ns. That pin is listed in `signoff/pending` with its cause, so a run on
+this layout ends SIGNOFF OPEN. The grid's V7 enclosure, open before, now
+passes drc.
 
-The RTL is frozen at commit 697773e, and the outline with it at
-360.45 x 291.60 um (see the specification, RTL freeze). From then on an RTL
+The RTL is frozen at commit 697773e. The outline was fixed again at
+307.638 x 278.64 um (commit 41d38f1), because the first frozen outline missed
+the 56% target (see the specification, RTL freeze). From then on an RTL
 change needs a reason from a report, a review finding or a failing test,
 given in its commit message.
 
 ## Targets and results
 
+Figures come from runs 35 and 36 (`make signoff` at commit d135f5d) unless
+another run is named.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | testbench `+test=workload`, sign-off goals |
 | fold rate, arity 4 | at most 33 | 32.0 | same run |
-| setup, lane | 0 ps or better, every mode and corner | +6.4 ps (func, SS) | `runs/signoff_fold_lane.txt` |
-| hold, lane | 0 ps or better | +7.4 ps (FF) | `runs/signoff_fold_lane.txt` |
-| setup, top | 0 ps or better, every mode and corner | +84.0 ps (func, SS); TT +173.0, FF +209.0; shift +2,443 at SS | `runs/signoff_carlow_fri.txt` |
-| hold, top | 0 ps or better | +2.3 ps (FF); SS +15.8, TT +10.0, same in shift | `runs/signoff_carlow_fri.txt` |
-| flat timing, both levels | 0 ps or better | setup +4.0 ps (SS, in a lane), hold +5.8 ps (FF) | `make flat-timing`, commit 890ce89 |
-| routing | no router markers | 0 at both levels | `runs/top_route.rst` |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 2.11% VDD, 2.02% VSS | sign-off runs |
-| power (workload, TT) | none | lane 11.7 mW; top 60.4 mW with both lanes and the SRAM estimates | sign-off runs |
+| setup, lane | 0 ps or better, every mode and corner | +6.4 ps (func, SS); TT +72.4, FF +108.8 | `runs/signoff_fold_lane.txt` |
+| hold, lane | 0 ps or better | +7.4 ps (FF); SS +20.3, TT +14.2, same in shift | `runs/signoff_fold_lane.txt` |
+| setup, top | 0 ps or better, every mode and corner | +10.9 ps (func, SS); TT +141.3, FF +188.6; shift +2,345.9 at SS | `runs/signoff_carlow_fri.txt` |
+| hold, top | 0 ps or better | +11.2 ps (FF); SS +30.6, TT +19.9, same in shift | `runs/signoff_carlow_fri.txt` |
+| slew, top | at most 320 ps | 339 ps at one `scan_en` buffer at SS (open) | `runs/signoff_carlow_fri.txt` |
+| flat timing, both levels | 0 ps or better | setup +3.0 ps (SS, top), +4.0 ps (in a lane); hold +8.0 ps (FF, in a lane) | `make flat-timing`, CI run at commit 0f52a9a |
+| routing | no router markers | 0 at both levels | runs 33 to 36 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 2.08% VDD, 2.32% VSS | sign-off runs |
+| power (workload, TT) | none | lane 11.7 mW; top 60.8 mW with both lanes and the SRAM estimates | sign-off runs |
+| outline | 84,480 to 86,010 um2 (56% start) | 307.638 x 278.64 um, 85,720 um2 | sign-off goals |
+| utilization of the L | 0.555 to 0.565 at the floorplan | 0.556 at the floorplan, 0.590 routed | `make check-usage`, commit d135f5d |
 | cells, both levels | about 80,000 | 74,225 synthesized (lane 26,324 twice, top 21,577) | `runs/first_synthesis.rst` |
 | `LANES` | 1 to 4, nearest 80,000 cells | 2 | `runs/first_synthesis.rst` |
-| utilization of the L | 56% | 47.9% routed (open) | `make check-usage`, commit 890ce89 |
-| SLVT share of cells | at most 32% per level and overall | lane 17.8%, top 2.8%, overall 12.5% | `make check-usage`, commit 890ce89 |
+| SLVT share of cells | at most 32% per level and overall | lane 17.8%, top 5.7%, overall 13.4% | `make check-usage`, commit d135f5d |
 | scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-carlow_fri` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top OPEN: every check passes but drc, on V7 enclosure in the grid's stacked vias (listed) | sign-off runs |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16, lane 29 and 18; the 9 survivors stand on 8 formal properties of the RTL | sign-off runs, `make proofs`, `doc/design_review.rst` |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top: every check passes but electrical (one slew pin, listed) | sign-off runs |
 
 ## Layout of the repository
 
