@@ -97,8 +97,10 @@ Clocking and timing at the boundary
 -----------------------------------
 
 The block has one clock, ``clk``, at 680 ps (1.47 GHz) in mission mode, timed
-at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at y = 167.628 um, and
-the block's Liberty gives the insertion delay to its port registers.
+at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at y = 167.628 um.
+The mean insertion delay to the top's registers is 462 ps at SS, 342 ps at
+TT and 275 ps at FF, and the port registers stand within 31 ps of it at SS
+(run 36). The block's Liberty gives the latency on ``clk``.
 
 ==================================================  ======================
 interface                                           delay outside
@@ -232,12 +234,16 @@ The block expects supply points on M9 on a 50 um pitch, standing for the
 chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
 ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
 fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%,
-and the top's 2.11% on VDD and 2.02% on VSS, both on the routed layouts.
+and the top's 2.08% on VDD and 2.32% on VSS (runs 35 and 36, commit
+d135f5d). The block's mesh is M8 at a 10.8 um pitch, none over the lanes, and
+M9 at 12.5 um, which the chip's bumps reach from above; 318 points of the
+lattice fall on the L (175 for VDD, 143 for VSS).
 
 The sign-off power check runs the testbench's workload on the routed netlist
-at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.44 mW for
-the block, of which 54.3 mW are the lanes and the SRAMs (the SRAMs from their
-typical-only Liberty and the per-macro estimates below) and 2.6 mW leakage.
+at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.78 mW for
+the block (run 36), of which 54.2 mW are the lanes and the SRAMs (the SRAMs
+from their typical-only Liberty and the per-macro estimates below) and
+2.7 mW leakage.
 The figures below were the estimates before that run, kept for their basis.
 
 ==================================  ============  =============================================

@@ -749,22 +749,20 @@ because ``ICGx1`` alone gives the SRAM's 25 fF clock pin about 400 ps of slew.
 
 Hold repair, the only step that may use the kit's delay cells, runs at SS and
 FF together with a 5 ps margin. The figures below are those of the clock tree
-under the signed-off layout (commit 890ce89).
-They use placement parasitics, and the SRAM figures rest on the typical-only
-SRAM view, so all are estimates. Bank 14's advance at FF is 1.2 ps under the
-45 ps floor. Its hold is not repaired by the advance alone there, and hold
-into it passes at sign-off on the routed top with the hold cells in place.
+under the layout of runs 34 to 36 (commit d135f5d). They use placement
+parasitics, and the SRAM figures rest on the typical-only SRAM view, so all
+are estimates.
 
 =============================================  ===========================  =================
 quantity                                       after the clock tree         limit
 =============================================  ===========================  =================
-SRAM clock ahead of its registers, SS          95.0 to 125.7 ps             at most 150 ps
-SRAM clock ahead of its registers, FF          43.8 to 90.5 ps              at least 45 ps
-port registers from the mean clock arrival     -7.9 to +9.6 ps              within 30 ps
-worst setup slack at SS                        +0.7 ps                      0
-worst hold slack at FF                         +7.9 ps                      0
-hold cells                                     1,768, of which 230 before
-                                               SRAM inputs
+SRAM clock ahead of its registers, SS          79.4 to 123.6 ps             at most 150 ps
+SRAM clock ahead of its registers, FF          49.9 to 77.7 ps              at least 45 ps
+port registers from the mean clock arrival     -17.9 to +12.0 ps (SS),      within 30 ps
+                                               -6.9 to +14.1 ps (FF)
+worst setup slack at SS                        +34.1 ps                     0
+worst hold slack at FF                         +7.6 ps                      0
+hold cells before SRAM inputs                  214
 =============================================  ===========================  =================
 
 At the route stage the clock nets keep to M5 to M7, where the tree was
@@ -775,21 +773,23 @@ column reached 400 ps of slew at global routing, and hold at FF failed by
 On the global routes, slew is repaired with a 25 ps margin and setup twice,
 then hold to a 12 ps margin with a slew repair between two hold repairs.
 Sign-off's own extraction read hold at FF up to 7 ps worse than the global
-routes foretold, which sets that margin. The routed top (commit 890ce89) has
-no router marker and 6,017 hold cells in all. Its sign-off timing, with
-extracted parasitics and the lanes timed by their views:
+routes foretold, which sets that margin. The ECO stage then repairs setup,
+hold and slew on the extracted wires of the routed top. The layout of run 36
+(commit d135f5d) has no router marker and about 7,300 hold cells in all. Its
+sign-off timing, with extracted parasitics and the lanes timed by their
+views:
 
 ======  ======  ==============  =============  ==========================================
 mode    corner  setup           hold           worst paths
 ======  ======  ==============  =============  ==========================================
-func    SS      +84.0 ps        +15.8 ps       setup the drain's read pointer to
-                                               ``out_last``
-func    TT      +173.0 ps       +10.0 ps
-func    FF      +209.0 ps       +2.3 ps        hold ``scan_in[0]`` to the first scan
-                                               input of its chain
-shift   SS      +2,442.5 ps     +15.8 ps
-shift   TT      +2,593.6 ps     +10.0 ps
-shift   FF      +2,684.3 ps     +2.3 ps
+func    SS      +10.9 ps        +30.6 ps       setup a packet's round into a challenge
+                                               register's clock gate
+func    TT      +141.3 ps       +19.9 ps
+func    FF      +188.6 ps       +11.2 ps       hold a challenge register into an
+                                               inverse memory's write data
+shift   SS      +2,345.9 ps     +30.6 ps
+shift   TT      +2,513.8 ps     +19.9 ps
+shift   FF      +2,600.2 ps     +11.2 ps
 ======  ======  ==============  =============  ==========================================
 
 SRAM clock timing
@@ -902,9 +902,9 @@ constraints give its inputs and outputs 60% of the period outside (408 ps),
 which leaves 272 ps inside. The merge register's fan-out to the lanes uses the
 outside share. The flat timing run over both levels (``make flat-timing``)
 checks the split with both lanes' netlists and parasitics in place. On the
-routed top at commit 890ce89 it passes in both modes at SS and FF, with
-+4.0 ps of setup at SS inside a lane, +59.2 ps at the top's own endpoints,
-and +5.8 ps of hold at FF.
+routed top of commit d135f5d (the CI run at commit 0f52a9a) it passes in both
+modes at SS and FF, with +4.0 ps of setup at SS inside a lane, +3.0 ps at the
+top's own endpoints, and +8.0 ps of hold at FF inside a lane.
 
 Floorplan
 ---------
@@ -1104,7 +1104,8 @@ M4 to M5 vias, and the lanes' M6 supply pins join M9 through stacked vias.
 The chip's bumps stand on a 50 um lattice for each net, VSS offset by 25 um
 both ways from VDD. Each bump is a 16 um pad centred between two M9 straps of
 its net and feeds both, at its centre and 6 um either side. Only bumps whose
-centres lie on the L count, which gives 373 feed points. These points are the
+centres lie on the L count, which gives 318 feed points (175 for VDD and 143
+for VSS). These points are the
 power sources of the IR analysis.
 
 Power and IR drop
@@ -1125,24 +1126,13 @@ the long supply paths of the L, so it takes the larger share. Sign-off adds
 1.5 mW per bank and 0.5 mW per inverse memory to the SRAM power that the
 Liberty and the workload give. The power estimate is in the integration notes.
 
-The lane's sign-off IR check passes at 0.30%. At the top only the floorplan's
-own static estimate exists, made on the placed top with the 373 bump points as
-ideal sources. It loads the grid with 84.6 mW: 1.75 mW per bank, 0.65 mW per
-inverse memory, a fixed figure for each lane on its supply pins and 15%
-switching activity on the top's cells.
-
-=====  ==========  ============  ===========
-rail   worst drop  of 0.7 V      top's share
-=====  ==========  ============  ===========
-VDD    8.5 mV      1.22%         2.5%
-VSS    11.8 mV     1.69%         2.5%
-=====  ==========  ============  ===========
-
-These are estimates. The sign-off IR check, with the workload's activity on
-the routed top (commit 890ce89), gives 2.11% on VDD (14.8 mV, inside lane 0)
-and 2.02% on VSS (14.2 mV, inside lane 1), at 60.4 mW. That counts each lane
-with the 11.69 mW of its own run and the SRAMs with their Liberty power and
-the estimates per macro.
+The lane's sign-off IR check passes at 0.30%. The top's, with the
+workload's activity on the layout of run 36 (commit d135f5d), gives 2.08% on
+VDD (14.5 mV, inside lane 0) and 2.32% on VSS (16.2 mV, inside lane 1), at
+60.8 mW. That counts each lane with the 11.69 mW of its own run and the SRAMs
+with their Liberty power and the estimates per macro. A lane has no M8 over
+it, so its supply comes down from M9 only, and the worst drop of either rail
+lies inside a lane.
 
 Sizes
 -----
