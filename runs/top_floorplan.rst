@@ -80,3 +80,34 @@ What is left
   the notch.
 - The south pins stand on 10 M5 tracks (0.48 um) instead of 14, so that the
   132 of them fit in the east leg beside the lanes.
+
+ECO and sign-off
+----------------
+
+Run 33 left four nets over the 320 ps slew limit in the flow's reading (up
+to 411 ps), all detoured through the strip, and -5.4 ps of setup at SS in
+the flow (sign-off's slack check on it read +6.0 ps). The ECO stage repairs on
+the extraction of the routed wires. With the route stage's 25 ps slew margin
+it took in 59 nets, and routing them again through the strip cost 86 ps of
+setup. With a 10 ps margin and a second round on the new wires' extraction
+(run 34) it ended at +3.0 ps of setup and no slew miss in the flow:
+
+==========================  ========  ========
+item (flow, run 33 to 34)   before    after
+==========================  ========  ========
+setup at SS                 -5.4 ps   +3.0 ps
+hold at FF                  +10.6 ps  +12.1 ps
+slew and load misses        4         0
+cells added                           22
+==========================  ========  ========
+
+Sign-off on that layout (run 36) still found one pin over, a buffer input of
+the ``scan_en`` tree at 0.339 ns at SS, where the flow reads 168 ps. Both
+modes hold ``scan_en`` by case analysis, so the flow's timer gives that tree
+no real slews, while sign-off judges every net. An ECO that counted and
+repaired slew with ``scan_en`` free (run 37) mended that pin, but sign-off's
+slack and electrical checks then found another detoured net at 0.483 ns at
+every corner, so it was not kept. The pin stays listed.
+
+The drc check of run 36 passed every rule, V7.M7.EN.1 of the grid's stacked
+vias included, on 174 of the 868 windows.
