@@ -72,3 +72,7 @@ removed). Run 37 was an ECO from an uncommitted script that counted slew with
 pin at 0.483 ns, so it was not kept. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
+
+CI runs of ``.ci/run`` with an empty HOME on a clean clone, with the two
+levels side by side: commit 0f52a9a passed in 2,596 s while ``make signoff``
+ran beside it, and commit ebe307d passed in 1,741 s beside a drc run.
