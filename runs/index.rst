@@ -46,6 +46,7 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 35     fold_lane   sign-off     d135f5d    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
 36     carlow_fri  sign-off     d135f5d    +10.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
 37     carlow_fri  eco          (tree)     +3.5      0         +12.1     n/a       0         n/a        top_floorplan.rst
+38     carlow_fri  drc          d135f5d    n/a       n/a       n/a       n/a       0         n/a        top_floorplan.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -69,7 +70,9 @@ with ``build/`` empty, with ``--record``: the lane passes, and the top fails
 on one slew pin, listed as open (and on a stale open-list row, since
 removed). Run 37 was an ECO from an uncommitted script that counted slew with
 ``scan_en`` free; sign-off's slack and electrical checks on it left another
-pin at 0.483 ns, so it was not kept. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+pin at 0.483 ns, so it was not kept. Run 38 is sign-off's drc check alone on
+the layout of run 36 with ``--seed 2``, another draw of 174 windows, which
+passes. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 

@@ -110,4 +110,5 @@ slack and electrical checks then found another detoured net at 0.483 ns at
 every corner, so it was not kept. The pin stays listed.
 
 The drc check of run 36 passed every rule, V7.M7.EN.1 of the grid's stacked
-vias included, on 174 of the 868 windows.
+vias included, on 174 of the 868 windows, and so did another draw of 174
+windows (run 38, ``--seed 2``).
