@@ -4,11 +4,63 @@
 # sign-off read its thinnest hold at FF (+2.3 ps) 4.6 ps under this flow's
 # figure for the same path.
 set hold_margin 12
+
+# SCAN_EN TREE
+# Both modes hold scan_en by case analysis, so the timer propagates no slew
+# into its tree, and repair_design does not see it. Sign-off reads the
+# tree's real slews: on the routed top of commit d135f5d one buffer input of
+# the tree read 339 ps at SS against the kit's 320 ps. Its net ran 167 um
+# from a BUFx2, detoured at the mouth of the merge column, where the router
+# takes many nets round the channel between the bank rows. Buffering such a
+# net in this stage reroutes it through the same place: an ECO that
+# repaired the tree with scan_en free left another detoured net at 483 ps.
+# On the wires as routed, a BUFx12f in place of that BUFx2 gave 192 ps, the
+# wire's own slew. So the stage counts slew with scan_en free, and sets the
+# driver of every net of the tree that is over the limit less a 10 ps margin
+# to BUFx12f, with no new buffers. scan_en holds still in mission mode, so
+# this costs area and leakage only.
+set scan_slew_limit 310
+proc scan_tree_drivers {} {
+  unset_case_analysis [get_ports scan_en]
+  set drivers [dict create]
+  set nets [get_nets -of_objects [get_ports scan_en]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::scan_slew_limit && $driver ne ""} {
+        dict set drivers [get_full_name [get_property $driver instance]] 1
+      }
+      set inst [get_property $pin instance]
+      if {[regexp {^(BUF|INV)} [get_property $inst ref_name]]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [dict keys $drivers]
+}
+
+proc size_scan_tree_drivers {} {
+  foreach name [scan_tree_drivers] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    if {[regexp {^BUF} $master] && ![regexp {^BUFx(12f|16f|24)_} $master]} {
+      replace_cell $inst BUFx12f_ASAP7_75t_L
+      puts "eco: scan_en tree driver $name, $master set to BUFx12f"
+    } else {
+      puts "eco: scan_en tree driver $name, $master, left as it is"
+    }
+  }
+}
+
 proc eco_needs {} {
   set setup_slack [corner_slack ss max]
   set hold_slack [corner_slack ff min]
-  set misses [slew_load_misses]
-  puts "eco: setup $setup_slack ps at SS, hold $hold_slack ps at FF, $misses slew and load misses"
+  set misses [expr {[slew_load_misses] + [llength [scan_tree_drivers]]}]
+  puts "eco: setup $setup_slack ps at SS, hold $hold_slack ps at FF, $misses slew and load misses and scan_en tree drivers over"
   return [expr {$setup_slack < 0 || $hold_slack < $::hold_margin || $misses > 0}]
 }
 
@@ -36,10 +88,11 @@ for {set round 1} {$round <= 3} {incr round} {
   # REPAIR
   # Cells keep their places and the clock tree stays, so that only new and
   # resized cells need legal sites. Slew is repaired with a small margin,
-  # because on these wires the flow's figures came within 10 ps of
-  # sign-off's. The route stage's margin of 25 ps took in 59 nets on the
-  # routed top of commit 41d38f1, against 5 pins that sign-off found over,
-  # and routing them again through the strip cost 86 ps of setup.
+  # 10% of the limit (32 ps), because on these wires the flow's figures came
+  # within 10 ps of sign-off's. The route stage's margin of 25% (80 ps) took
+  # in 59 nets on the routed top of commit 41d38f1, against 5 pins that
+  # sign-off found over, and routing them again through the strip cost
+  # 86 ps of setup.
   remove_fillers
   global_route -start_incremental
   if {[corner_slack ss max] < 0} {
@@ -50,7 +103,12 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
     set_dont_use {HB*_ASAP7_75t_L}
   }
-  if {[slew_load_misses]} {
+  # The scan_en tree's drivers are sized in a round of their own, once the
+  # other repairs are done, so that only their nets are routed again.
+  set scan_round [expr {[corner_slack ss max] >= 0 && [corner_slack ff min] >= $hold_margin && [slew_load_misses] == 0}]
+  if {$scan_round} {
+    size_scan_tree_drivers
+  } elseif {[slew_load_misses]} {
     repair_design -slew_margin 10 -cap_margin 5
     if {[corner_slack ss max] < 0} {
       repair_timing -setup -skip_cell_moves -skip_placing_again
