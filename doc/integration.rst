@@ -239,6 +239,44 @@ d135f5d). The block's mesh is M8 at a 10.8 um pitch, none over the lanes, and
 M9 at 12.5 um, which the chip's bumps reach from above; 318 points of the
 lattice fall on the L (175 for VDD, 143 for VSS).
 
+Connecting the chip's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's grid connects to the block on M9 only, from above. Below M9 the
+block's mesh is its own, and the chip must route no supply on M1 to M9 inside
+the L. Positions are strap centres, in um from the die's lower-left corner,
+as ``flow/carlow_fri/pdn.tcl`` builds them (read from the floorplan DEF of
+the top).
+
+=====  =====  ======  =======  ================================  ==========================================
+net    layer  width   pitch    strap centres                     extent
+=====  =====  ======  =======  ================================  ==========================================
+VDD    M9     1.6 um  12.5 um  x = 6.24 + 12.5 k, k = 0 to 24    south edge of the L (y 3.2 to 9.4) to
+                                                                 y 270.24 in the west leg and 129.84 in
+                                                                 the east leg
+VSS    M9     1.6 um  12.5 um  x = 3.04 + 12.5 k, k = 0 to 24    y 2.9 to 6.2 up to 277.84 in the west leg
+                                                                 and 137.44 in the east leg
+VDD,   M8     1.6 um  10.8 um  horizontal, the block's own mesh  not over the lanes; not for chip connection
+VSS
+=====  =====  ======  =======  ================================  ==========================================
+
+The straps at x below 205.092 um run the height of the west leg, those east
+of it stop under the notch. The LEF abstract gives them as the VDD and VSS
+pin shapes.
+
+The IR drop figures above assume the chip's bumps on a 50 um lattice a net:
+VDD bump centres at x = 12.49 + 50 i, y = 12.5 + 50 j, and VSS at
+x = 34.29 + 50 i, y = 37.5 + 50 j, each a 16 um pad over the two M9 straps
+of its net that lie 6.25 um either side of its centre, and only bumps whose
+centre falls on the L. Sign-off takes 318 feed points from that lattice (175
+VDD, 143 VSS), three on each strap under a pad, written by the grid script
+into the floorplan stage's ``power_sources.toml`` report. A chip grid whose
+bumps or M9 connections lie elsewhere changes the drop: the check has to be
+run again with its own points.
+
+Power figures
+~~~~~~~~~~~~~
+
 The sign-off power check runs the testbench's workload on the routed netlist
 at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.78 mW for
 the block (run 36), of which 54.2 mW are the lanes and the SRAMs (the SRAMs
