@@ -770,11 +770,17 @@ priced. On the lower layers the nets that turn round a lane in the merge
 column reached 400 ps of slew at global routing, and hold at FF failed by
 130 ps.
 
-On the global routes, slew is repaired with a 25 ps margin and setup twice,
-then hold to a 12 ps margin with a slew repair between two hold repairs.
-Sign-off's own extraction read hold at FF up to 7 ps worse than the global
-routes foretold, which sets that margin. The ECO stage then repairs setup,
-hold and slew on the extracted wires of the routed top. The layout of run 36
+On the global routes, slew is repaired with a margin of 25% of the limit
+(80 ps) and setup twice, then hold to a 12 ps margin with a slew repair
+between two hold repairs. Sign-off's own extraction read hold at FF up to
+7 ps worse than the global routes foretold, which sets that margin. The ECO
+stage then repairs setup, hold and slew on the extracted wires of the routed
+top. Both modes hold ``scan_en`` by case analysis, so the flow's timer gives
+its tree no real slews while sign-off judges them. In a round of its own,
+after the other repairs, the ECO counts the tree's slews with ``scan_en`` free
+and sets each driver of a net over 310 ps to ``BUFx12f``, adding no buffer:
+nets routed again at the mouth of the merge column can be detoured, and new
+buffers there moved the miss to their own nets (runs 39 to 43). The layout of run 36
 (commit d135f5d) has no router marker and about 7,300 hold cells in all. Its
 sign-off timing, with extracted parasitics and the lanes timed by their
 views:

@@ -47,6 +47,12 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 36     carlow_fri  sign-off     d135f5d    +10.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
 37     carlow_fri  eco          (tree)     +3.5      0         +12.1     n/a       0         n/a        top_floorplan.rst
 38     carlow_fri  drc          d135f5d    n/a       n/a       n/a       n/a       0         n/a        top_floorplan.rst
+39     carlow_fri  eco          (tree)     +16.1     0         +12.1     612       n/a       n/a        top_floorplan.rst
+40     carlow_fri  eco          (tree)     +1.7      0         +12.1     612       n/a       n/a        top_floorplan.rst
+41     carlow_fri  eco          (tree)     +4.8      0         +12.1     612       n/a       n/a        top_floorplan.rst
+42     carlow_fri  eco          (tree)     +2.7      0         +12.1     612       n/a       n/a        top_floorplan.rst
+43     carlow_fri  eco          (tree)     +3.1      0         +12.1     612       n/a       n/a        top_floorplan.rst
+44     carlow_fri  eco          80001ea    +3.1      0         +12.1     612       0         6,442      top_floorplan.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -72,7 +78,12 @@ removed). Run 37 was an ECO from an uncommitted script that counted slew with
 ``scan_en`` free; sign-off's slack and electrical checks on it left another
 pin at 0.483 ns, so it was not kept. Run 38 is sign-off's drc check alone on
 the layout of run 36 with ``--seed 2``, another draw of 174 windows, which
-passes. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+passes. Runs 39 to 44 are the repairs of the ``scan_en`` tree's slew, each
+judged by sign-off's slack, electrical and clocks checks or by the flow's
+own count with ``scan_en`` free; runs 39 and 41 routed anew, the others
+start from the route of run 33. Their overflow is that of the route stage's
+global routes, and runs 39 to 43 were made from uncommitted scripts. Run 44
+is the ECO that was kept. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 

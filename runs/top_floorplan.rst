@@ -87,9 +87,9 @@ ECO and sign-off
 Run 33 left four nets over the 320 ps slew limit in the flow's reading (up
 to 411 ps), all detoured through the strip, and -5.4 ps of setup at SS in
 the flow (sign-off's slack check on it read +6.0 ps). The ECO stage repairs on
-the extraction of the routed wires. With the route stage's 25 ps slew margin
-it took in 59 nets, and routing them again through the strip cost 86 ps of
-setup. With a 10 ps margin and a second round on the new wires' extraction
+the extraction of the routed wires. With the route stage's slew margin of 25% of
+the limit (80 ps) it took in 59 nets, and routing them again through the strip cost 86 ps of
+setup. With a margin of 10% (32 ps) and a second round on the new wires' extraction
 (run 34) it ended at +3.0 ps of setup and no slew miss in the flow:
 
 ==========================  ========  ========
@@ -107,7 +107,53 @@ modes hold ``scan_en`` by case analysis, so the flow's timer gives that tree
 no real slews, while sign-off judges every net. An ECO that counted and
 repaired slew with ``scan_en`` free (run 37) mended that pin, but sign-off's
 slack and electrical checks then found another detoured net at 0.483 ns at
-every corner, so it was not kept. The pin stays listed.
+every corner, so it was not kept.
+
+The ``scan_en`` tree
+--------------------
+
+Runs 39 to 44 closed that pin. Each was judged by sign-off's slack,
+electrical and clocks checks (``--only``), or by the flow's own count of slew
+with ``scan_en`` free where the flow already showed a miss. All but run 44
+were made from uncommitted scripts on commit e63f580.
+
+=====  ===============================================  ==========  =====================================================
+run    change                                           setup, SS   slew with ``scan_en`` free
+=====  ===============================================  ==========  =====================================================
+39     route stage repairs slew with ``scan_en`` free   +16.1 ps    sign-off: one scan flop's SE at 0.386 ns (SS) and
+       before detailed routing; ECO as in run 34                    0.330 ns (TT), a one-load net of 64 um routed 271 um
+40     as 39, and the ECO repairs with ``scan_en``      +1.7 ps     flow: a new buffer's input at 421 ps, its net of
+       free (three rounds)                                          32 um routed 376 um; rounds went -9.5, -62.8, +1.7 ps
+41     as 39, and every buffer of the tree set to       +4.8 ps     flow: 6 pins up to 626 ps; 76 nets detoured against
+       BUFx12f before detailed routing                              86 in run 39
+42     route of run 33; the ECO sizes the tree's        +2.7 ps     sign-off: a buffer that the ECO's own slew repair put
+       drivers over 310 ps to BUFx12f in every round                on a detoured net, at 0.390 ns (SS) to 0.379 ns (FF)
+43     as 42, with no global-route reserve on M4 to     +3.1 ps     sign-off: the same pin at 0.380 ns (SS) to
+       M7 in the ECO                                                0.363 ns (FF)
+44     route of run 33; the ECO sizes the tree's        +3.1 ps     sign-off: electrical passes, worst 0.295 ns at SS;
+       drivers in a round of their own, after the                   slack and clocks pass
+       held repairs are done (commit 80001ea)
+=====  ===============================================  ==========  =====================================================
+
+- **Cause:** the router detours nets at the mouth of the merge column, where
+  the strip above the lanes meets the column and the channel west of it. In
+  run 39, 86 nets ran more than twice their pins' half perimeter plus 40 um,
+  up to 317 um, all between x 70 and 170 um and y 85 and 146 um. Global
+  routing ends there 612 tracks over the reserved capacity. A net that is
+  routed again there, in the ECO or after a change before detailed routing,
+  can take the long way round through the channel between the bank rows.
+- **Why buffering failed:** a new buffer makes new nets in the same place,
+  and the router detours them too, so each repair moved the miss. The slew on
+  such a net is the wire's own: a BUFx12f driver gave 436 ps on the 376 um
+  net of run 40.
+- **What holds:** on the routed wires of run 36, a BUFx12f in place of the
+  BUFx2 that drove the failing net gave 192 ps at its load. Sizing changes no
+  net's pins, so only the driver's own nets are routed again. Run 44 sized two
+  drivers, routed four nets again, and kept setup and hold as they were
+  (+3.1 ps at SS, +12.1 ps at FF in the flow).
+- **Left:** the mouth of the merge column is the layout's weak point. A later
+  change there (a wider strip, or the lanes' gather pins spread along more of
+  their edge) would make ECOs there safer.
 
 The drc check of run 36 passed every rule, V7.M7.EN.1 of the grid's stacked
 vias included, on 174 of the 868 windows, and so did another draw of 174
