@@ -6,19 +6,19 @@ carlow_fri,bench_arity8_coset_cycles,64
 carlow_fri,bench_arity8_from_ns,7112.46
 carlow_fri,bench_arity8_to_ns,19820.3
 carlow_fri,bench_cycles,66790
-carlow_fri,cell_area_um2,6147.55
+carlow_fri,cell_area_um2,6147.93
 carlow_fri,core_area_um2,85088.2
 carlow_fri,die_area_um2,85720.3
 carlow_fri,excepted_endpoints,68
 carlow_fri,exceptions,5
-carlow_fri,hold_slack_ns,0.011172
+carlow_fri,hold_slack_ns,0.01118
 carlow_fri,max_delays_ns,5.68
 carlow_fri,period_ns,0.68
-carlow_fri,power_mw,60.7811
-carlow_fri,setup_slack_ns,0.01093
+carlow_fri,power_mw,60.7809
+carlow_fri,setup_slack_ns,0.012858
 carlow_fri,synth_cells,21555
 carlow_fri,timed_endpoints,52802
-carlow_fri,wire_length_um,977441
+carlow_fri,wire_length_um,977332
 fold_lane,bench_arity4_coset_cycles,32
 fold_lane,bench_arity4_from_ns,28286.3
 fold_lane,bench_arity4_to_ns,42909
