@@ -210,12 +210,12 @@ finding.
        102.546 x 139.32 um, core L 70,802 um2, as in the specification. The
        bank rows end 0.052 um inside the core's notch edge.
      - holds
-     - floorplan check, run 33; sign-off goals (die area), run 36
+     - floorplan check, run 33; sign-off goals (die area), runs 36 and 46
    * - FP-2
      - Utilization 39,358 / 70,802 = 0.556 at the floorplan. The placed top
        reads 0.564, since repair and hold cells come on top.
      - holds
-     - utilization check at the floorplan, run 36
+     - utilization check at the floorplan, runs 36 and 46
    * - FP-3
      - All 22 macro and lane positions and orientations as in the table, on
        the track grid.
@@ -241,9 +241,12 @@ finding.
      - tight
      - global routing of run 33, fullest at 133% in the strip west of the
        mouth; the four nets that detoured past the slew limit there are
-       repaired by the ECO stage, run 36. A partial placement blockage over
+       repaired by the ECO stage, runs 36 and 46. A partial placement blockage over
        the strip made global routing worse (14,831 tracks over) and was
-       dropped.
+       dropped. Nets routed again at the mouth were detoured up to twelve
+       times their length; the ``scan_en`` tree's drivers are sized for
+       that by the ECO, and sign-off's electrical check passes, runs 39 to
+       44 and 46.
    * - FP-7
      - Other cuts (into the east leg, across the row gap, the foot of the
        slot 1 row) at 20 to 24% of their tracks.
@@ -254,7 +257,7 @@ finding.
        their pair channel (0 to 46 of 128), and slot 0's drain select sits in
        the strip. The read path has about 490 ps to spare.
      - tight
-     - setup at SS in the sign-off run, run 36
+     - setup at SS in the sign-off run, runs 36 and 46
    * - FP-9
      - 198 west pins on M4 at 0.864 um, y 81.2 to 251.4 um, clear of every
        M4 blockage, port registers a median 2.8 um from their pins.
@@ -267,12 +270,12 @@ finding.
        at once. The out_data registers lie a median 53 um from their pins.
      - tight
      - detailed route with no marker (run 33), sign-off drc and the output
-       budgets of the timing check, run 36
+       budgets of the timing check, runs 36 and 46
    * - FP-11
      - Three of lane 0's M6 result pins face an M6 strap that starts 0.32 um
        from the lane's edge.
      - tight
-     - detailed route with no marker (run 33), sign-off drc, run 36
+     - detailed route with no marker (run 33), sign-off drc, runs 36 and 46
    * - FP-12
      - Lane result channels: about 1,400 northward tracks for 150 to 200
        nets on either side.
@@ -282,19 +285,19 @@ finding.
      - Hold buffers beside the SRAM inputs: the slot 1 channel segments are
        40 to 44% used, the slot 0 ones 14 to 17%.
      - holds
-     - hold repair of runs 33 and run 36
+     - hold repair of run 33, and sign-off hold of runs 36 and 46
    * - FP-14
      - IR drop: up to about 8.7 mV at the slot 1 SRAMs' VSS bars from the M5
        run to the nearest M8 strap, and the lanes fed only through M9, about
        12 to 15 mV likely against the 17.5 mV of the 2.5% limit.
      - tight
-     - sign-off ir check, run 36
+     - sign-off ir check, runs 36 and 46
    * - FP-15
      - The clock pin is at y 167.6 um, not at mid-height. The farthest sink
        is 453 um away, and the outbound port registers are 360 to 453 um
        from the pin against 4 to 66 um for the inbound ones.
      - tight
-     - port-register skew and clock checks of the sign-off run, run 36; the
+     - port-register skew and clock checks of the sign-off run, runs 36 and 46; the
        text is corrected
    * - FP-16
      - Text against script and DEF: strip 20.4 against 20.352 um, 1,242

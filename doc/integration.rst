@@ -100,7 +100,7 @@ The block has one clock, ``clk``, at 680 ps (1.47 GHz) in mission mode, timed
 at SS (0.63 V, 100 C) and FF. Its pin is on the west edge at y = 167.628 um.
 The mean insertion delay to the top's registers is 462 ps at SS, 342 ps at
 TT and 275 ps at FF, and the port registers stand within 31 ps of it at SS
-(run 36). The block's Liberty gives the latency on ``clk``.
+(run 46, release 1.0). The block's Liberty gives the latency on ``clk``.
 
 ==================================================  ======================
 interface                                           delay outside
@@ -210,7 +210,7 @@ chip's constraints must apply that derate to the block.
 
 ``make compare-models`` sets the models against the block's own timing on its
 routed netlist and SPEF, at every stream and scan port, with the same
-constraints. On the routed top of commit d135f5d the largest differences,
+constraints. On the routed top of commit b9b840d (release 1.0) the largest differences,
 with a positive figure where the model is pessimistic, were:
 
 ==========================  ======================  ======================
@@ -234,8 +234,8 @@ The block expects supply points on M9 on a 50 um pitch, standing for the
 chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
 ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
 fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%,
-and the top's 2.08% on VDD and 2.32% on VSS (runs 35 and 36, commit
-d135f5d). The block's mesh is M8 at a 10.8 um pitch, none over the lanes, and
+and the top's 2.08% on VDD and 2.32% on VSS (runs 45 and 46, commit
+b9b840d). The block's mesh is M8 at a 10.8 um pitch, none over the lanes, and
 M9 at 12.5 um, which the chip's bumps reach from above; 318 points of the
 lattice fall on the L (175 for VDD, 143 for VSS).
 
@@ -279,7 +279,7 @@ Power figures
 
 The sign-off power check runs the testbench's workload on the routed netlist
 at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.78 mW for
-the block (run 36), of which 54.2 mW are the lanes and the SRAMs (the SRAMs
+the block (run 46), of which 54.2 mW are the lanes and the SRAMs (the SRAMs
 from their typical-only Liberty and the per-macro estimates below) and
 2.7 mW leakage.
 The figures below were the estimates before that run, kept for their basis.

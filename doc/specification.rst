@@ -749,9 +749,10 @@ because ``ICGx1`` alone gives the SRAM's 25 fF clock pin about 400 ps of slew.
 
 Hold repair, the only step that may use the kit's delay cells, runs at SS and
 FF together with a 5 ps margin. The figures below are those of the clock tree
-under the layout of runs 34 to 36 (commit d135f5d). They use placement
-parasitics, and the SRAM figures rest on the typical-only SRAM view, so all
-are estimates.
+under the layout of runs 34 to 36 (commit d135f5d), which the released
+layout (run 46, commit b9b840d) keeps unchanged up to its ECO stage. They use
+placement parasitics, and the SRAM figures rest on the typical-only SRAM
+view, so all are estimates.
 
 =============================================  ===========================  =================
 quantity                                       after the clock tree         limit
@@ -780,22 +781,23 @@ its tree no real slews while sign-off judges them. In a round of its own,
 after the other repairs, the ECO counts the tree's slews with ``scan_en`` free
 and sets each driver of a net over 310 ps to ``BUFx12f``, adding no buffer:
 nets routed again at the mouth of the merge column can be detoured, and new
-buffers there moved the miss to their own nets (runs 39 to 43). The layout of run 36
-(commit d135f5d) has no router marker and about 7,300 hold cells in all. Its
+buffers there moved the miss to their own nets (runs 39 to 43). The layout
+of run 46 (commit b9b840d, release 1.0) has no router marker and about 7,300
+hold cells in all. Its
 sign-off timing, with extracted parasitics and the lanes timed by their
 views:
 
 ======  ======  ==============  =============  ==========================================
 mode    corner  setup           hold           worst paths
 ======  ======  ==============  =============  ==========================================
-func    SS      +10.9 ps        +30.6 ps       setup a packet's round into a challenge
+func    SS      +12.9 ps        +30.5 ps       setup a packet's round into a challenge
                                                register's clock gate
-func    TT      +141.3 ps       +19.9 ps
-func    FF      +188.6 ps       +11.2 ps       hold a challenge register into an
+func    TT      +139.6 ps       +19.8 ps
+func    FF      +188.3 ps       +11.2 ps       hold a challenge register into an
                                                inverse memory's write data
-shift   SS      +2,345.9 ps     +30.6 ps
-shift   TT      +2,513.8 ps     +19.9 ps
-shift   FF      +2,600.2 ps     +11.2 ps
+shift   SS      +2,349.3 ps     +30.5 ps
+shift   TT      +2,516.2 ps     +19.8 ps
+shift   FF      +2,600.6 ps     +11.2 ps
 ======  ======  ==============  =============  ==========================================
 
 SRAM clock timing
@@ -908,9 +910,9 @@ constraints give its inputs and outputs 60% of the period outside (408 ps),
 which leaves 272 ps inside. The merge register's fan-out to the lanes uses the
 outside share. The flat timing run over both levels (``make flat-timing``)
 checks the split with both lanes' netlists and parasitics in place. On the
-routed top of commit d135f5d (the CI run at commit 0f52a9a) it passes in both
-modes at SS and FF, with +4.0 ps of setup at SS inside a lane, +3.0 ps at the
-top's own endpoints, and +8.0 ps of hold at FF inside a lane.
+released layout (``make signoff`` at commit b9b840d) it passes in both modes
+at SS and FF, with +4.0 ps of setup at SS inside a lane, +3.1 ps at the top's
+own endpoints, and +8.0 ps of hold at FF inside a lane.
 
 Floorplan
 ---------
@@ -1133,7 +1135,7 @@ the long supply paths of the L, so it takes the larger share. Sign-off adds
 Liberty and the workload give. The power estimate is in the integration notes.
 
 The lane's sign-off IR check passes at 0.30%. The top's, with the
-workload's activity on the layout of run 36 (commit d135f5d), gives 2.08% on
+workload's activity on the layout of run 46 (commit b9b840d), gives 2.08% on
 VDD (14.5 mV, inside lane 0) and 2.32% on VSS (16.2 mV, inside lane 1), at
 60.8 mW. That counts each lane with the 11.69 mW of its own run and the SRAMs
 with their Liberty power and the estimates per macro. A lane has no M8 over

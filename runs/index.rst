@@ -53,6 +53,10 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 42     carlow_fri  eco          (tree)     +2.7      0         +12.1     612       n/a       n/a        top_floorplan.rst
 43     carlow_fri  eco          (tree)     +3.1      0         +12.1     612       n/a       n/a        top_floorplan.rst
 44     carlow_fri  eco          80001ea    +3.1      0         +12.1     612       0         6,442      top_floorplan.rst
+45     fold_lane   sign-off     b9b840d    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+46     carlow_fri  sign-off     b9b840d    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+47     fold_lane   release      b9b840d    +6.4      0         +7.4      0         0         5,188      release_fold_lane.txt
+48     carlow_fri  release      b9b840d    +12.9     0         +11.2     n/a       0         6,148      release_carlow_fri.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -83,7 +87,11 @@ judged by sign-off's slack, electrical and clocks checks or by the flow's
 own count with ``scan_en`` free; runs 39 and 41 routed anew, the others
 start from the route of run 33. Their overflow is that of the route stage's
 global routes, and runs 39 to 43 were made from uncommitted scripts. Run 44
-is the ECO that was kept. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+is the ECO that was kept. Runs 45 and 46 are ``make signoff`` from a clean
+checkout of commit b9b840d with ``build/`` empty, with ``--record``: both
+levels give SIGNOFF PASS. Runs 47 and 48 are ``signoff run --release`` of
+each level on that build, from a checkout of the same commit beside the lock
+folder; they are release 1.0. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 
