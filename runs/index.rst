@@ -97,4 +97,6 @@ held to them.
 
 CI runs of ``.ci/run`` with an empty HOME on a clean clone, with the two
 levels side by side: commit 0f52a9a passed in 2,596 s while ``make signoff``
-ran beside it, and commit ebe307d passed in 1,741 s beside a drc run.
+ran beside it, commit ebe307d in 1,741 s beside a drc run, and commit
+ccc4241 (release 1.0 with its records) in 1,477 s on an otherwise idle
+machine.
