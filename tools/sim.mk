@@ -9,8 +9,9 @@ SIM_RUNS ?= test=workload test=random,seed=1 test=random,seed=2 test=backpressur
             test=errors test=reload test=reset test=reset_min
 
 SIM_LISTS ?= rtl/carlow_fri.f $(wildcard rtl/fold_lane.f)
+SIM_BENCH ?= tb/carlow_fri_tb.sv
 SIM_SOURCES = $(shell cat $(SIM_LISTS) | awk 'NF && !seen[$$0]++') \
-              $(wildcard sim/models/*.sv) tb/carlow_fri_tb.sv
+              $(wildcard sim/models/*.sv) $(SIM_BENCH)
 
 SIM_VERILATOR_BIN = $(SIM_DIR)/verilator/V$(SIM_TOP)
 
