@@ -178,6 +178,38 @@ early-$(1): $(BUILD)/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
+# ============================================================ ECO 1
+# The released RTL, testbench, cases and model stay as they are. ECO 1's
+# changes are patches in eco/eco1 that apply to a copy of them under
+# build/eco1/src, with the file lists rewritten to that copy.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BASE := $(wildcard rtl/* tb/*.sv tests/cases/* model/*.py model/*.mk)
+
+$(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_BASE)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	for list in $(ECO1_SRC)/rtl/*.f; do sed -i 's|^rtl/|$(ECO1_SRC)/rtl/|' $$list; done
+	printf '%s\n' $(ECO1_PATCHES) > $@
+
+.PHONY: eco1-src eco1-sim eco1-sim-states
+eco1-src: $(ECO1_SRC)/applied
+
+# The patched testbench on the patched RTL, with the 1.0 runs and ECO 1's own
+ECO1_SIM = SIM_DIR=$(ECO1)/sim SIM_LISTS="$(ECO1_SRC)/rtl/carlow_fri.f $(ECO1_SRC)/rtl/fold_lane.f" \
+	SIM_BENCH=$(ECO1_SRC)/tb/carlow_fri_tb.sv
+ECO1_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+") for a in run.split()) for run in json.load(open("designs/carlow_fri_eco1.json"))["bench"]["plusargs"]))')
+
+eco1-sim: $(ECO1_SRC)/applied
+	$(MAKE) sim $(ECO1_SIM) SIM_RUNS="$(ECO1_RUNS)"
+
+eco1-sim-states: $(ECO1_SRC)/applied
+	$(MAKE) sim-states $(ECO1_SIM)
+
 # ============================================================ CHECKS
 include tools/equiv.mk
 scan_shift_stage_carlow_fri := $(call last_stage,carlow_fri)
