@@ -25,24 +25,26 @@ comma := ,
 # the stitched chains drive it in the netlist. The job then holds scan_en at 0.
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the level's real build folder on inputs one below.
-define equiv_level
+# $(call equiv_check,TARGET,TOP,SET,DIR,NETLIST) proves NETLIST, in the
+# build folder DIR, equal to the RTL of the file lists of SET.
+define equiv_check
 .PHONY: equiv-$(1)
-equiv-$(1): $(BUILD)/$(1)/$(equiv_stage_$(1)).odb
-	rm -rf $(BUILD)/$(1)/equiv
-	mkdir -p $(BUILD)/$(1)/equiv
-	$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(call equiv_libs,$(1))) $(addprefix --blackbox ,$($(1)_BLACKBOXES)) \
-	  --remove-port scan_out --threads $(THREADS) --findings $(BUILD)/$(1)/equiv/ref.findings \
-	  -o $(BUILD)/$(1)/equiv/ref.v $$(call equiv_sources,$(1)) > $(BUILD)/$(1)/equiv/ref.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
-	python3 tools/drop_outputs.py $(BUILD)/$(1)/$(equiv_stage_$(1)).v $(BUILD)/$(1)/equiv/net.v --top $(1) --port scan_out
+equiv-$(1): $(patsubst %.v,%.odb,$(5))
+	rm -rf $(4)/equiv
+	mkdir -p $(4)/equiv
+	$(SYNTH) ref --top $(2) $$(addprefix --lib ,$$(call equiv_libs,$(3))) $(addprefix --blackbox ,$($(3)_BLACKBOXES)) \
+	  --remove-port scan_out --threads $(THREADS) --findings $(4)/equiv/ref.findings \
+	  -o $(4)/equiv/ref.v $$(call equiv_sources,$(3)) > $(4)/equiv/ref.log 2>&1 \
+	  || { tail -20 $(4)/equiv/ref.log; exit 1; }
+	python3 tools/drop_outputs.py $(5) $(4)/equiv/net.v --top $(2) --port scan_out
 
 	printf '%s\n' \
 	  'input_paths:' \
 	  "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" \
 	  "  - ['equiv/net.v', 'equiv/ref.v.boxes']" \
-	  'verilog_design1_top: $(1)' \
-	  'verilog_design2_top: $(1)' \
-	  "liberty_files: $$(call quoted_list,$$(call equiv_libs,$(1)))" \
+	  'verilog_design1_top: $(2)' \
+	  'verilog_design2_top: $(2)' \
+	  "liberty_files: $$(call quoted_list,$$(call equiv_libs,$(3)))" \
 	  'mode: replace' \
 	  'golden_x: free' \
 	  'coarse_cells: true' \
@@ -52,11 +54,11 @@ equiv-$(1): $(BUILD)/$(1)/$(equiv_stage_$(1)).odb
 	  'threads: $(THREADS)' \
 	  'budget_wall_s: $(EQUIV_WALL)' \
 	  'report_json: equiv/report.json' \
-	  'log_file: equiv/detail.log' > $(BUILD)/$(1)/equiv/job.yaml
+	  'log_file: equiv/detail.log' > $(4)/equiv/job.yaml
 
-	cd $$$$(realpath $(BUILD)/$(1)) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1 \
+	cd $$$$(realpath $(4)) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1 \
 	  || { status=$$$$?; grep -h 'Verdict' equiv/run.log || tail -20 equiv/run.log; echo "equivalence: $(1) exit $$$$status"; exit 1; }
-	python3 tools/equiv_report.py $(BUILD)/$(1)/equiv/report.json $(BUILD)/$(1)/equiv/net.v \
-	  --dropped $$(call equiv_physical) | tee $(BUILD)/$(1)/equiv/result.txt
+	python3 tools/equiv_report.py $(4)/equiv/report.json $(4)/equiv/net.v \
+	  --dropped $$(call equiv_physical) | tee $(4)/equiv/result.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_check,$(level),$(level),$(level),$(BUILD)/$(level),$(BUILD)/$(level)/$(equiv_stage_$(level)).v)))

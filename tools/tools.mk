@@ -8,10 +8,12 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
-# synthesis of one level: $(call synth_run,LEVEL,OUT)
-synth_run = DESIGN=$(1) FILE_LISTS="$($(1)_FILE_LISTS)" FILES="$($(1)_FILES)" BLACKBOXES="$($(1)_BLACKBOXES)" \
-	MACROS="$($(1)_MACROS)" SDC=constraints/$(1).sdc OUT=$(2) THREADS=$(THREADS) \
-	$(SYNTH) tools/synth.tcl
+# synthesis of one level: $(call synth_run,LEVEL,OUT), or of a patched copy
+# of it whose file lists stand in PREFIX_FILE_LISTS: $(call synth_run,LEVEL,OUT,PREFIX)
+synth_set = $(or $(3),$(1))
+synth_run = DESIGN=$(1) FILE_LISTS="$($(synth_set)_FILE_LISTS)" FILES="$($(synth_set)_FILES)" \
+	BLACKBOXES="$($(synth_set)_BLACKBOXES)" MACROS="$($(synth_set)_MACROS)" SDC=constraints/$(1).sdc OUT=$(2) \
+	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
 
 # one layout stage of one level: $(call pnr_run,LEVEL,STAGE,OUT)
 pnr_run = LEVEL=$(1) BUILD_DIR=$(3) THREADS=$(THREADS) $(PNR) -exit flow/lib/$(2).tcl
