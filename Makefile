@@ -196,8 +196,59 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_BASE)
 	for list in $(ECO1_SRC)/rtl/*.f; do sed -i 's|^rtl/|$(ECO1_SRC)/rtl/|' $$list; done
 	printf '%s\n' $(ECO1_PATCHES) > $@
 
-.PHONY: eco1-src eco1-sim eco1-sim-states
+# SYNTHESIS OF THE PATCHED TOP
+# The same script and constraints as the released top, on the patched copy.
+eco1_FILE_LISTS := $(ECO1_SRC)/rtl/fold_lane.f $(ECO1_SRC)/rtl/carlow_fri.f
+eco1_FILES :=
+eco1_BLACKBOXES := $(carlow_fri_BLACKBOXES)
+eco1_MACROS := $(carlow_fri_MACROS)
+
+$(ECO1)/synth.stamp: $(ECO1_SRC)/applied FORCE
+	$(call stamp,tools/synth.tcl flow/lib/platform.tcl constraints/carlow_fri.sdc $(call sources_of,eco1),$(eco1_BLACKBOXES) $(eco1_MACROS))
+
+$(ECO1)/synth.v: $(ECO1)/synth.stamp
+	$(call synth_run,carlow_fri,$(@D),eco1) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# PATCH AND LAYOUT
+# The registers whose next state differs between the released and the
+# patched synthesis get the patched netlist's cones, built from the
+# released layout's own nets wherever one has the same structure. The ECO
+# stage applies that patch to the released top's last database (its ECO
+# stage), places and routes only what changed, and repairs only where the
+# timing misses. The lanes are untouched.
+ECO1_START := $(BUILD)/carlow_fri/$(call last_stage,carlow_fri)
+
+$(ECO1)/changed/report.json: $(ECO1)/synth.v $(BUILD)/carlow_fri/synth.v $(BUILD)/fold_lane/views.log
+	$(call eco_changed_points,$(ECO1),$(BUILD)/carlow_fri/synth.v,$(ECO1)/synth.v,carlow_fri)
+
+$(ECO1)/patch.tcl: $(ECO1)/changed/report.json $(ECO1_START).odb flow/lib/eco_cones.py
+	python3 flow/lib/eco_cones.py --start $(ECO1_START).v --new $(ECO1)/synth.v --changed $< \
+	  --lef $(call layout_lefs,carlow_fri) --tcl $@ --report $(ECO1)/patch.json --prefix eco1
+
+$(ECO1)/eco1.stamp: $(ECO1)/patch.tcl FORCE
+	$(call stamp,$(ECO1)/patch.tcl $(ECO1_START).odb constraints/carlow_fri.sdc $(FLOW_LIB) flow/lib/functional_eco.tcl flow/carlow_fri/setup.tcl)
+
+$(ECO1)/eco1.odb: $(ECO1)/eco1.stamp
+	ECO_NAME=eco1 START=$(ECO1_START).odb PATCH=$(ECO1)/patch.tcl $(call pnr_run,carlow_fri,functional_eco,$(ECO1)) \
+	  > $(@D)/eco1.log 2>&1 || { tail -30 $(@D)/eco1.log; exit 1; }
+	@cat $(@D)/reports/eco1_change.rpt
+
+$(ECO1)/final.gds: $(ECO1)/eco1.odb flow/lib/merge_gds.py $(BUILD)/fold_lane/final.gds
+	klayout -zz -r flow/lib/merge_gds.py -rd design=carlow_fri -rd def_file=$(@D)/eco1.def -rd out=$@ \
+	  -rd technology=$(call kit,layer_map) -rd lefs="$(call layout_lefs,carlow_fri)" -rd gds_files="$(call layout_gds,carlow_fri)" \
+	  -rd allow_empty="$(carlow_fri_MACROS)" > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@tail -1 $(@D)/final.log
+
+doc/images/carlow_fri_eco1.png: $(ECO1)/eco1.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,carlow_fri)" DEF=$(ECO1)/eco1.def IMAGE=$@ \
+	  openroad -exit -no_init flow/lib/picture.tcl > $(ECO1)/picture.log 2>&1 || { tail -20 $(ECO1)/picture.log; exit 1; }
+
+.PHONY: eco1-src eco1-sim eco1-sim-states eco1-synth eco1-patch eco1-layout eco1
 eco1-src: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1)/synth.v
+eco1-patch: $(ECO1)/patch.tcl
+eco1-layout: $(ECO1)/eco1.odb
+eco1: $(ECO1)/final.gds doc/images/carlow_fri_eco1.png
 
 # The patched testbench on the patched RTL, with the 1.0 runs and ECO 1's own
 ECO1_SIM = SIM_DIR=$(ECO1)/sim SIM_LISTS="$(ECO1_SRC)/rtl/carlow_fri.f $(ECO1_SRC)/rtl/fold_lane.f" \
@@ -212,9 +263,44 @@ eco1-sim-states: $(ECO1_SRC)/applied
 
 # ============================================================ CHECKS
 include tools/equiv.mk
+include tools/eco.mk
 scan_shift_stage_carlow_fri := $(call last_stage,carlow_fri)
 include scripts/scan_shift.mk
 include tools/flat_timing.mk
+
+# ECO 1 CHECKS
+# The project's own checks on the ECO's layout: equivalence of its netlist
+# to the patched RTL, slack and router markers, scan shift through every
+# chain with both lanes, flat timing, utilization and SLVT, the floorplan
+# and scan targets, and sign-off's early check on its DEF.
+$(eval $(call equiv_check,eco1,carlow_fri,eco1,$(ECO1),$(ECO1)/eco1.v))
+
+.PHONY: eco1-results scan-shift-eco1 flat-timing-eco1 check-usage-eco1 check-floorplan-eco1 early-eco1
+eco1-results: $(ECO1)/eco1.odb
+	python3 scripts/check_results.py eco1 eco1 --build $(BUILD)
+	$(call eco_markers,eco1)
+
+scan-shift-eco1: $(scan_shift_lane).odb $(ECO1)/eco1.odb
+	@mkdir -p $(ECO1)/scan_shift
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)" --lane $(scan_shift_lane).v --top $(ECO1)/eco1.v \
+	  --out $(ECO1)/scan_shift | tee $(ECO1)/scan_shift/result.txt
+
+flat-timing-eco1: $(ECO1)/eco1.odb
+	$(flat_timing_run) --build $(BUILD) --out $(ECO1)/flat_timing --top-netlist $(ECO1)/eco1.v --top-spef $(ECO1)/eco1.spef
+
+check-usage-eco1: $(ECO1)/eco1.odb
+	python3 scripts/check_usage.py --build $(BUILD) --def carlow_fri=$(ECO1)/eco1.def
+
+# The floorplan's utilization comes from the released top's floorplan
+# stage, which the ECO leaves as it is; the rest is read on the ECO's DEF.
+check-floorplan-eco1: $(ECO1)/eco1.odb
+	LEVEL=carlow_fri DEF=$(ECO1)/eco1.def BUILD_DIR=$(BUILD)/carlow_fri \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(ECO1)/check_floorplan.log 2>&1 \
+	  || { cat $(ECO1)/check_floorplan.log; exit 1; }
+	@tail -3 $(ECO1)/check_floorplan.log
+
+early-eco1: $(ECO1)/eco1.odb
+	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_CORES) --early $(ECO1)/eco1.def --out $(BUILD)/signoff/carlow_fri_eco1.early
 
 # FLAT TIMING
 # The top with both lanes' netlists and parasitics, func and shift at SS and

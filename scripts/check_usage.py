@@ -219,8 +219,8 @@ def tally(design, masters, path):
     return usage
 
 
-def level_usage(level, stage, build, masters, sites, lef_dir):
-    path = build / level / f"{stage}.def"
+def level_usage(level, stage, build, masters, sites, lef_dir, path=None):
+    path = Path(path) if path else build / level / f"{stage}.def"
     design = read_def(path)
 
     # Hardened lanes and SRAMs read their own LEFs.
@@ -251,6 +251,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--stage", action="append", default=[], metavar="LEVEL=STAGE",
                         help="stage whose DEF is read at a level (route at both unless given)")
+    parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH",
+                        help="DEF read at a level in place of its stage's, such as a functional ECO's")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -260,6 +262,13 @@ def main():
         if level not in stages or not stage:
             parser.error(f"--stage takes LEVEL=STAGE with LEVEL one of {', '.join(LEVELS)}")
         stages[level] = stage
+    paths = dict.fromkeys(LEVELS)
+    for item in arguments.defs:
+        level, _, path = item.partition("=")
+        if level not in paths or not path:
+            parser.error(f"--def takes LEVEL=PATH with LEVEL one of {', '.join(LEVELS)}")
+        paths[level] = path
+        stages[level] = Path(path).stem
 
     build = Path(arguments.build)
     listed = listed_items(Path(arguments.pending))
@@ -269,7 +278,7 @@ def main():
         lef_dir = Path(kit("lef_dir")[0])
         for lef in kit("tech_lef") + kit("cell_lefs"):
             read_lef(Path(lef), masters, sites)
-        usage = {level: level_usage(level, stages[level], build, masters, sites, lef_dir) for level in LEVELS}
+        usage = {level: level_usage(level, stages[level], build, masters, sites, lef_dir, paths[level]) for level in LEVELS}
         start_usage = {level: level_usage(level, "floorplan", build, masters, sites, lef_dir) for level in LEVELS}
     except (InputError, OSError, ValueError) as error:
         print(f"FAIL  input                  {error}")
