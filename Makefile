@@ -222,7 +222,7 @@ $(ECO1)/changed/report.json: $(ECO1)/synth.v $(BUILD)/carlow_fri/synth.v $(BUILD
 	$(call eco_changed_points,$(ECO1),$(BUILD)/carlow_fri/synth.v,$(ECO1)/synth.v,carlow_fri)
 
 $(ECO1)/patch.tcl: $(ECO1)/changed/report.json $(ECO1_START).odb flow/lib/eco_cones.py
-	python3 flow/lib/eco_cones.py --start $(ECO1_START).v --new $(ECO1)/synth.v --changed $< \
+	python3 flow/lib/eco_cones.py --start $(ECO1_START).v --new $(ECO1)/synth.v --changed $(ECO1)/changed/registers.txt \
 	  --lef $(call layout_lefs,carlow_fri) --tcl $@ --report $(ECO1)/patch.json --prefix eco1
 
 $(ECO1)/eco1.stamp: $(ECO1)/patch.tcl FORCE

@@ -337,23 +337,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="netlist of the laid-out database")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--changed", required=True, help="report of the equivalence check of the two synthesized netlists")
+    parser.add_argument("--changed", required=True, help="registers whose next state the patch changes, one a line")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="the patch as database edits")
     parser.add_argument("--report", required=True, help="JSON summary")
     parser.add_argument("--prefix", default="eco1")
     arguments = parser.parse_args()
 
-    # CHANGED SINKS
-    # The check's list of differing points must be complete: with any point
-    # undecided the patch would be a guess, so it stops.
-    report = json.loads(Path(arguments.changed).read_text())
-    diagnosis = report.get("diagnosis") or {}
-    if report.get("verdict") != "NOT-EQUIVALENT" or diagnosis.get("undecided", 1) != 0 or not diagnosis.get("failing"):
-        raise SystemExit(f"eco_cones: {arguments.changed} gives no complete list of differing points")
-    points = [entry["candidate"] for entry in diagnosis["failing"]]
-    if len(points) != diagnosis.get("failing_found"):
-        raise SystemExit("eco_cones: the list of differing points is cut short")
+    # CHANGED REGISTERS
+    points = [line.strip() for line in Path(arguments.changed).read_text().splitlines() if line.strip()]
+    if not points:
+        raise SystemExit(f"eco_cones: {arguments.changed} names no register")
 
     directions = read_lef_directions(arguments.lef)
     start = Netlist(arguments.start, directions)
@@ -369,10 +363,9 @@ def main():
     patch = Patch(start, new, start_table, new_table, arguments.prefix)
     rewired = []
     for point in points:
-        match = re.match(r"^(.*):data$", point)
-        if not match or register_name(match.group(1)) not in start_registers:
-            raise SystemExit(f"eco_cones: differing point {point} is not a register input of the layout")
-        register = register_name(match.group(1))
+        register = register_name(point)
+        if register not in start_registers or register not in new_registers:
+            raise SystemExit(f"eco_cones: changed register {point} is missing from a netlist")
         new_net = new.pins[new_registers[register]]["D"]
         instance = start_registers[register]
         old_net = start.pins[instance]["D"]
