@@ -218,10 +218,10 @@ $(ECO1)/synth.v: $(ECO1)/synth.stamp
 # timing misses. The lanes are untouched.
 ECO1_START := $(BUILD)/carlow_fri/$(call last_stage,carlow_fri)
 
-$(ECO1)/changed/report.json: $(ECO1)/synth.v $(BUILD)/carlow_fri/synth.v $(BUILD)/fold_lane/views.log
+$(ECO1)/changed/registers.txt: $(ECO1)/synth.v $(BUILD)/carlow_fri/synth.v $(BUILD)/fold_lane/views.log
 	$(call eco_changed_points,$(ECO1),$(BUILD)/carlow_fri/synth.v,$(ECO1)/synth.v,carlow_fri)
 
-$(ECO1)/patch.tcl: $(ECO1)/changed/report.json $(ECO1_START).odb flow/lib/eco_cones.py
+$(ECO1)/patch.tcl: $(ECO1)/changed/registers.txt $(ECO1_START).odb flow/lib/eco_cones.py
 	python3 flow/lib/eco_cones.py --start $(ECO1_START).v --new $(ECO1)/synth.v --changed $(ECO1)/changed/registers.txt \
 	  --lef $(call layout_lefs,carlow_fri) --tcl $@ --report $(ECO1)/patch.json --prefix eco1
 
@@ -278,7 +278,8 @@ $(eval $(call equiv_check,eco1,carlow_fri,eco1,$(ECO1),$(ECO1)/eco1.v))
 .PHONY: eco1-results scan-shift-eco1 flat-timing-eco1 check-usage-eco1 check-floorplan-eco1 early-eco1
 eco1-results: $(ECO1)/eco1.odb
 	python3 scripts/check_results.py eco1 eco1 --build $(BUILD)
-	$(call eco_markers,eco1)
+	grep -qx 'router_violations 0' $(ECO1)/reports/eco1_wire.rpt \
+	  || { echo "FAIL  eco1: router markers left, see $(ECO1)/reports/eco1_wire.rpt"; exit 1; }
 
 scan-shift-eco1: $(scan_shift_lane).odb $(ECO1)/eco1.odb
 	@mkdir -p $(ECO1)/scan_shift
@@ -331,6 +332,9 @@ help:
 	@echo "ci-flow                           both levels through their last stage, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, ci-flow and proofs, side by side"
 	@echo "proofs                            formal properties of the RTL behind the surviving mutants"
+	@echo "eco1-sim, eco1-sim-states         ECO 1's patched testbench on the patched RTL"
+	@echo "eco1-patch, eco1-layout, eco1     ECO 1's patch, its layout stage, its GDS and picture"
+	@echo "ci-flow-eco1, ci-signoff-eco1     ECO 1's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -390,9 +394,24 @@ ci-joint: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call last_stage,$(level)
 
 ci-layout: $(foreach level,$(LEVELS),ci-layout-$(level))
 
-ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds) ci-layout scan-shift-carlow_fri ci-joint
+# ECO 1 in CI: its flow on the released top's last database, the early
+# check, the floorplan and scan check, equivalence to the patched RTL, the
+# slack and marker check, and sign-off's layout checks with [frozen], beside
+# its lock, design, bench, coverage and mutant checks.
+.PHONY: ci-flow-eco1 ci-layout-eco1 ci-signoff-eco1
+ci-flow-eco1: $(ECO1)/eco1.odb early-eco1 check-floorplan-eco1 equiv-eco1 eco1-results
 
-ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level))
+ci-layout-eco1: $(ECO1)/eco1.odb $(BUILD)/fold_lane/final.gds
+	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing,frozen \
+	  --out $(BUILD)/signoff_layout/carlow_fri_eco1
+
+ci-signoff-eco1: $(ECO1_SRC)/applied
+	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/carlow_fri_eco1.ci
+
+ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds) ci-layout scan-shift-carlow_fri ci-joint \
+	ci-flow-eco1 ci-layout-eco1
+
+ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-signoff-eco1
 
 # Each target's output is printed whole once it ends.
 ci:
@@ -411,12 +430,17 @@ proofs:
 # Each run writes its figures to runs/signoff.csv.
 SIGNOFF_RUN_CORES ?= 8
 
+# ECO 1 follows the released levels: its layout, its whole sign-off and
+# the project's own checks on its layout.
 signoff: final-fold_lane views-fold_lane final-carlow_fri
 	signoff run signoff/fold_lane.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
 	signoff run signoff/carlow_fri.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri
 	python3 scripts/check_results.py carlow_fri $(call last_stage,carlow_fri) --build $(BUILD)
 	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
+	$(MAKE) eco1
+	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco1
+	$(MAKE) eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: both levels' GDS, the top's

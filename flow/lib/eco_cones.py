@@ -62,15 +62,20 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.directions = directions
-        self.read(path, directions)
+        self.path = path
+        if path:
+            self.read(path, directions)
+            self.index()
+
+    def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
         for instance, pins in self.pins.items():
             master = self.cells[instance]
             for pin, net in pins.items():
-                if directions[master].get(pin) == "OUTPUT":
+                if self.directions[master].get(pin) == "OUTPUT":
                     if net in self.driver:
-                        raise SystemExit(f"eco_cones: net {net} has two drivers in {path}")
+                        raise SystemExit(f"eco_cones: net {net} has two drivers in {self.path}")
                     self.driver[net] = (instance, pin)
                 else:
                     self.loads[net].append((instance, pin))
@@ -303,11 +308,15 @@ class Patch:
         return self.by_signature[self.new_table[net]][1]
 
 
-def sweep(start, rewired):
-    """Cells of the laid-out netlist that drive nothing once the sinks are rewired."""
+def sweep(start, rewired, patch):
+    """Cells of the laid-out netlist that drive nothing once the sinks are rewired and the patch's cells connected."""
     loads = {net: set(pins) for net, pins in start.loads.items()}
     for instance, pin, old_net in rewired:
         loads[old_net].discard((instance, pin))
+    for name, (master, pins) in patch.cells.items():
+        for pin, net in pins.items():
+            if start.directions[master].get(pin) == "INPUT":
+                loads.setdefault(net, set()).add((name, pin))
     dead = []
     queue = [old_net for _, _, old_net in rewired]
     while queue:
@@ -327,6 +336,23 @@ def sweep(start, rewired):
                 loads[source].discard((instance, pin))
                 queue.append(source)
     return dead
+
+
+def patched(start, patch, rewired, dead):
+    """The laid-out netlist with the patch applied, as the database will hold it."""
+    result = Netlist(None, start.directions)
+    result.inputs = set(start.inputs)
+    result.outputs = set(start.outputs)
+    result.cells = {name: master for name, master in start.cells.items() if name not in dead}
+    result.pins = {name: dict(pins) for name, pins in start.pins.items() if name not in dead}
+    for name, (master, pins) in patch.cells.items():
+        result.cells[name] = master
+        result.pins[name] = dict(pins)
+    for instance, pin, _, net in rewired:
+        result.pins[instance][pin] = net
+    result.path = "the patched layout netlist"
+    result.index()
+    return result
 
 
 def tcl_word(name):
@@ -372,7 +398,23 @@ def main():
         net = patch.resolve(new_net)
         if net != old_net:
             rewired.append((instance, "D", old_net, net))
-    dead = sweep(start, [(instance, pin, old_net) for instance, pin, old_net, _ in rewired])
+    dead = sweep(start, [(instance, pin, old_net) for instance, pin, old_net, _ in rewired], patch)
+
+    # CHECK
+    # Every input of the patched netlist has a driver, and each changed
+    # register's input has the same structure as in the patched synthesis,
+    # which implies the same function.
+    result = patched(start, patch, rewired, dead)
+    floating = sorted(f"{instance}/{pin}" for net, pins in result.loads.items()
+                      if net not in result.driver and net not in result.inputs for instance, pin in pins
+                      if not PHYSICAL.match(result.cells[instance]))
+    if floating:
+        raise SystemExit(f"eco_cones: {len(floating)} inputs left undriven by the patch: {floating[:5]}")
+    result_table = Signatures.of(signatures, result)
+    for point in points:
+        register = register_name(point)
+        if result_table[result.pins[start_registers[register]]["D"]] != new_table[new.pins[new_registers[register]]["D"]]:
+            raise SystemExit(f"eco_cones: the patched input of {register} differs from the patched synthesis")
 
     # DATABASE EDITS
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]"]
@@ -390,15 +432,44 @@ def main():
         lines.append(f"odb::dbInst_destroy [$block findInst {tcl_word(instance)}]")
     Path(arguments.tcl).write_text("\n".join(lines) + "\n")
 
+    # Nets whose pins the patch changes: its own, and released nets that gain
+    # or lose a pin or go with a removed cell.
+    touched = set(patch.nets)
+    for name, (master, pins) in patch.cells.items():
+        touched.update(pins.values())
+    for instance, pin, old_net, net in rewired:
+        touched.update((old_net, net))
+    for instance in dead:
+        touched.update(start.pins[instance].values())
+
+    # Released cells on the patched cones, the only released cells that a
+    # repair of the patched paths needs to change.
+    cone = set()
+    stack = [result.pins[start_registers[register_name(point)]]["D"] for point in points]
+    while stack:
+        net = stack.pop()
+        if net not in result.driver:
+            continue
+        instance, _ = result.driver[net]
+        master = result.cells[instance]
+        if instance in cone or SEQUENTIAL.match(master):
+            continue
+        cone.add(instance)
+        stack.extend(source for pin, source in result.pins[instance].items() if result.directions[master].get(pin) == "INPUT")
+    released_on_cones = sorted(instance for instance in cone if instance not in patch.cells)
+
     summary = {
         "changed_points": points,
+        "nets_changed": len(touched),
+        "released_cells_on_cones": len(released_on_cones),
         "rewired": [{"instance": instance, "pin": pin, "from": old_net, "to": net} for instance, pin, old_net, net in rewired],
         "cells_added": {name: master for name, (master, _) in patch.cells.items()},
         "cells_removed": {instance: start.cells[instance] for instance in dead},
     }
     Path(arguments.report).write_text(json.dumps(summary, indent=2) + "\n")
     print(f"eco_cones: {len(points)} changed points, {len(rewired)} sinks rewired, "
-          f"{len(patch.cells)} cells added, {len(dead)} cells removed")
+          f"{len(patch.cells)} cells added, {len(dead)} cells removed, {len(touched)} nets changed, "
+          f"{len(released_on_cones)} released cells on the patched cones")
 
 
 if __name__ == "__main__":

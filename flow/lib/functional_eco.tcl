@@ -53,9 +53,12 @@ set start_cells [cell_states]
 set start_nets [net_pins]
 
 # PATCH
-# New cells take the mean place of the cells that they connect to, in the
-# order of the patch, so that a cell fed only by new cells follows them.
-# The placer then finds legal sites for the new cells alone.
+# A new cell that drives a register's data pin is placed at that register,
+# so that the long wire of a cone is one of its inputs and not the last
+# stage. The other new cells take the mean place of the cells that they
+# connect to, in the order of the patch, so that a cell fed only by new
+# cells follows them. The placer then finds legal sites for the new cells
+# alone.
 remove_fillers
 global_route -start_incremental
 source $::env(PATCH)
@@ -94,12 +97,33 @@ proc mean_place {inst} {
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+proc register_place {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[$other getMTerm] getName] eq "D" && [string match SDF* [[[$other getInst] getMaster] getName]]} {
+        return [[$other getInst] getLocation]
+      }
+    }
+  }
+  return {}
+}
+
 set new_cells {}
+set free_cells {}
 foreach inst [$block getInsts] {
-  if {[string match ${eco}_cell_* [$inst getName]]} { lappend new_cells $inst }
+  if {![string match ${eco}_cell_* [$inst getName]]} continue
+  lappend new_cells $inst
+  set place [register_place $inst]
+  if {[llength $place]} {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend free_cells $inst
+  }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $new_cells {
+  foreach inst $free_cells {
     set place [mean_place $inst]
     if {![llength $place]} continue
     $inst setLocation {*}$place
