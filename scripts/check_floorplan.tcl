@@ -141,6 +141,20 @@ if {[llength $notch] == 4} {
     lassign $::notch x0 y0 x1 y1
     expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
   }
+  # A routed wire is read point by point, since its bounding box does not
+  # reach the Tcl interface.
+  proc wire_in_notch {wire} {
+    lassign $::notch x0 y0 x1 y1
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode ni $points} continue
+      lassign [$decoder getPoint] x y
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+  }
   set cells [llength [lmap inst [$block getInsts] { if {[in_notch [$inst getBBox]]} { set inst } else continue }]]
   set rows [llength [lmap row [$block getRows] { if {[in_notch [$row getBBox]]} { set row } else continue }]]
   set wires 0
@@ -149,10 +163,7 @@ if {[llength $notch] == 4} {
       foreach shape [$swire getWires] { if {[in_notch $shape]} { incr wires } }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      if {$box ne "" && [in_notch $box]} { incr wires }
-    }
+    if {$wire ne "NULL" && [wire_in_notch $wire]} { incr wires }
   }
   result keep-out [expr {$cells + $rows + $wires == 0}] "$cells cells, $rows rows, $wires wires in the notch"
 }
@@ -224,7 +235,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set kind [$decoder next]] ne "END_DECODE"} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $layer_limit} { lappend high [$net getName] ; break }
   }
@@ -257,10 +268,10 @@ proc next_on_chain {net {depth 0}} {
   foreach term [$net getBTerms] {
     if {[string match scan_out* [$term getName]]} { return [list port $term] }
   }
-  if {$depth >= 8} { return {} }
+  if {$depth >= 16} { return {} }
   foreach term [sinks_of $net] {
     set inst [$term getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
     set out [[$inst getFirstOutput] getNet]
     if {$out eq "NULL"} continue
     set step [next_on_chain $out [expr {$depth + 1}]]
