@@ -1191,6 +1191,31 @@ less one. With the lanes never idle the figures read 64.0 and 32.0. The
 specification's limits are at most 66 and at most 33. The run also prints the
 number of lane frames left idle. It reads 64.0 and 32.0, with no idle frame.
 
+ECO 1: CLEAR
+------------
+
+Release 1.0 keeps ``status_error`` high from the first dropped packet until
+reset. ECO 1 adds the CLEAR packet (type 6), which lowers it, as a
+functional ECO on the released layout. The interface gives its behaviour
+at the ports, and the ECO's plan, patch and layout stage are described in
+the ECO 1 note. In the RTL the change is small:
+
+- The parser raises ``error_clear`` while its decode stage holds a header of
+  type 6 with ``length`` 0 and ``in_last`` high. That beat is no longer a
+  header drop, so it neither reaches ``drop_pulse`` nor frees a slot.
+- ``status_error`` takes ``error_clear`` ahead of ``drop_pulse``. A drop of the
+  beat before the CLEAR reaches ``drop_pulse`` on the same edge at which the
+  CLEAR reaches the flag, so giving the clear priority clears every packet
+  taken before the CLEAR, and every later drop sets the flag again.
+- ``error_clear`` is combinational from the decode registers, so the patch
+  adds no register and no scan flop, and the flag goes low after edge
+  C + 2 for a CLEAR taken at edge C.
+
+An illegal CLEAR (another length, or ``in_last`` early or late) fails the
+header checks as an unknown type did in 1.0 and is dropped. Reset is as in
+1.0: the flag is reset from ``rst_sync_n`` at edges E + 2 to E + L + 1, and a
+CLEAR taken in those edges is discarded with the other beats.
+
 Changes from the architecture plan
 ----------------------------------
 

@@ -6,6 +6,55 @@ synth = "build/eco1/synth.v"
 def = "build/eco1/eco1.def"
 gds = "build/eco1/final.gds"
 
+# RELEASED DATABASE
+# The ECO starts from the released top's last database. The cells below
+# are the released gates that the patch leaves driving nothing
+# (build/eco1/patch.json): they are removed with the old next-state logic.
+# New cells, the patch's and the repair's, change no keep.
+[frozen]
+start = "build/carlow_fri/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_34344_",
+  "_34345_",
+  "_34350_",
+  "_34351_",
+  "_34400_",
+  "_34401_",
+  "_34402_",
+  "_34403_",
+  "_34404_",
+  "_34406_",
+  "_34407_",
+  "_34408_",
+  "_34409_",
+  "_34410_",
+  "_34411_",
+  "_34412_",
+  "_34413_",
+  "_34414_",
+  "_34415_",
+  "_34416_",
+  "_34417_",
+  "_34419_",
+  "_34420_",
+  "_34421_",
+  "_34422_",
+  "_34423_",
+  "_34424_",
+  "_34425_",
+  "_34808_",
+  "_34809_",
+  "load_slew11675",
+  "load_slew7471",
+  "rebuffer5494",
+  "rebuffer834",
+  "rebuffer926",
+  "rebuffer927",
+  "rebuffer928"
+]
+reason = "the named released gates fed only the old next-state logic of the six registers that the CLEAR patch changes, and are removed with it"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/carlow_fri.sdc"]
@@ -90,3 +139,33 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 [power]
 sources.VDD = [["M9", 268.740, 12.500], ["M9", 268.740, 18.500], ["M9", 268.740, 56.500], ["M9", 268.740, 62.500], ["M9", 268.740, 68.500], ["M9", 268.740, 106.500], ["M9", 268.740, 112.500], ["M9", 268.740, 118.500], ["M9", 256.240, 12.500], ["M9", 256.240, 18.500], ["M9", 256.240, 56.500], ["M9", 256.240, 62.500], ["M9", 256.240, 68.500], ["M9", 256.240, 106.500], ["M9", 256.240, 112.500], ["M9", 256.240, 118.500], ["M9", 218.740, 6.500], ["M9", 218.740, 12.500], ["M9", 218.740, 18.500], ["M9", 218.740, 56.500], ["M9", 218.740, 62.500], ["M9", 218.740, 68.500], ["M9", 218.740, 106.500], ["M9", 218.740, 112.500], ["M9", 218.740, 118.500], ["M9", 206.240, 6.500], ["M9", 206.240, 12.500], ["M9", 206.240, 18.500], ["M9", 206.240, 56.500], ["M9", 206.240, 62.500], ["M9", 206.240, 68.500], ["M9", 206.240, 106.500], ["M9", 206.240, 112.500], ["M9", 206.240, 118.500], ["M9", 168.740, 6.500], ["M9", 168.740, 12.500], ["M9", 168.740, 18.500], ["M9", 168.740, 56.500], ["M9", 168.740, 62.500], ["M9", 168.740, 68.500], ["M9", 168.740, 106.500], ["M9", 168.740, 112.500], ["M9", 168.740, 118.500], ["M9", 168.740, 156.500], ["M9", 168.740, 162.500], ["M9", 168.740, 168.500], ["M9", 168.740, 206.500], ["M9", 168.740, 212.500], ["M9", 168.740, 218.500], ["M9", 168.740, 256.500], ["M9", 168.740, 262.500], ["M9", 168.740, 268.500], ["M9", 156.240, 6.500], ["M9", 156.240, 12.500], ["M9", 156.240, 18.500], ["M9", 156.240, 56.500], ["M9", 156.240, 62.500], ["M9", 156.240, 68.500], ["M9", 156.240, 106.500], ["M9", 156.240, 112.500], ["M9", 156.240, 118.500], ["M9", 156.240, 156.500], ["M9", 156.240, 162.500], ["M9", 156.240, 168.500], ["M9", 156.240, 206.500], ["M9", 156.240, 212.500], ["M9", 156.240, 218.500], ["M9", 156.240, 256.500], ["M9", 156.240, 262.500], ["M9", 156.240, 268.500], ["M9", 118.740, 12.500], ["M9", 118.740, 18.500], ["M9", 118.740, 56.500], ["M9", 118.740, 62.500], ["M9", 118.740, 68.500], ["M9", 118.740, 106.500], ["M9", 118.740, 112.500], ["M9", 118.740, 118.500], ["M9", 118.740, 156.500], ["M9", 118.740, 162.500], ["M9", 118.740, 168.500], ["M9", 118.740, 206.500], ["M9", 118.740, 212.500], ["M9", 118.740, 218.500], ["M9", 118.740, 256.500], ["M9", 118.740, 262.500], ["M9", 118.740, 268.500], ["M9", 106.240, 6.500], ["M9", 106.240, 12.500], ["M9", 106.240, 18.500], ["M9", 106.240, 56.500], ["M9", 106.240, 62.500], ["M9", 106.240, 68.500], ["M9", 106.240, 106.500], ["M9", 106.240, 112.500], ["M9", 106.240, 118.500], ["M9", 106.240, 156.500], ["M9", 106.240, 162.500], ["M9", 106.240, 168.500], ["M9", 106.240, 206.500], ["M9", 106.240, 212.500], ["M9", 106.240, 218.500], ["M9", 106.240, 256.500], ["M9", 106.240, 262.500], ["M9", 106.240, 268.500], ["M9", 68.740, 6.500], ["M9", 68.740, 12.500], ["M9", 68.740, 18.500], ["M9", 68.740, 56.500], ["M9", 68.740, 62.500], ["M9", 68.740, 68.500], ["M9", 68.740, 106.500], ["M9", 68.740, 112.500], ["M9", 68.740, 118.500], ["M9", 68.740, 156.500], ["M9", 68.740, 162.500], ["M9", 68.740, 168.500], ["M9", 68.740, 206.500], ["M9", 68.740, 212.500], ["M9", 68.740, 218.500], ["M9", 68.740, 256.500], ["M9", 68.740, 262.500], ["M9", 68.740, 268.500], ["M9", 56.240, 6.500], ["M9", 56.240, 12.500], ["M9", 56.240, 18.500], ["M9", 56.240, 56.500], ["M9", 56.240, 62.500], ["M9", 56.240, 68.500], ["M9", 56.240, 106.500], ["M9", 56.240, 112.500], ["M9", 56.240, 118.500], ["M9", 56.240, 156.500], ["M9", 56.240, 162.500], ["M9", 56.240, 168.500], ["M9", 56.240, 206.500], ["M9", 56.240, 212.500], ["M9", 56.240, 218.500], ["M9", 56.240, 256.500], ["M9", 56.240, 262.500], ["M9", 56.240, 268.500], ["M9", 18.740, 12.500], ["M9", 18.740, 18.500], ["M9", 18.740, 56.500], ["M9", 18.740, 62.500], ["M9", 18.740, 68.500], ["M9", 18.740, 106.500], ["M9", 18.740, 112.500], ["M9", 18.740, 118.500], ["M9", 18.740, 156.500], ["M9", 18.740, 162.500], ["M9", 18.740, 168.500], ["M9", 18.740, 206.500], ["M9", 18.740, 212.500], ["M9", 18.740, 218.500], ["M9", 18.740, 256.500], ["M9", 18.740, 262.500], ["M9", 18.740, 268.500], ["M9", 6.240, 12.500], ["M9", 6.240, 18.500], ["M9", 6.240, 56.500], ["M9", 6.240, 62.500], ["M9", 6.240, 68.500], ["M9", 6.240, 106.500], ["M9", 6.240, 112.500], ["M9", 6.240, 118.500], ["M9", 6.240, 156.500], ["M9", 6.240, 162.500], ["M9", 6.240, 168.500], ["M9", 6.240, 206.500], ["M9", 6.240, 212.500], ["M9", 6.240, 218.500], ["M9", 6.240, 256.500], ["M9", 6.240, 262.500], ["M9", 6.240, 268.500]]
 sources.VSS = [["M9", 290.540, 31.500], ["M9", 290.540, 37.500], ["M9", 290.540, 43.500], ["M9", 290.540, 81.500], ["M9", 290.540, 87.500], ["M9", 290.540, 93.500], ["M9", 290.540, 131.500], ["M9", 278.040, 31.500], ["M9", 278.040, 37.500], ["M9", 278.040, 43.500], ["M9", 278.040, 81.500], ["M9", 278.040, 87.500], ["M9", 278.040, 93.500], ["M9", 278.040, 131.500], ["M9", 240.540, 93.500], ["M9", 240.540, 131.500], ["M9", 228.040, 31.500], ["M9", 228.040, 37.500], ["M9", 228.040, 43.500], ["M9", 228.040, 81.500], ["M9", 228.040, 87.500], ["M9", 228.040, 93.500], ["M9", 228.040, 131.500], ["M9", 190.540, 31.500], ["M9", 190.540, 37.500], ["M9", 190.540, 43.500], ["M9", 190.540, 81.500], ["M9", 190.540, 87.500], ["M9", 190.540, 93.500], ["M9", 190.540, 131.500], ["M9", 190.540, 137.500], ["M9", 190.540, 143.500], ["M9", 190.540, 181.500], ["M9", 190.540, 187.500], ["M9", 190.540, 193.500], ["M9", 190.540, 231.500], ["M9", 190.540, 237.500], ["M9", 190.540, 243.500], ["M9", 178.040, 31.500], ["M9", 178.040, 37.500], ["M9", 178.040, 43.500], ["M9", 178.040, 81.500], ["M9", 178.040, 87.500], ["M9", 178.040, 93.500], ["M9", 178.040, 131.500], ["M9", 178.040, 137.500], ["M9", 178.040, 143.500], ["M9", 178.040, 181.500], ["M9", 178.040, 187.500], ["M9", 178.040, 193.500], ["M9", 178.040, 231.500], ["M9", 178.040, 237.500], ["M9", 178.040, 243.500], ["M9", 140.540, 31.500], ["M9", 140.540, 37.500], ["M9", 140.540, 43.500], ["M9", 140.540, 81.500], ["M9", 140.540, 87.500], ["M9", 140.540, 93.500], ["M9", 140.540, 131.500], ["M9", 140.540, 137.500], ["M9", 140.540, 143.500], ["M9", 140.540, 181.500], ["M9", 140.540, 187.500], ["M9", 140.540, 193.500], ["M9", 140.540, 231.500], ["M9", 140.540, 237.500], ["M9", 140.540, 243.500], ["M9", 128.040, 31.500], ["M9", 128.040, 37.500], ["M9", 128.040, 43.500], ["M9", 128.040, 81.500], ["M9", 128.040, 87.500], ["M9", 128.040, 93.500], ["M9", 128.040, 131.500], ["M9", 128.040, 137.500], ["M9", 128.040, 143.500], ["M9", 128.040, 181.500], ["M9", 128.040, 187.500], ["M9", 128.040, 193.500], ["M9", 128.040, 231.500], ["M9", 128.040, 237.500], ["M9", 128.040, 243.500], ["M9", 90.540, 31.500], ["M9", 90.540, 37.500], ["M9", 90.540, 43.500], ["M9", 90.540, 81.500], ["M9", 90.540, 87.500], ["M9", 90.540, 93.500], ["M9", 90.540, 131.500], ["M9", 90.540, 137.500], ["M9", 90.540, 143.500], ["M9", 90.540, 181.500], ["M9", 90.540, 187.500], ["M9", 90.540, 193.500], ["M9", 90.540, 231.500], ["M9", 90.540, 237.500], ["M9", 90.540, 243.500], ["M9", 78.040, 31.500], ["M9", 78.040, 37.500], ["M9", 78.040, 43.500], ["M9", 78.040, 81.500], ["M9", 78.040, 87.500], ["M9", 78.040, 93.500], ["M9", 78.040, 131.500], ["M9", 78.040, 137.500], ["M9", 78.040, 143.500], ["M9", 78.040, 181.500], ["M9", 78.040, 187.500], ["M9", 78.040, 193.500], ["M9", 78.040, 231.500], ["M9", 78.040, 237.500], ["M9", 78.040, 243.500], ["M9", 40.540, 31.500], ["M9", 40.540, 37.500], ["M9", 40.540, 43.500], ["M9", 40.540, 81.500], ["M9", 40.540, 87.500], ["M9", 40.540, 93.500], ["M9", 40.540, 131.500], ["M9", 40.540, 137.500], ["M9", 40.540, 143.500], ["M9", 40.540, 181.500], ["M9", 40.540, 187.500], ["M9", 40.540, 193.500], ["M9", 40.540, 231.500], ["M9", 40.540, 237.500], ["M9", 40.540, 243.500], ["M9", 28.040, 31.500], ["M9", 28.040, 37.500], ["M9", 28.040, 43.500], ["M9", 28.040, 81.500], ["M9", 28.040, 87.500], ["M9", 28.040, 93.500], ["M9", 28.040, 131.500], ["M9", 28.040, 137.500], ["M9", 28.040, 143.500], ["M9", 28.040, 181.500], ["M9", 28.040, 187.500], ["M9", 28.040, 193.500], ["M9", 28.040, 231.500], ["M9", 28.040, 237.500], ["M9", 28.040, 243.500]]
+
+# ECO TARGETS
+# Bounds from the patch (build/eco1/patch.json); the ECO plan derives them.
+# The patch adds 107 cells, and the repair at most two buffers for each of
+# the six changed registers.
+[[goal]]
+figure = "cells_added"
+max = 119
+
+[[goal]]
+figure = "cells_removed"
+max = 37
+
+# Every released cell is locked in place.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Only released cells on the patched cones (65) may take another threshold
+# voltage in the repair.
+[[goal]]
+figure = "cells_resized"
+max = 65
+
+# The patch changes the pins of 272 nets. The router also takes up the
+# wires of their neighbours, 1.7 for each changed net on the first three
+# runs of the stage, so the bound is three times the patch's nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 816

@@ -1,0 +1,137 @@
+ECO 1: CLEAR packet
+===================
+
+Release 1.0 raises ``status_error`` on every dropped packet and lowers it
+only in reset, which also discards both slots' slices. ECO 1 adds packet
+type 6, CLEAR, which lowers ``status_error`` and changes nothing else. It is
+made as a functional ECO on the released top's routed database. The 1.0
+RTL, testbench, cases, constraints and layout scripts stay as they are, so
+make still rebuilds the 1.0 database, and the ECO is a patch and a stage of
+its own on top of it. The interface gives the behaviour at the ports
+(CLEAR, Error flag and Reset sections).
+
+Change
+------
+
+The RTL change is ``eco/eco1/rtl.patch``, applied to a copy of ``rtl/``
+under ``build/eco1/src``:
+
+- ``carlow_pkg``: ``TYPE_CLEAR`` = 6.
+- ``inbound_parser``: ``error_clear`` is high while the decode stage holds a
+  header beat of type 6 with ``length`` 0 and ``in_last`` high. The same
+  beat no longer counts as a header drop, so it neither sets ``drop_pulse``
+  nor frees a slot.
+- ``outbound_port``: ``status_error`` is cleared by ``error_clear``, ahead of
+  ``drop_pulse``.
+- ``carlow_fri``: one new net between the two.
+
+No register is added. ``error_clear`` is combinational from the parser's
+decode registers, which also decide drops, and it reaches the flag one
+edge ahead of ``drop_pulse``. A CLEAR taken at edge C therefore clears at
+C + 2, a drop whose last beat is taken at edge D sets the flag at D + 3,
+and for D = C - 1 both meet at C + 2, where the clear wins. Every packet
+taken before the CLEAR is cleared and every packet after it raises the
+flag again, whatever the drop's own latency. A registered clear would have
+needed a new scan flop in a top chain and a new clock tree sink, for no
+gain in ordering.
+
+The path from the decode registers to the flag runs from the parser, at
+the west edge, to the ``status_error`` register beside its pin on the south
+edge (x = 242 um), through the patched cells and the router's buffers. It
+is an ordinary single-cycle path of a few gates, timed by the released
+constraints.
+
+Registers and cones
+-------------------
+
+The registers whose next state the patch changes are found by comparing
+the released and the patched synthesized netlists register by register
+(``make eco1-patch``). The comparison lists six, all of them expected:
+
+==================================  ==============================================
+register                            why its next state changes
+==================================  ==============================================
+``u_parser.drop_pulse``             a legal CLEAR is no longer a drop
+``u_parser.g_slot[0].state[1:0]``   a legal CLEAR no longer frees a CONFIGURED or
+``u_parser.g_slot[1].state[1:0]``   LOADING slot
+``u_outbound.status_error``         ``error_clear`` lowers it
+==================================  ==============================================
+
+Synthesis of the patched RTL restructures more than these cones: 1,292 of
+the 15,900 register and port inputs of the patched netlist are built
+differently from the released one, though only these six differ in
+function. So a whole new netlist is never laid out. Each changed
+register's cone is taken from the patched netlist and rebuilt in the
+released database, reusing every released net whose structure matches
+(the same cells by function, through buffers and inverter pairs, from the
+same registers and ports). Only gates whose functions are new become
+cells, and released cells left driving nothing are removed. The patch
+(``build/eco1/patch.json``) adds 107 cells, removes 39 and rewires the D
+pins of the six registers. Register names are kept, since the released
+scan flops are rewired in place.
+
+Scan and clock
+--------------
+
+The patch adds no flop, so the 32 chains and their order are as released,
+and the scan shift check runs through every chain of the ECO netlist. The
+new cells are combinational, so the clock tree keeps its cells, places and
+sinks.
+
+Layout
+------
+
+The ECO stage (``flow/lib/functional_eco.tcl``, ``make eco1-layout``) starts
+from the released top's last database, the 1.0 ECO stage's output:
+
+1. remove fill, apply the patch, and give each new cell the mean place of
+   the cells it connects to;
+2. find legal sites for the new cells with every other cell locked;
+3. take the wires off every net whose pins changed and route them again,
+   globally and then in detail, with the released stage's layers and
+   global-route reserve;
+4. fill, extract, and time setup at SS and hold at FF;
+5. repair only where timing, slew or load misses, in up to three rounds,
+   each placing and routing only what it changed;
+6. write the database, DEF, netlist and SPEF; make merges the GDS.
+
+The lanes are untouched: the top still places the released lane's
+abstract and views.
+
+Limits at the cells touched
+---------------------------
+
+- The parser sits in the south-west, next to the inbound pins on the west
+  edge. The patched cells are placed there, in the released rows, and the
+  ECO's global route keeps the released reserve on M2 to M7.
+- Nets routed again at the mouth of the merge column were detoured up to
+  twelve times their length in the 1.0 ECO. The path to ``status_error``
+  runs east along the south strip, and its slew is judged by sign-off's
+  electrical check at every corner.
+- The west strip carries the inbound and scan pins. The patch changes no
+  pin, and the [frozen] check holds pins and their order.
+
+Sign-off
+--------
+
+``signoff/carlow_fri_eco1.toml`` includes the locked limits of the top, a
+design file of the patched RTL and testbench, ``files.synth`` on the
+patched synthesis and a [frozen] table whose start is the released DEF.
+It keeps ports, pins, pin order, outline, placement and clock tree. Its
+``except`` names only the patch's own cells: the new cells (``eco1_*``) and
+the released cells that the patch removes, each listed by name with the
+reason. The ECO's goals bound what the layout may change, from the patch:
+
+====================  ======  ===================================================
+figure                bound   derivation
+====================  ======  ===================================================
+``cells_added``       TBD     the patch's 107 cells and the repair's buffers
+``cells_removed``     39      the patch's removed cells
+``cells_moved``       0       every released cell is locked
+``nets_rerouted``     TBD     the patch's nets and the router's neighbours
+====================  ======  ===================================================
+
+The project's own checks run on the ECO layout too: scan shift through
+every chain, flat timing with both lanes, utilization and SLVT, the
+floorplan and scan check, and the equivalence of its netlist to the
+patched RTL.
