@@ -450,41 +450,49 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 # The top's views come from its last stage, each corner in a session of its
 # own, into the hand-off folder. The kit's extraction rules have one corner,
 # so one SPEF a level serves SS, TT and FF.
+# Release 1.1 hands off the top from ECO 1's layout; HANDOFF_FROM=release
+# gives the 1.0 top from its own last stage.
 HANDOFF ?= $(BUILD)/handoff
-handoff_stage := $(call last_stage,carlow_fri)
+HANDOFF_FROM ?= eco1
+handoff_dir := $(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1),$(BUILD)/carlow_fri)
+handoff_stage := $(if $(filter eco1,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri))
 handoff_modes := func shift
 physical_cells = $(call kit,fill_cells) $(call kit,tap_cell)
 
-$(HANDOFF)/logs/views.log: $(BUILD)/carlow_fri/$(handoff_stage).odb $(BUILD)/fold_lane/views.log \
+$(HANDOFF)/logs/views.log: $(handoff_dir)/$(handoff_stage).odb $(BUILD)/fold_lane/views.log \
     flow/lib/views.tcl $(FLOW_LIB) constraints/carlow_fri.sdc
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner VIEW_STAGE=$(handoff_stage) VIEW_DIR=$(HANDOFF) $(call pnr_run,carlow_fri,views,$(BUILD)/carlow_fri) \
+	  CORNER=$$corner VIEW_STAGE=$(handoff_stage) VIEW_DIR=$(HANDOFF) $(call pnr_run,carlow_fri,views,$(handoff_dir)) \
 	    > $(@D)/views_$$corner.log 2>&1 || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	cat $(@D)/views_*.log > $@
 
-$(HANDOFF)/%_logic.v: $(BUILD)/%/$$(call last_stage,$$*).odb scripts/logic_netlist.py
+$(HANDOFF)/carlow_fri_logic.v: $(handoff_dir)/$(handoff_stage).odb scripts/logic_netlist.py
 	@mkdir -p $(@D)
-	python3 scripts/logic_netlist.py $(BUILD)/$*/$(call last_stage,$*).v $@ --cells $(physical_cells)
+	python3 scripts/logic_netlist.py $(handoff_dir)/$(handoff_stage).v $@ --cells $(physical_cells)
+
+$(HANDOFF)/fold_lane_logic.v: $(BUILD)/fold_lane/$(call last_stage,fold_lane).odb scripts/logic_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/logic_netlist.py $(BUILD)/fold_lane/$(call last_stage,fold_lane).v $@ --cells $(physical_cells)
 
 # Each mode's constraints resolved on the routed top, since the port budgets
 # count from its clock tree.
 $(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(BUILD)/fold_lane/views.log constraints/carlow_fri.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
-	MODE=$* NETLIST=$< SPEF=$(BUILD)/carlow_fri/$(handoff_stage).spef BLOCK_VIEWS=$(BUILD)/fold_lane/views OUT=$@ \
+	MODE=$* NETLIST=$< SPEF=$(handoff_dir)/$(handoff_stage).spef BLOCK_VIEWS=$(BUILD)/fold_lane/views OUT=$@ \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
 
 .PHONY: handoff check-handoff compare-models
-handoff: $(BUILD)/carlow_fri/final.gds $(BUILD)/fold_lane/final.gds $(HANDOFF)/logs/views.log \
+handoff: $(handoff_dir)/final.gds $(BUILD)/fold_lane/final.gds $(HANDOFF)/logs/views.log \
     $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_logic.v) $(foreach mode,$(handoff_modes),$(HANDOFF)/carlow_fri_$(mode).sdc)
-	cp $(BUILD)/carlow_fri/final.gds $(HANDOFF)/carlow_fri.gds
+	cp $(handoff_dir)/final.gds $(HANDOFF)/carlow_fri.gds
 	cp $(BUILD)/fold_lane/final.gds $(HANDOFF)/fold_lane.gds
 	cp $(BUILD)/fold_lane/views/fold_lane.lef $(BUILD)/fold_lane/views/fold_lane_*.lib $(HANDOFF)/
-	cp $(BUILD)/carlow_fri/$(handoff_stage).v $(HANDOFF)/carlow_fri.v
+	cp $(handoff_dir)/$(handoff_stage).v $(HANDOFF)/carlow_fri.v
 	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).v $(HANDOFF)/fold_lane.v
-	cp $(BUILD)/carlow_fri/$(handoff_stage).spef $(HANDOFF)/carlow_fri.spef
+	cp $(handoff_dir)/$(handoff_stage).spef $(HANDOFF)/carlow_fri.spef
 	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).spef $(HANDOFF)/fold_lane.spef
 	@ls -l $(HANDOFF)
 

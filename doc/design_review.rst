@@ -502,3 +502,80 @@ The proofs leave some things open:
 - The lanes and SRAMs are black boxes in ``beta_reset`` and ``row_read``, so
   their outputs are free there.
 
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the CLEAR packet, see the ECO 1 note) was reviewed from
+the statement of work, the plan, the interface, the RTL patch and the
+layouts of the stage's first three runs, by working the ordering, reset and
+layout cases through them. The RTL and the interface held in every ordering
+and reset case worked (D = C - 2, C - 1, C + 1, C + 2, back-to-back CLEARs,
+an illegal CLEAR before a legal one, a CLEAR after a DATA packet cut by an
+early ``in_last``, CLEARs at E - 2 to E + 2 and at F + 4). The findings are
+in the layout and sign-off part of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - no.
+     - case and numbers
+     - severity
+     - fix and covering run
+   * - E1-1
+     - The goals on ``cells_added`` and ``nets_rerouted`` were open. Sign-off
+       counted 730 to 768 rerouted nets on runs 49 to 51, against 278 nets
+       whose pins the patch and the repair change: the detailed router takes
+       up the wires of about 450 neighbours, 7 clock nets among them.
+     - high
+     - The goals are set from the patch: ``cells_added`` at most 119,
+       ``nets_rerouted`` at most 816 (three times the patch's 272 nets),
+       with the neighbours stated in the plan as a limit of the router.
+       The clock tree keep (cells, places, sinks) passes. Goals check,
+       run 54.
+   * - E1-2
+     - "Every released cell is locked" was false on runs 49 and 50: the
+       repair widened the scan flop ``u_parser.beat_data[6]`` (SDFHx1 to
+       SDFHx2) and shifted it by 0.054 um. The kit's Liberty has no
+       footprint attribute, so the footprint option restricted nothing.
+     - medium
+     - The repair holds every released cell and may give released gates
+       another threshold voltage only (run 51 on), and the plan says so.
+       ``cells_moved`` at most 0 and ``cells_resized`` at most 65, the
+       released cells on the patched cones. Frozen and goals checks,
+       run 54.
+   * - E1-3
+     - "An ordinary single-cycle path of a few gates" did not hold. Before
+       repair, setup at SS was -172.3 ps. The mean-place rule put the
+       flag's last gate at (93.4, 89.9) um, midway between the parser and
+       the flag, and its own feedback ran about 480 um. The slot-state
+       cones are 14 levels of unsized cells.
+     - medium
+     - The gate that drives each patched register is placed at the
+       register (run 53 on: -131.7 ps before repair, +1.2 ps after). The
+       plan gives the figures before and after repair. Slack check,
+       run 54.
+   * - E1-4
+     - The hold repair adds a buffer at
+       ``u_sequencer.g_beta_slot[1].g_beta_round[2].value[3]/SI``, whose
+       hold at FF read +11.66 ps, over 0 but under the stage's 12 ps
+       target.
+     - low
+     - The 12 ps target is the released stage's, kept because sign-off
+       read hold up to 4.6 ps under this flow. The plan states it and
+       the buffer counts in ``cells_added``. Run 53.
+   * - E1-5
+     - The interface's Reset section said ``status_error`` is low after
+       edge E + 3. It is low after E + 2, since ``rst_sync_n`` resets it.
+     - low
+     - The interface states E + 2 and notes that 1.0's E + 3 also holds.
+       Testbench run ``clear_reset``.
+
+A sign-off run during the review (run 52, on the layout of run 51) found
+two inputs of the patch left undriven: the patch's sweep of dead gates
+had not counted the patch's own loads on reused released nets. The sweep
+now counts them, and the patch computation checks its own result (every
+input driven, each patched register's input equal in structure to the
+patched synthesis). On the old sweep that check fails with five undriven
+inputs.

@@ -42,11 +42,19 @@ To reach the stated fold rate, keep both slots busy:
   of the round's output.
 
 A packet that breaks a rule is consumed up to its ``in_last``, dropped, and
-sets ``status_error``, which stays high until reset. A dropped packet never
-disturbs a slot that is READY, FOLDING or DRAINING. A slot that was CONFIGURED
-or LOADING returns to FREE and must be configured again. We recommend treating
-``status_error`` as a fatal event for the slices in flight and resetting the
-block.
+sets ``status_error``. A dropped packet never disturbs a slot that is READY,
+FOLDING or DRAINING. A slot that was CONFIGURED or LOADING returns to FREE
+and must be configured again.
+
+From release 1.1 (ECO 1) a CLEAR packet, a lone header of type 6 with
+``length`` 0 and ``in_last`` high, lowers ``status_error`` two edges after it
+is taken and changes nothing else, so the folds in flight go on. Every
+packet taken before the CLEAR is cleared by it and every packet after it
+can raise the flag again, so a controller that reads the flag, learns what
+it lost and sends a CLEAR never misses a later drop (interface, Error flag).
+In release 1.0 the flag stays high until reset, and a type 6 packet is
+dropped like any unknown type, so a controller that must work with both
+releases should reset the block on ``status_error`` as before.
 
 Outbound stream
 ---------------
@@ -78,8 +86,8 @@ first edge that samples ``rst_n`` low and F the first that samples it high
 again.
 
 - Beats are accepted up to edge E + 2, and are discarded with every packet in
-  progress. ``in_ready`` and ``out_valid`` are low after E + 2 and
-  ``status_error`` after E + 3.
+  progress. ``in_ready``, ``out_valid`` and ``status_error`` are low after
+  E + 2.
 - An outbound packet cut by the reset ends without ``out_last``. The Merkle
   tile must drop a partial packet when the block is reset.
 - ``in_ready`` rises after edge F + 3, so the first beat is accepted at F + 4.
@@ -165,9 +173,22 @@ Views of the hard macro
 -----------------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the last stage
-of each level (the top's ECO, the lane's routing), and ``make check-handoff``
-reads each of them back in a fresh session of OpenROAD, OpenSTA or KLayout
-and fails on any view that does not read.
+of each level, and ``make check-handoff`` reads each of them back in a fresh
+session of OpenROAD, OpenSTA or KLayout and fails on any view that does not
+read. For release 1.1 the top's views come from ECO 1's layout
+(``build/eco1``), and the lane's from its routing, which ECO 1 leaves as
+released. ``make handoff HANDOFF_FROM=release`` gives the 1.0 top from its
+own ECO stage.
+
+What ECO 1 changes for the chip:
+
+- The top's GDS, netlists and SPEF: 113 new cells and 37 removed gates in
+  the parser's and the flag's logic, and the rewired nets. Outline, pins,
+  pin order, the abstract's obstructions and the clock tree's cells and
+  sinks are as released (sign-off's [frozen] check).
+- The timing models: arcs at every port are remade from the ECO's wires.
+  The interface's timing and the port budgets are unchanged.
+- The lane's views are not changed.
 
 ========================================  =====================================================
 file                                      content
