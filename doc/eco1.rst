@@ -37,9 +37,9 @@ gain in ordering.
 
 The path from the decode registers to the flag runs from the parser, at
 the west edge, to the ``status_error`` register beside its pin on the south
-edge (x = 242 um), through the patched cells and the router's buffers. It
-is an ordinary single-cycle path of a few gates, timed by the released
-constraints.
+edge (x = 242 um), about 240 um. It is a single-cycle path timed by the
+released constraints. The slot-state cones are deeper: as synthesized they
+are up to 14 levels of x1 cells from the decode registers.
 
 Registers and cones
 -------------------
@@ -66,9 +66,13 @@ released database, reusing every released net whose structure matches
 (the same cells by function, through buffers and inverter pairs, from the
 same registers and ports). Only gates whose functions are new become
 cells, and released cells left driving nothing are removed. The patch
-(``build/eco1/patch.json``) adds 107 cells, removes 39 and rewires the D
-pins of the six registers. Register names are kept, since the released
-scan flops are rewired in place.
+(``build/eco1/patch.json``) adds 107 cells, removes 37 and rewires the D
+pins of the six registers, so it changes the pins of 272 nets. 65 released
+cells lie on the patched cones. Register names are kept, since the released
+scan flops are rewired in place. Before it is written, the patch is
+checked on the patched netlist: every input has a driver, and each
+changed register's input has the same structure as in the patched
+synthesis.
 
 Scan and clock
 --------------
@@ -84,15 +88,21 @@ Layout
 The ECO stage (``flow/lib/functional_eco.tcl``, ``make eco1-layout``) starts
 from the released top's last database, the 1.0 ECO stage's output:
 
-1. remove fill, apply the patch, and give each new cell the mean place of
-   the cells it connects to;
+1. remove fill, apply the patch, place the gate that drives each changed
+   register at that register, and give each other new cell the mean place
+   of the cells it connects to;
 2. find legal sites for the new cells with every other cell locked;
 3. take the wires off every net whose pins changed and route them again,
    globally and then in detail, with the released stage's layers and
    global-route reserve;
 4. fill, extract, and time setup at SS and hold at FF;
 5. repair only where timing, slew or load misses, in up to three rounds,
-   each placing and routing only what it changed;
+   each placing and routing only what it changed. Released cells are held
+   while the repair sizes the new cells and adds buffers. Where setup still
+   misses, released gates may take another threshold voltage, which keeps
+   their width and place; released flops are never resized. Hold is
+   repaired to the released stage's 12 ps target, since sign-off read hold
+   up to 4.6 ps under this flow on the released top;
 6. write the database, DEF, netlist and SPEF; make merges the GDS.
 
 The lanes are untouched: the top still places the released lane's
@@ -118,18 +128,35 @@ Sign-off
 design file of the patched RTL and testbench, ``files.synth`` on the
 patched synthesis and a [frozen] table whose start is the released DEF.
 It keeps ports, pins, pin order, outline, placement and clock tree. Its
-``except`` names only the patch's own cells: the new cells (``eco1_*``) and
-the released cells that the patch removes, each listed by name with the
-reason. The ECO's goals bound what the layout may change, from the patch:
+``except`` names only the patch's own cells, the 37 released gates that the
+patch removes, each by name, with one reason for them. New cells change no
+keep, so they need no entry.
+
+The ECO's goals bound what the layout may change, from the patch:
 
 ====================  ======  ===================================================
 figure                bound   derivation
 ====================  ======  ===================================================
-``cells_added``       TBD     the patch's 107 cells and the repair's buffers
-``cells_removed``     39      the patch's removed cells
+``cells_added``       119     the patch's 107 cells, and at most two repair
+                              buffers for each of the six changed registers
+``cells_removed``     37      the patch's removed gates
 ``cells_moved``       0       every released cell is locked
-``nets_rerouted``     TBD     the patch's nets and the router's neighbours
+``cells_resized``     65      the released cells on the patched cones, the only
+                              ones whose threshold voltage the repair may swap
+``nets_rerouted``     816     three times the patch's 272 nets
 ====================  ======  ===================================================
+
+The detailed router takes up the wires of neighbours of the nets that it
+routes again: on the stage's first three runs sign-off counted 730 to 768
+rerouted nets, about 1.7 neighbours for each changed net, 7 clock nets
+among them (their cells, places and sinks are kept). Holding every other
+wire would take a route in a scratch session with the other nets made
+special and the new wiring spliced back, which was not tried.
+
+Figures of the stage on its run 53 (runs/, ECO 1 runs): setup at SS
+-131.7 ps right after the patch is routed and +1.2 ps after one repair
+round (the release's own ECO stage read +3.1 ps), hold at FF +12.1 ps,
+113 cells added, 37 removed, 5 resized, none moved, no router marker.
 
 The project's own checks run on the ECO layout too: scan shift through
 every chain, flat timing with both lanes, utilization and SLVT, the
