@@ -176,16 +176,133 @@ proc clear_changed_wires {before_cells before_nets} {
   return [dict size $names]
 }
 
-proc route_changed {} {
+# The detailed router takes up the wires of nets near the ones that it
+# routes (on the first runs of this stage, about 530 neighbours for 236
+# nets of the patch, clock nets among them). So every other net is held as
+# a special net while it routes: its wires stay as they are, as fixed
+# metal. Nets with wire on M1 to M3 within a margin (0.4 um) of a pin that
+# is to be routed stay free, so that the router can reach that pin; the
+# margin doubles while a pin has no way in (DRT-0073), and nets at a marker
+# that the first route leaves are freed for the second. Boxes are sorted
+# into buckets of 8 um.
+set bucket [expr {8 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set pin_margin [expr {round(0.4 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+proc box_grid_add {grid_name box} {
+  upvar 1 $grid_name grid
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $::bucket}]} {$i <= $x1 / $::bucket} {incr i} {
+    for {set j [expr {$y0 / $::bucket}]} {$j <= $y1 / $::bucket} {incr j} { lappend grid($i,$j) $box }
+  }
+}
+
+proc boxes_meet {grid_name x0 y0 x1 y1} {
+  upvar 1 $grid_name grid
+  for {set i [expr {$x0 / $::bucket}]} {$i <= $x1 / $::bucket} {incr i} {
+    for {set j [expr {$y0 / $::bucket}]} {$j <= $y1 / $::bucket} {incr j} {
+      if {![info exists grid($i,$j)]} continue
+      foreach box $grid($i,$j) {
+        lassign $box a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+proc low_wire_meets {net grid_name} {
+  upvar 1 $grid_name grid
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin [$net getWire]
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[$shape getTechVia] getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > 3} continue
+    if {[boxes_meet grid [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { return 1 }
+  }
+  return 0
+}
+
+proc hold_wires {margin {marker_boxes {}}} {
+  set block [ord::get_db_block]
+  array set grid {}
+  set free_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    incr free_nets
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      box_grid_add grid [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  foreach box $marker_boxes { box_grid_add grid $box }
+  set held {}
+  set near 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[low_wire_meets $net grid]} { incr near; continue }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "eco: $free_nets nets to route, [llength $held] held, $near free near their pins (margin $margin)"
+  return $held
+}
+
+# Each marker of the router's report, as a box grown by the pin margin.
+proc marker_boxes {report} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {![string match *bbox* $line]} continue
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      error "eco: unread marker line in $report: $line"
+    }
+    set m $::pin_margin
+    lappend boxes [list [expr {round($x0 * $dbu) - $m}] [expr {round($y0 * $dbu) - $m}] \
+      [expr {round($x1 * $dbu) + $m}] [expr {round($y1 * $dbu) + $m}]]
+  }
+  if {[llength $boxes] != [regexp -all -line {^violation type} $text]} {
+    error "eco: [llength $boxes] boxes for [regexp -all -line {^violation type} $text] markers in $report"
+  }
+  return $boxes
+}
+
+proc route_markers {} {
   global drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
   set handle [open $drc_report]
   set markers [regexp -all -line {^violation type} [read $handle]]
   close $handle
-  if {$markers} {
-    puts "eco: $markers markers after the first detailed route"
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+  return $markers
+}
+
+proc route_changed {} {
+  global drc_report
+  set margin $::pin_margin
+  for {set try 1} {1} {incr try} {
+    set held [hold_wires $margin]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1} message]
+    foreach net $held { $net clearSpecial }
+    if {!$failed} break
+    if {$try == 4 || ![string match *DRT-0073* $message]} { error $message }
+    puts "eco: $message"
+    set margin [expr {$margin * 2}]
   }
+  if {[route_markers]} {
+    puts "eco: [route_markers] markers after the first detailed route"
+    set held [hold_wires $margin [marker_boxes $drc_report]]
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+    foreach net $held { $net clearSpecial }
+  }
+  set faults [check_wiring]
+  if {$faults} { error "eco: $faults wiring faults after the route" }
 }
 
 proc read_new_wires {} {
