@@ -529,11 +529,15 @@ in the layout and sign-off part of the plan.
        whose pins the patch and the repair change: the detailed router takes
        up the wires of about 450 neighbours, 7 clock nets among them.
      - high
-     - The goals are set from the patch: ``cells_added`` at most 119,
-       ``nets_rerouted`` at most 816 (three times the patch's 272 nets),
-       with the neighbours stated in the plan as a limit of the router.
-       The clock tree keep (cells, places, sinks) passes. Goals check,
-       run 54.
+     - The goals were first set at ``cells_added`` at most 119 and
+       ``nets_rerouted`` at most 816, with the neighbours as a limit of the
+       router. From run 55 the stage holds every other net's wires as
+       fixed metal while the router works, and frees only nets with wire
+       within 0.4 um of a routed pin: 341 nets rerouted, 51 of them with
+       unchanged pins, no clock net. The repair then needs 17 cells, and
+       the goals are ``cells_added`` at most 125 and ``nets_rerouted`` at
+       most 363 (the patch's 272 nets and a third more). Goals check,
+       run 59.
    * - E1-2
      - "Every released cell is locked" was false on runs 49 and 50: the
        repair widened the scan flop ``u_parser.beat_data[6]`` (SDFHx1 to
@@ -544,7 +548,7 @@ in the layout and sign-off part of the plan.
        another threshold voltage only (run 51 on), and the plan says so.
        ``cells_moved`` at most 0 and ``cells_resized`` at most 65, the
        released cells on the patched cones. Frozen and goals checks,
-       run 54.
+       run 59.
    * - E1-3
      - "An ordinary single-cycle path of a few gates" did not hold. Before
        repair, setup at SS was -172.3 ps. The mean-place rule put the
@@ -555,7 +559,7 @@ in the layout and sign-off part of the plan.
      - The gate that drives each patched register is placed at the
        register (run 53 on: -131.7 ps before repair, +1.2 ps after). The
        plan gives the figures before and after repair. Slack check,
-       run 54.
+       run 59.
    * - E1-4
      - The hold repair adds a buffer at
        ``u_sequencer.g_beta_slot[1].g_beta_round[2].value[3]/SI``, whose

@@ -94,7 +94,12 @@ from the released top's last database, the 1.0 ECO stage's output:
 2. find legal sites for the new cells with every other cell locked;
 3. take the wires off every net whose pins changed and route them again,
    globally and then in detail, with the released stage's layers and
-   global-route reserve;
+   global-route reserve. While the detailed router works, every other
+   net is held as a special net, so its wires stay as fixed metal; only
+   nets with wire on M1 to M3 within 0.4 um of a pin that is routed stay
+   free, so that the router can reach each pin (the margin doubles while
+   a pin has no way in, and nets at a marker left by a first route are
+   freed for a second). The router then moves only those neighbours;
 4. fill, extract, and time setup at SS and hold at FF;
 5. repair only where timing, slew or load misses, in up to three rounds,
    each placing and routing only what it changed. Released cells are held
@@ -137,26 +142,34 @@ The ECO's goals bound what the layout may change, from the patch:
 ====================  ======  ===================================================
 figure                bound   derivation
 ====================  ======  ===================================================
-``cells_added``       119     the patch's 107 cells, and at most two repair
-                              buffers for each of the six changed registers
+``cells_added``       125     the patch's 107 cells, and at most three repair
+                              cells for each of the six changed registers
 ``cells_removed``     37      the patch's removed gates
 ``cells_moved``       0       every released cell is locked
 ``cells_resized``     65      the released cells on the patched cones, the only
                               ones whose threshold voltage the repair may swap
-``nets_rerouted``     816     three times the patch's 272 nets
+``nets_rerouted``     363     the patch's 272 nets and a third more, for the
+                              repair's nets and the neighbours freed near
+                              the routed pins
 ====================  ======  ===================================================
 
-The detailed router takes up the wires of neighbours of the nets that it
-routes again: on the stage's first three runs sign-off counted 730 to 768
-rerouted nets, about 1.7 neighbours for each changed net, 7 clock nets
-among them (their cells, places and sinks are kept). Holding every other
-wire would take a route in a scratch session with the other nets made
-special and the new wiring spliced back, which was not tried.
+Without the held wires, the detailed router took up the wires of
+neighbours of the nets that it routed again: on the stage's first runs
+sign-off counted 730 to 768 rerouted nets, about 1.7 neighbours for each
+changed net, 6 or 7 clock nets among them. With the other nets held
+(run 55) it counts 341, of which 51 are nets
+of the same pins whose wires moved, on resized cells or near the routed
+pins; no clock net is among them. The goals were 119 cells added and 816
+nets rerouted before the wires were held. Held wires make the patch's
+long nets longer before repair (setup at SS -307.9 ps right after the
+patch is routed, against -131.7 ps with free neighbours), so the repair
+adds 17 cells instead of 6, and the bound on ``cells_added`` was raised
+to 125 after run 55.
 
-Figures of the stage on its run 53 (runs/, ECO 1 runs): setup at SS
--131.7 ps right after the patch is routed and +1.2 ps after one repair
-round (the release's own ECO stage read +3.1 ps), hold at FF +12.1 ps,
-113 cells added, 37 removed, 5 resized, none moved, no router marker.
+Figures of the stage on its run 55 (runs/, ECO 1 runs): setup at SS
++4.0 ps after three repair rounds (the release's own ECO stage read
++3.1 ps), hold at FF +12.1 ps, 124 cells added, 37 removed, 4 resized,
+none moved, no router marker.
 
 The project's own checks run on the ECO layout too: scan shift through
 every chain, flat timing with both lanes, utilization and SLVT, the

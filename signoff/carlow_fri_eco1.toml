@@ -142,11 +142,11 @@ sources.VSS = [["M9", 290.540, 31.500], ["M9", 290.540, 37.500], ["M9", 290.540,
 
 # ECO TARGETS
 # Bounds from the patch (build/eco1/patch.json); the ECO plan derives them.
-# The patch adds 107 cells, and the repair at most two buffers for each of
-# the six changed registers.
+# The patch's 107 cells and at most three repair cells for each of the six
+# changed registers.
 [[goal]]
 figure = "cells_added"
-max = 119
+max = 125
 
 [[goal]]
 figure = "cells_removed"
@@ -163,9 +163,10 @@ max = 0
 figure = "cells_resized"
 max = 65
 
-# The patch changes the pins of 272 nets. The router also takes up the
-# wires of their neighbours, 1.7 for each changed net on the first three
-# runs of the stage, so the bound is three times the patch's nets.
+# The patch adds, removes or changes the pins of 272 nets. Every other net
+# is held while the router works, but for nets with wire near a pin that
+# it routes, and the repair's cells add nets of their own: the bound is the
+# patch's nets and a third more.
 [[goal]]
 figure = "nets_rerouted"
-max = 816
+max = 363
