@@ -1,7 +1,7 @@
 ECO 1 runs
 ==========
 
-Runs 49 to 54 take the CLEAR patch into the released top's last database
+Runs 49 to 59 take the CLEAR patch into the released top's last database
 (``build/carlow_fri/eco.odb``, the 1.0 ECO stage's output of commit
 b9b840d, rebuilt unchanged). Each applies the same patch: six registers
 change, 107 cells are added and the released gates that drive nothing
@@ -76,16 +76,57 @@ The release's own ECO stage read +3.1 ps at SS and +12.1 ps at FF on the
 same database. The stage's cell area grows from 6,442.0 to 6,450.1 um2.
 
 Run 54, sign-off's logic, timing, layout and deck checks and the goals on
-run 53, passes every check that ran (frozen, equiv, rtl, structure, slack,
-electrical, clocks, routing, power, ir, lvs).
+run 53, had passed every check that had reported (frozen, equiv, rtl,
+structure, slack, electrical, clocks, routing, power, ir, lvs) when the
+machine was shut down; drc and the goals had not reported, so the run
+decided nothing.
 
-What the router does to neighbours
-----------------------------------
+Held wires
+----------
 
-The patch changes the pins of 272 nets. Sign-off counted 730 to 768
-rerouted nets on runs 49 to 51: the detailed router takes up the wires of
-about 450 neighbours of the changed nets, 7 clock nets among them (their
-cells, places and sinks stay, so the clock tree keep passes). Holding the
-other nets' wires would need them turned into special wires in a scratch
-session and the new wiring spliced back, which was not tried. The goal on
-``nets_rerouted`` allows three times the patch's nets.
+On runs 49 to 53 the detailed router took up the wires of about 450
+neighbours of the changed nets, 6 or 7 clock nets among them (their cells,
+places and sinks stay, so the clock tree keep passed), and sign-off counted
+730 to 768 rerouted nets on runs 49 to 51 (809 on the layout of run 53,
+remade on the new machine). From run 55 the stage makes every other net
+special while the router works, so that its wires are fixed metal, and
+frees only nets with wire on M1 to M3 within 0.4 um of a pin that it
+routes. With everything held, the first try stopped at once with no way
+into one pin of a new OR4 cell (DRT-0073); the margin is what let every
+pin be reached. Of the 38,000 or so routed nets, 37,864 were held in the
+first route, 1,339 stayed free near the pins, and 238 were routed.
+
+==============================  ============  ============
+figure                          run 53        run 55
+==============================  ============  ============
+setup at SS before repair (ps)  -131.7        -307.9
+repair rounds                   1             3
+setup at SS (ps)                +1.2          +4.0
+hold at FF (ps)                 +12.1         +12.1
+slew and load misses            0             0
+cells added                     113           124
+cells removed                   37            37
+cells resized                   5             4
+cells moved                     0             0
+nets with new wiring            809           341
+of them with unchanged pins     530           51
+clock nets rerouted             6             0
+router markers                  0             0
+cell area (um2)                 6,450.1       6,451.3
+==============================  ============  ============
+
+Run 53's column is its layout remade on the new machine (the same figures
+as the run), counted against the released DEF by comparing each net's
+pins and wiring; sign-off's ``nets_rerouted`` is that count (341 on
+run 55, in run 56). Setup before repair is worse with the wires held: the
+flag's cone runs from the parser in the west to ``status_error`` at the
+south edge, about 320 um, and its long nets can no longer push others
+aside. The repair added 4 buffers for slew, 1 for hold and 12 for setup,
+and 4 released gates ended with another threshold voltage. A try that also
+placed the new cells of each register's own feedback at the register
+read -600.6 ps before repair and needed 38 repair cells, so it was not
+kept.
+
+Run 56, sign-off's frozen check and goals on run 55, passed frozen and
+failed ``cells_added`` (124 against the bound of 119 then); the bound was
+raised to 125 with its reason in the plan.

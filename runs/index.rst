@@ -57,6 +57,14 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 46     carlow_fri  sign-off     b9b840d    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
 47     fold_lane   release      b9b840d    +6.4      0         +7.4      0         0         5,188      release_fold_lane.txt
 48     carlow_fri  release      b9b840d    +12.9     0         +11.2     n/a       0         6,148      release_carlow_fri.txt
+49     eco1        eco          (tree)     +1.9      0         +12.1     n/a       0         n/a        eco1.rst
+50     eco1        eco          (tree)     +3.3      0         +12.1     n/a       0         n/a        eco1.rst
+51     eco1        eco          (tree)     +3.4      0         +12.1     n/a       0         n/a        eco1.rst
+52     eco1        sign-off     (tree)     n/a       n/a       n/a       n/a       n/a       n/a        eco1.rst
+53     eco1        eco          df3b47b    +1.2      0         +12.1     n/a       0         6,450      eco1.rst
+54     eco1        sign-off     d13b27e    n/a       n/a       n/a       n/a       n/a       n/a        eco1.rst
+55     eco1        eco          6ecffba    +4.0      0         +12.1     n/a       0         6,451      eco1.rst
+56     eco1        frozen       6ecffba    n/a       n/a       n/a       n/a       n/a       n/a        eco1.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
