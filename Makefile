@@ -332,6 +332,7 @@ help:
 	@echo "ci-flow                           both levels through their last stage, then the checks"
 	@echo "ci                                model checks, sign-off lock to mutants at each level, ci-flow and proofs, side by side"
 	@echo "proofs                            formal properties of the RTL behind the surviving mutants"
+	@echo "eco1-proofs                       the same properties on ECO 1's patched RTL"
 	@echo "eco1-sim, eco1-sim-states         ECO 1's patched testbench on the patched RTL"
 	@echo "eco1-patch, eco1-layout, eco1     ECO 1's patch, its layout stage, its GDS and picture"
 	@echo "ci-flow-eco1, ci-signoff-eco1     ECO 1's part of CI"
@@ -415,14 +416,20 @@ ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-signoff-eco1
 
 # Each target's output is printed whole once it ends.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model proofs
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model proofs eco1-proofs
 
 # FORMAL PROOFS
 # Properties of the RTL that stand for the mutants that no port can tell
 # apart (doc/design_review.rst, Surviving mutants)
-.PHONY: proofs
+.PHONY: proofs eco1-proofs
 proofs:
 	PROOF_DIR=$(abspath $(BUILD))/proofs tb/proofs/run.sh
+
+# The same properties on ECO 1's patched RTL, since two of them read the
+# whole top, parser and outbound port included.
+eco1-proofs: $(ECO1_SRC)/applied
+	rm -rf $(ECO1_SRC)/sim && mkdir -p $(ECO1_SRC)/sim && cp -r sim/models $(ECO1_SRC)/sim/
+	PROOF_DIR=$(abspath $(ECO1))/proofs $(ECO1_SRC)/tb/proofs/run.sh
 
 # Whole sign-off: every level from its RTL to GDS, the lane first, then the
 # sign-off command and the project's own checks on each. It runs outside CI.
@@ -440,7 +447,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
 	$(MAKE) eco1
 	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco1
-	$(MAKE) eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1
+	$(MAKE) eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1 eco1-proofs
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: both levels' GDS, the top's
