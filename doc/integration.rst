@@ -182,10 +182,13 @@ own ECO stage.
 
 What ECO 1 changes for the chip:
 
-- The top's GDS, netlists and SPEF: 113 new cells and 37 removed gates in
-  the parser's and the flag's logic, and the rewired nets. Outline, pins,
-  pin order, the abstract's obstructions and the clock tree's cells and
-  sinks are as released (sign-off's [frozen] check).
+- The top's GDS, netlists and SPEF: 124 new cells (the patch's 107 and 17
+  repair buffers) and 37 removed gates in the parser's and the flag's
+  logic, and the rewired nets. Every other net keeps its wires but for 51
+  near the new pins or on the 4 resized cells. Outline, pins, pin order, the abstract's obstructions
+  and the clock tree's cells, places, sinks and wires are as released
+  (sign-off's [frozen] check keeps all but the wires; no clock net is
+  rerouted).
 - The timing models: arcs at every port are remade from the ECO's wires.
   The interface's timing and the port budgets are unchanged.
 - The lane's views are not changed.
