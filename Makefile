@@ -243,6 +243,18 @@ doc/images/carlow_fri_eco1.png: $(ECO1)/eco1.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,carlow_fri)" DEF=$(ECO1)/eco1.def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(ECO1)/picture.log 2>&1 || { tail -20 $(ECO1)/picture.log; exit 1; }
 
+# ECO 1's new cells (first highlight colour) and changed registers (second)
+# on the whole die and in a window round the parser.
+ECO1_PICTURES := doc/images/carlow_fri_eco1_cells.png doc/images/carlow_fri_eco1_parser.png
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1)/eco1.odb flow/lib/picture_eco.tcl
+	rm -f $(ECO1_PICTURES)
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,carlow_fri)" DEF=$(ECO1)/eco1.def ECO_NAME=eco1 \
+	  REGISTERS="u_outbound.status_error* u_parser.g_slot*state* u_parser.drop_pulse*" WINDOW="0 60 40 110" \
+	  IMAGE_DIE=$(word 1,$(ECO1_PICTURES)) IMAGE_WINDOW=$(word 2,$(ECO1_PICTURES)) \
+	  openroad -gui -no_init flow/lib/picture_eco.tcl > $(ECO1)/picture_eco.log 2>&1 || { tail -20 $(ECO1)/picture_eco.log; exit 1; }
+	@for image in $(ECO1_PICTURES); do test -s $$image || { echo "FAIL  eco1-pictures: $$image not written"; exit 1; }; done
+
 .PHONY: eco1-src eco1-sim eco1-sim-states eco1-synth eco1-patch eco1-layout eco1
 eco1-src: $(ECO1_SRC)/applied
 eco1-synth: $(ECO1)/synth.v
@@ -333,6 +345,7 @@ help:
 	@echo "ci                                model checks, sign-off lock to mutants at each level, ci-flow and proofs, side by side"
 	@echo "proofs                            formal properties of the RTL behind the surviving mutants"
 	@echo "eco1-proofs                       the same properties on ECO 1's patched RTL"
+	@echo "eco1-pictures                     ECO 1's cells and changed registers on the die and at the parser"
 	@echo "eco1-sim, eco1-sim-states         ECO 1's patched testbench on the patched RTL"
 	@echo "eco1-patch, eco1-layout, eco1     ECO 1's patch, its layout stage, its GDS and picture"
 	@echo "ci-flow-eco1, ci-signoff-eco1     ECO 1's part of CI"
