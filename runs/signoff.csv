@@ -19,6 +19,26 @@ carlow_fri,setup_slack_ns,0.012858
 carlow_fri,synth_cells,21555
 carlow_fri,timed_endpoints,52802
 carlow_fri,wire_length_um,977332
+carlow_fri_eco1,bench_arity4_coset_cycles,32
+carlow_fri_eco1,bench_arity4_from_ns,28286.3
+carlow_fri_eco1,bench_arity4_to_ns,42909
+carlow_fri_eco1,bench_arity8_coset_cycles,64
+carlow_fri_eco1,bench_arity8_from_ns,7112.46
+carlow_fri_eco1,bench_arity8_to_ns,19820.3
+carlow_fri_eco1,bench_cycles,66790
+carlow_fri_eco1,cell_area_um2,6157.21
+carlow_fri_eco1,core_area_um2,85088.2
+carlow_fri_eco1,die_area_um2,85720.3
+carlow_fri_eco1,excepted_endpoints,68
+carlow_fri_eco1,exceptions,5
+carlow_fri_eco1,hold_slack_ns,0.007721
+carlow_fri_eco1,max_delays_ns,5.68
+carlow_fri_eco1,period_ns,0.68
+carlow_fri_eco1,power_mw,60.7978
+carlow_fri_eco1,setup_slack_ns,0.005331
+carlow_fri_eco1,synth_cells,21625
+carlow_fri_eco1,timed_endpoints,52802
+carlow_fri_eco1,wire_length_um,978835
 fold_lane,bench_arity4_coset_cycles,32
 fold_lane,bench_arity4_from_ns,28286.3
 fold_lane,bench_arity4_to_ns,42909
