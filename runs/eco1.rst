@@ -130,3 +130,60 @@ kept.
 Run 56, sign-off's frozen check and goals on run 55, passed frozen and
 failed ``cells_added`` (124 against the bound of 119 then); the bound was
 raised to 125 with its reason in the plan.
+
+Sign-off from a clean checkout
+------------------------------
+
+Runs 57 to 59 are ``make signoff`` from a clean checkout of commit 9055298
+with ``build/`` empty, beside the lock folder, on a new machine (73
+minutes); the ECO stage there wrote the same DEF as run 55, byte for byte.
+Run 59 is ECO 1's whole sign-off, and run 61 its ``--release`` run on the
+same build (run 60, the first try, failed only its record check, as the
+ECO's recorded figures were not yet committed in that checkout). Sign-off's figures of the released top (run 58, the same as
+run 46) against ECO 1's (run 59):
+
+==============================  ==============  ===================
+figure                          release 1.0     ECO 1
+==============================  ==============  ===================
+cells added, removed            n/a             124, 37
+cells moved, resized            n/a             0, 4
+nets rerouted                   n/a             341
+setup at SS, func (ps)          +12.9           +5.3
+setup at TT, FF, func (ps)      +139.6, +188.3  +139.9, +184.9
+hold at FF (ps)                 +11.2           +7.7
+hold at SS, TT (ps)             +30.5, +19.8    +30.5, +19.7
+worst slew at SS (ps)           295             296
+static IR drop, VDD and VSS     2.08%, 2.32%    2.08%, 2.32%
+power, workload at TT (mW)      60.8            60.8
+router markers                  0               0
+standard-cell area (um2)        6,147.9         6,157.2
+wire length (um)                977,332         978,835
+==============================  ==============  ===================
+
+The worst setup path at SS of ECO 1 runs from ``u_parser.beat_data[4]``
+to the enable of a beta slot's clock gate, a released path that ends at the
+same gate as release 1.0's worst (which starts at
+``u_parser.packet_round[1]``). The output net of ``beat_data[4]`` gained
+five of the patch's loads, which slows every path from it. The worst hold
+at FF, +7.7 ps, is a scan path inside the inverse memories' registers,
+``u_inverses.g_memory[1].write_data[14]`` through ``hold10347`` to
+``address[2]/SI``. Its cells and the pins and wires of its two nets are
+the same in the released and the ECO DEF (compared net by net), and so
+are the wires of every clock net. Its capture clock arrives later: timed
+in the layout tool at FF on both databases, the clock nets of its capture
+branch carry more capacitance after the ECO (``clkbuf_4_4__f_clk`` 23.8 fF
+against 19.2 fF, ``clkbuf_2_0__f_clk`` 56.7 against 55.6), from new
+signal wires routed beside their unchanged wires, and the capture clock
+comes 6.9 ps later against 2.8 ps at the launch.
+Sign-off's area counts standard cells without fill, decap and taps, so
+its figure differs from the stage's report (6,451.3 um2 with taps).
+
+The own checks of the same ``make signoff`` on ECO 1's layout passed:
+slack and router markers of the stage (setup +4.0 ps at SS, hold +12.1 ps
+at FF, no marker), scan shift through all 32 chains, utilization and SLVT
+(top 5.8% of cells, overall 13.5%), flat timing with both lanes (setup
++3.9 ps at SS in the top, +4.0 ps in a lane; hold +8.0 ps at FF in a
+lane), the floorplan and scan check, and equivalence of the ECO netlist
+to the patched RTL (5,483 compare points). ``make eco1-proofs``, the
+eight properties behind the surviving mutants on the patched RTL, passed
+on the same build after the run.

@@ -65,6 +65,11 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 54     eco1        sign-off     d13b27e    n/a       n/a       n/a       n/a       n/a       n/a        eco1.rst
 55     eco1        eco          6ecffba    +4.0      0         +12.1     n/a       0         6,451      eco1.rst
 56     eco1        frozen       6ecffba    n/a       n/a       n/a       n/a       n/a       n/a        eco1.rst
+57     fold_lane   sign-off     9055298    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+58     carlow_fri  sign-off     9055298    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+59     eco1        sign-off     9055298    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
+60     eco1        release      cca0a1c    +5.3      0         +7.7      n/a       0         6,157      index.rst
+61     eco1        release      65f858e    +5.3      0         +7.7      n/a       0         6,157      release_carlow_fri_eco1.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -99,7 +104,19 @@ is the ECO that was kept. Runs 45 and 46 are ``make signoff`` from a clean
 checkout of commit b9b840d with ``build/`` empty, with ``--record``: both
 levels give SIGNOFF PASS. Runs 47 and 48 are ``signoff run --release`` of
 each level on that build, from a checkout of the same commit beside the lock
-folder; they are release 1.0. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+folder; they are release 1.0. Runs 49 to 56 are ECO 1's layouts and sign-off runs on them
+(``eco1.rst``); runs 49 to 52 were made from uncommitted scripts, and
+run 54 was cut off when the machine was shut down. Runs 57 to 59 are
+``make signoff`` from a clean checkout of commit 9055298 with ``build/``
+empty, beside the lock folder, on a new machine: the lane, the 1.0 top and
+ECO 1 give SIGNOFF PASS, and the 1.0 figures are those of runs 45 and 46.
+Runs 60 and 61 are ``signoff run --release`` of ECO 1 on that build, from
+the same checkout beside the lock folder, updated to later commits that
+change no input of the build. Run 60 (commit cca0a1c) failed its record
+check alone, since the checkout's ``runs/signoff.csv`` had no row of ECO 1
+(run 59 had written them, but they were not committed yet); every other
+check passed. Run 61 (commit 65f858e, which commits those rows) passes: it
+is release 1.1. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 
@@ -107,4 +124,8 @@ CI runs of ``.ci/run`` with an empty HOME on a clean clone, with the two
 levels side by side: commit 0f52a9a passed in 2,596 s while ``make signoff``
 ran beside it, commit ebe307d in 1,741 s beside a drc run, and commit
 ccc4241 (release 1.0 with its records) in 1,477 s on an otherwise idle
-machine.
+machine. With ECO 1 in CI (its layout stage, its sign-off lock to mutant
+checks, its own checks and the proofs on the patched RTL), on a new
+machine with ``make signoff`` running beside it: commit 9055298 (before
+the proofs on the patched RTL joined) passed in 1,110 s and commit 68cb10e
+in 1,298 s.

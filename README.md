@@ -8,30 +8,55 @@ in ASAP7 at 680 ps (1.47 GHz at SS, 0.63 V, 100 C), with two hardened fold
 lanes, sixteen 256x128 slice banks and four 256x64 inverse memories in an
 L-shaped outline.
 
-![Routed top level: the L outline with the notch at the north-east, both bank rows in the west leg, the two lanes along the south edge under the strip, the inverse memories in the east leg](doc/images/carlow_fri.png)
+![Routed top level after ECO 1: the L outline with the notch at the north-east, both bank rows in the west leg, the two lanes along the south edge under the strip, the inverse memories in the east leg](doc/images/carlow_fri_eco1.png)
 
-**Version 1.0**, released from commit b9b840d. Later commits change only
-documents and run records.
+**Version 1.1**, from commit 9055298: release 1.0 (commit b9b840d) with
+ECO 1. ECO 1 adds packet type 6, CLEAR, a lone header beat that lowers
+`status_error` without a reset and changes nothing else (interface, CLEAR
+section; specification, ECO 1). It is a functional ECO on the released
+top's routed database: the released RTL, testbench, cases, constraints and
+layout scripts are unchanged, so make still builds release 1.0 as it was,
+and ECO 1 is a set of patches in `eco/eco1` and a layout stage of its own
+(`make eco1`; the ECO 1 note, `doc/eco1.rst`). The hand-off views of 1.1
+come from ECO 1's layout.
 
-Both levels are signed off: `make signoff` from a clean checkout of commit
-b9b840d, with `build/` empty, gave SIGNOFF PASS for the lane (run 45,
-`runs/signoff_fold_lane.txt`) and for the top (run 46,
-`runs/signoff_carlow_fri.txt`), and `signoff run --release` passed at both
-levels on the same build (runs 47 and 48, `runs/release_fold_lane.txt` and
-`runs/release_carlow_fri.txt`). Nothing is listed in `signoff/pending`. Both
-levels are routed with no router marker, on the floorplan at 56% starting
-utilization (307.638 x 278.64 um). The project's own checks in
-`make signoff` (scan shift through all 32 chains, utilization and SLVT, flat
-timing) passed, and so did `make sim-states` (four-state and random-start
-runs), the floorplan and scan checks of both levels, and `make handoff` with
-`make check-handoff` and `make compare-models` on the same build
-(`runs/handoff_1.0.txt`).
+Signed off: `make signoff` from a clean checkout of commit 9055298, with
+`build/` empty, gave SIGNOFF PASS for the lane (run 57), the 1.0 top
+(run 58) and ECO 1 (run 59, `runs/signoff_carlow_fri_eco1.txt`), and
+`signoff run --release` passed on ECO 1 on the same build (run 61,
+`runs/release_carlow_fri_eco1.txt`). Later commits change documents and run
+records, add the proofs on the patched RTL to CI and `make signoff`
+(`make eco1-proofs`, which passed on the same build) and add
+`make eco1-pictures`. Nothing is listed in `signoff/pending`. The project's
+own checks in `make signoff` passed on both the 1.0 layout and ECO 1's:
+scan shift through all 32 chains, utilization and SLVT, flat timing with
+both lanes, and on ECO 1 also the floorplan and scan check and the
+equivalence of its netlist to the patched RTL. `make handoff` made the views from ECO 1's database,
+and `make check-handoff` and `make compare-models` read them back on the
+same build (`runs/handoff_1.1.txt`). Release 1.0 stays signed off as it
+was (runs 45 to 48), and run 58 repeats its figures.
 
-The RTL is frozen at commit 697773e. The outline was fixed again at
-307.638 x 278.64 um (commit 41d38f1), because the first frozen outline missed
-the 56% target (see the specification, RTL freeze). From then on an RTL
-change needs a reason from a report, a review finding or a failing test,
-given in its commit message.
+ECO 1 in figures (runs 55 and 59; the ECO 1 runs record,
+`runs/eco1.rst`):
+
+| figure | release 1.0 | ECO 1 |
+|---|---|---|
+| cells added, removed, moved, resized | | 124, 37, 0, 4 (goals: at most 125, 37, 0, 65) |
+| nets rerouted | | 341, no clock net (goal: at most 363) |
+| setup at SS, func | +12.9 ps | +5.3 ps |
+| hold at FF | +11.2 ps | +7.7 ps, a scan path in the inverse memories' registers whose capture clock comes later |
+| worst slew at SS | 295 ps | 296 ps, the same scan flop's `SE` pin |
+| static IR drop, VDD and VSS | 2.08%, 2.32% | 2.08%, 2.32% |
+| power (workload, TT) | 60.8 mW | 60.8 mW |
+| router markers | 0 | 0 |
+| standard-cell area (sign-off, without fill, decap and taps) | 6,147.9 um2 | 6,157.2 um2 |
+
+![ECO 1's new cells (green) round the parser at the west edge, and the six registers that it changes (yellow), among them status_error at the south edge](doc/images/carlow_fri_eco1_cells.png)
+
+The RTL of release 1.0 is frozen at commit 697773e and ECO 1's at the
+patch of commit bc366fc (with the testbench, model and case patches of
+commit a51c4e7); a further RTL change needs a reason from a report, a
+review finding or a failing test, and would be another ECO.
 
 What is not covered by the sign-off, or rests on estimates:
 
@@ -48,11 +73,26 @@ What is not covered by the sign-off, or rests on estimates:
 - The router detours nets that are routed again at the mouth of the merge
   column, up to twelve times their length (runs 39 to 43). A later ECO there
   must be judged by sign-off's electrical check, as the released one was.
+- ECO 1's layout stage holds every net's wires but those it routes and
+  those near the pins it routes; 51 nets with unchanged pins still have new
+  wires (run 55). The goal on `cells_added` was raised from 119 to 125 after
+  run 55, because held wires lengthen the patch's long nets before repair
+  (ECO 1 note, Sign-off).
+- ECO 1 keeps every clock net's wires, but new signal wires run beside
+  them: the capture branch of the worst hold path at FF carries up to
+  4.6 fF more, so its clock comes 6.9 ps later and hold falls from +11.2 to
+  +7.7 ps (runs 58 and 59, `runs/eco1.rst`). The stage does not keep new
+  wires off clock nets; a later ECO should.
+- `make ci` now builds and checks ECO 1 beside both levels. It passed in
+  1,298 s at commit 68cb10e with `make signoff` running beside it; it was
+  not timed on an idle machine.
 
 ## Targets and results
 
-Figures come from runs 45 and 46 (`make signoff` at commit b9b840d) unless
-another run is named.
+Figures of release 1.0 come from runs 45 and 46 (`make signoff` at commit
+b9b840d) unless another run is named; runs 57 and 58 repeat them. The rows
+marked ECO 1 come from run 59 and the own checks of the same `make signoff`
+at commit 9055298.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,17 +115,28 @@ another run is named.
 | scan chains | at most 800 flops | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-carlow_fri`, commit b9b840d |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16, lane 29 and 18; the 9 survivors stand on 8 formal properties of the RTL | sign-off runs, `make proofs`, `doc/design_review.rst` |
 | sign-off | SIGNOFF PASS at every level | PASS at both levels, and `--release` passes at both | runs 45 to 48 |
+| ECO 1: setup, top | 0 ps or better, every mode and corner | +5.3 ps (func, SS); TT +139.9, FF +184.9; shift +2,568 at SS | `runs/signoff_carlow_fri_eco1.txt` |
+| ECO 1: hold, top | 0 ps or better | +7.7 ps (FF); SS +30.5, TT +19.7, same in shift | `runs/signoff_carlow_fri_eco1.txt` |
+| ECO 1: flat timing | 0 ps or better | setup +3.9 ps (SS, top), +4.0 ps (in a lane); hold +8.0 ps (FF, in a lane) | `make flat-timing-eco1` |
+| ECO 1: fold rate | 1.0's runs unchanged | 64.0 and 32.0; all ten bench runs pass, the eight of 1.0 among them | run 59 |
+| ECO 1: mutants caught | 85% of 30, 70% of 20 | 28 and 16; survivors 18, 29, 93, 96, 97 and 105, as in 1.0, none in the patched modules; the proofs pass on the patched RTL | run 59, `make eco1-proofs` |
+| ECO 1: coverage | 90% lines and branches | lines 100%, branches 99.7% | run 59 |
+| ECO 1: utilization and SLVT | as above | L 0.591 routed; SLVT top 5.8%, overall 13.5% | `make check-usage-eco1` |
+| ECO 1: scan chains | as above | the same 32 chains, all shift through | `make scan-shift-eco1` |
+| ECO 1: equivalence | netlist equal to the patched RTL | EQUIVALENT, 5,483 compare points | `make equiv-eco1` |
+| ECO 1: sign-off | SIGNOFF PASS | PASS, and `--release` passes | runs 59 and 61 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, the ECO 1 note |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog of the top and the lane (`rtl/*.f` list the files) |
 | `sim/models/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated stimulus and expected outputs |
+| `eco/` | ECO 1's patches of the RTL, testbench, model and cases, applied to a copy under `build/eco1/src` |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | layout scripts over OpenROAD commands (`flow/README.rst`) |
 | `tools/` | synthesis script and the make include of the tools (`tools/README.rst`) |
@@ -109,15 +160,17 @@ make ci
 
 This runs, side by side, the model's own checks and the generation of the
 cases, the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels, the formal proofs behind the surviving mutants, and both
-levels at full size: the lane through detailed routing, the top through
-detailed routing and its ECO stage. On the layouts it then runs the sign-off
-command's early check on each placed level, the floorplan and scan check, the
-equivalence check of each level's last netlist, the check of each level's
+at both levels and on ECO 1, the formal proofs behind the surviving mutants
+on the released and on the patched RTL, both levels at full size (the lane
+through detailed routing, the top through detailed routing and its ECO
+stage) and ECO 1's layout stage on the top's last database. On the layouts
+it then runs the sign-off command's early check on each placed level and on
+ECO 1's DEF, the floorplan and scan check, the equivalence check of each
+level's last netlist and of ECO 1's netlist to the patched RTL, the check of
 slack and router markers against `signoff/pending`, the scan shift through
 every chain, the utilization and SLVT count, the flat timing of both levels,
 and the sign-off command's constrained, exceptions, macros, grid and routing
-checks. `.ci/run` calls it.
+checks, with frozen on ECO 1. `.ci/run` calls it.
 
 Other targets: `make sim` (testbench in Verilator), `make sim-states`
 (four-state run and random-start runs), `make model`, `make handoff` (GDS,
@@ -126,8 +179,19 @@ abstract, SS, TT and FF timing views, netlists, SPEF and SDC in
 `make compare-models` (the models against the block's own timing),
 `make proofs` (the formal proofs), `make help` for the rest. `make signoff`
 rebuilds both levels to GDS, runs the whole sign-off of each with
-`--record`, and the project's own checks; from a clean checkout it took
-85 minutes for release 1.0.
+`--record`, and the project's own checks, then ECO 1's layout, its whole
+sign-off with `--record` and the own checks on it; from a clean checkout it
+took 73 minutes for release 1.1 (runs 57 to 59).
+
+ECO 1's targets: `make eco1-src` (the patched copy of RTL, testbench, model
+and cases in `build/eco1/src`), `make eco1-sim` and `make eco1-sim-states`
+(the ten runs of the patched bench), `make eco1-synth`, `make eco1-patch`
+(the changed registers and the patch of their cones), `make eco1-layout`,
+`make eco1` (GDS and picture), `make equiv-eco1`, `make eco1-results`,
+`make scan-shift-eco1`, `make flat-timing-eco1`, `make check-usage-eco1`,
+`make check-floorplan-eco1`, `make early-eco1` and `make eco1-proofs`.
+`make handoff` takes the top from ECO 1; `make handoff HANDOFF_FROM=release`
+takes the 1.0 top.
 
 The SDC sets no clock slew limit, so the project has no clock-pin slew check
 of its own. The sign-off command's clocks check judges clock slew.
