@@ -157,9 +157,12 @@ Without the held wires, the detailed router took up the wires of
 neighbours of the nets that it routed again: on the stage's first runs
 sign-off counted 730 to 768 rerouted nets, about 1.7 neighbours for each
 changed net, 6 or 7 clock nets among them. With the other nets held
-(run 55) it counts 341, of which 51 are nets
-of the same pins whose wires moved, on resized cells or near the routed
-pins; no clock net is among them. The goals were 119 cells added and 816
+(run 55) it counts 341, of which 51 are nets with the same pins whose
+wires moved, on resized cells or near the routed pins; no clock net is
+among them. Sign-off of the ECO (run 59) found the new wires beside clock
+nets of one capture branch, which delays that clock by 6.9 ps at FF and
+lowers hold there to +7.7 ps; the stage does not keep new wires off clock
+nets. The goals were 119 cells added and 816
 nets rerouted before the wires were held. Held wires make the patch's
 long nets longer before repair (setup at SS -307.9 ps right after the
 patch is routed, against -131.7 ps with free neighbours), so the repair
