@@ -128,4 +128,5 @@ machine. With ECO 1 in CI (its layout stage, its sign-off lock to mutant
 checks, its own checks and the proofs on the patched RTL), on a new
 machine with ``make signoff`` running beside it: commit 9055298 (before
 the proofs on the patched RTL joined) passed in 1,110 s and commit 68cb10e
-in 1,298 s.
+in 1,298 s; commit c342ab1 (release 1.1) passed in 932 s on an otherwise
+idle machine.

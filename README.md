@@ -83,9 +83,9 @@ What is not covered by the sign-off, or rests on estimates:
   4.6 fF more, so its clock comes 6.9 ps later and hold falls from +11.2 to
   +7.7 ps (runs 58 and 59, `runs/eco1.rst`). The stage does not keep new
   wires off clock nets; a later ECO should.
-- `make ci` now builds and checks ECO 1 beside both levels. It passed in
-  1,298 s at commit 68cb10e with `make signoff` running beside it; it was
-  not timed on an idle machine.
+- `make ci` now builds and checks ECO 1 beside both levels: it passed in
+  932 s at commit c342ab1 on an otherwise idle machine (runs record, CI
+  runs).
 
 ## Targets and results
 
@@ -189,7 +189,8 @@ and cases in `build/eco1/src`), `make eco1-sim` and `make eco1-sim-states`
 (the changed registers and the patch of their cones), `make eco1-layout`,
 `make eco1` (GDS and picture), `make equiv-eco1`, `make eco1-results`,
 `make scan-shift-eco1`, `make flat-timing-eco1`, `make check-usage-eco1`,
-`make check-floorplan-eco1`, `make early-eco1` and `make eco1-proofs`.
+`make check-floorplan-eco1`, `make early-eco1`, `make eco1-proofs` and
+`make eco1-pictures` (the ECO's cells on the die and round the parser).
 `make handoff` takes the top from ECO 1; `make handoff HANDOFF_FROM=release`
 takes the 1.0 top.
 
