@@ -127,6 +127,16 @@ placed the new cells of each register's own feedback at the register
 read -600.6 ps before repair and needed 38 repair cells, so it was not
 kept.
 
+Run 62, after release 1.1, repeated the stage from a copy of its script
+with a pin margin of 0.05 um instead of 0.4 um, to see the margin's
+doubling after a pin with no way in at work. Every pin was reached at
+0.05 um too, so that doubling has not run in this stage; 590 nets stayed
+free near the pins instead of 1,339, but 53 nets with unchanged pins still
+got new wires, and the repair needed 23 cells (130 added, over the goal of
+125; setup +3.2 ps at SS). The margin stays at 0.4 um. On the layout of
+run 55 with the wire of one new net taken off, the stage's wiring check
+counts one fault, on which the stage stops.
+
 Run 56, sign-off's frozen check and goals on run 55, passed frozen and
 failed ``cells_added`` (124 against the bound of 119 then); the bound was
 raised to 125 with its reason in the plan.

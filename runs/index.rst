@@ -70,6 +70,7 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 59     eco1        sign-off     9055298    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
 60     eco1        release      cca0a1c    +5.3      0         +7.7      n/a       0         6,157      index.rst
 61     eco1        release      65f858e    +5.3      0         +7.7      n/a       0         6,157      release_carlow_fri_eco1.txt
+62     eco1        eco          (tree)     +3.2      0         +12.1     n/a       0         n/a        eco1.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
