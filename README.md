@@ -77,7 +77,9 @@ What is not covered by the sign-off, or rests on estimates:
   those near the pins it routes; 51 nets with unchanged pins still have new
   wires (run 55). The goal on `cells_added` was raised from 119 to 125 after
   run 55, because held wires lengthen the patch's long nets before repair
-  (ECO 1 note, Sign-off).
+  (ECO 1 note, Sign-off). The stage's widening of the pin margin when a pin
+  has no way in has never run: every pin was reached at 0.4 um, and at
+  0.05 um in run 62.
 - ECO 1 keeps every clock net's wires, but new signal wires run beside
   them: the capture branch of the worst hold path at FF carries up to
   4.6 fF more, so its clock comes 6.9 ps later and hold falls from +11.2 to
