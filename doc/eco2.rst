@@ -1,0 +1,164 @@
+ECO 2: lane power and area recovery
+===================================
+
+The released lane's constraints give every data input a minimum delay of
+0 from the mean clock arrival at its registers, as if the top's launch
+flops had no clock to output and no wire. Hold repair therefore put two
+delay cells on nearly every input bit: of the lane's 3,241 hold cells,
+2,303 serve its inputs, 294 the scan links and 644 register to register
+paths (release 1.1, ``make eco2-figures``). The top carries the lane
+twice. ECO 2 gives each input group a minimum delay that the top's real
+arrivals honour, takes out every hold cell that is then needless, and
+moves SLVT cells with setup to spare to LVT. Nothing at the ports or in
+the function changes.
+
+It is a layout ECO on the released lane's routed database. The released
+RTL, constraints and layout scripts stay as they are, so make still
+builds releases 1.0 and 1.1. The lane's constraints of ECO 2 are
+``eco/eco2/constraints.patch``, applied to a copy of ``constraints/``
+under ``build/eco2/src``. The top of release 1.2 is ECO 1's layout with
+the ECO 2 lane's views and GDS, and no other change.
+
+Budgets
+-------
+
+We measured, on release 1.1's top (ECO 1's layout and SPEF) with the
+released lanes' netlists and SPEF read under their instances, the earliest
+arrival at every lane input, one timer session for each corner and mode
+(``make lane-arrivals``, ``scripts/lane_budgets.py``). Each arrival is
+counted the way the lane's constraints count a minimum input delay:
+
+- A_flat is the earliest arrival, over rise and fall and with the 5%
+  early derate, at the lane-internal loads of the input's net, less the
+  mean clock arrival at that lane's own registers;
+- A_alone is the same arrival in the lane alone with the released
+  constraints (minimum delay 0), less the lane's mean clock arrival. It
+  holds the driving cell and wire that the lane's constraints add to an
+  input delay, and the offset of the constraints' reference register from
+  the mean (its early arrival lies 11.3 ps before the mean at FF);
+- E = A_flat - A_alone is the largest minimum input delay that the top's
+  arrival still honours.
+
+Clock reconvergence credit, which the flat hold path gets (up to 11.9 ps
+on a gather input at FF), is left out of E, so E errs low. Every earliest
+arrival is launched by a top register on the rising edge of ``clk``
+(``u_crossbar`` for the gather groups, ``rst_lane_n`` for ``rst_n``)
+except ``scan_in``, which comes from the top's own ``scan_in`` ports
+through buffers and so rests on the top's input budget of 0.
+
+Earliest E in ps, each group over both lanes (38 unread bits of each lane
+have no load and no arrival):
+
+================  ======  ======  ======  ======  ======  ======  =======  ======
+group             pins    FF      FF      TT      TT      SS      SS       budget
+                          func    shift   func    shift   func    shift
+================  ======  ======  ======  ======  ======  ======  =======  ======
+gather_data       1,024   40.8    40.8    56.9    56.9    85.6    85.6     25
+gather_beta       128     42.7    42.7    59.4    59.4    89.0    89.0     30
+gather_inverse    64      36.5    36.5    51.1    51.1    76.6    76.6     20
+gather_tag        24      44.9    44.9    62.1    62.1    92.4    92.4     30
+gather_valid      1       32.9    32.9    45.9    45.9    66.9    66.9     20
+gather_arity8     1       47.8    47.8    66.3    66.3    99.2    99.2     35
+rst_n             1       101.9   101.9   134.3   134.3   188.1   188.1    85
+scan_in           8       81.0    81.0    104.4   104.4   138.8   138.8    65
+================  ======  ======  ======  ======  ======  ======  =======  ======
+
+FF is the earliest corner for every group, and both modes give the same
+figure, since the launch paths and the clock trees are the same in them.
+One minimum delay serves every corner and mode, so each budget is the FF
+figure less a margin of at least 12 ps, rounded down to 5 ps:
+
+- 5 ps for the difference between the flow's extraction and sign-off's.
+  Sign-off read hold at FF up to 4.6 ps under the flow on the released
+  top (ECO 1 note), and 0.6 ps under it on the lane;
+- 2 ps for the reference register. The lane's constraints count from the
+  early arrival of the register nearest the mean, which a change of the
+  clock arrivals can move to another register with another spread;
+- 5 ps for a later ECO at the top. ECO 1's new wires beside a capture
+  branch moved one clock by 6.9 ps and hold by 3.5 ps at FF; a top ECO
+  that comes near the gather bus must keep the arrivals that the
+  integration notes list.
+
+The 5% early derate is in both A_flat and A_alone, so the OCV of the
+launch clock, the top's wires and the lane's clock tree is counted once
+and needs no further margin. Maximum delays, outputs and ``scan_en`` stay
+as released. The top's hold at a lane input is the lane's own hold slack
+there plus E less the budget, so at least the stage's target and 12 ps.
+
+Stage rules
+-----------
+
+The stage (``flow/lib/recovery_eco.tcl``, ``make eco2-layout``) starts
+from the released lane's last database, its route stage, with its SPEF,
+and reads the ECO 2 constraints. Every released cell keeps its place.
+
+1. Choice of hold cells. A hold cell is an instance named ``hold``
+   followed by a number, as the flow's hold repair names them. Each path
+   end gets a budget, its worst hold slack over both modes less the
+   stage's target of 6 ps (the released stage's hold margin), at SS and
+   at FF. A cell's gain is the latest arrival at its loads less the
+   earliest arrival at the driver of its input net: what its removal can
+   take at most from any arrival after it, its input net's wire included.
+   A cell goes when every path end that its output reaches keeps its gain
+   in budget at both corners; the gain is then taken from those ends.
+   Cells are taken from the largest gain down. The choice times nothing
+   again, since an arrival falls by at most the sum of the gains of the
+   cells removed before it.
+2. A cell stays where its output reaches more than 64 path ends, where
+   both of its nets carry a port, or where the driver of its input net
+   has less than 30 ps of setup at SS, since the joined net loads that
+   driver with the removed cell's output wire.
+3. The removed cell's output net joins its input net, and the joined net
+   loses its wires. Fill is removed and placed again, and no other cell
+   moves.
+4. Routing. The joined nets are routed globally and then in detail, with
+   every other net held as a special net as in ECO 1's stage: its wires
+   stay as fixed metal, and only nets with wire on M1 to M3 within 0.4 um
+   of a pin that is routed stay free, so that the router can reach the
+   pin. Clock nets, port nets and nets whose driver has less than 30 ps
+   of setup at SS are never freed, so that no clock wire moves and no
+   critical net changes its delay. Nets at the markers of a first route
+   are freed for a second.
+5. Up to three rounds of choice, removal and routing, each on the wires
+   that the previous one left, extracted and timed again. After the last,
+   the choice is made once more and its count is reported: the stage
+   means to leave no removable hold cell.
+6. Repair, only where the removal left a miss: hold under the target at
+   SS or FF, setup at SS under the released figure (+4.0 ps in the flow),
+   slew or load. Released cells are held, so the repair adds cells, which
+   are placed and routed like the joined nets.
+7. Clock spacing. The clock tree's root and trunk nets (21 in the lane)
+   carry a non-default rule of double spacing, which the router does not
+   apply to a net that it holds as special. After the last route the
+   stage compares every new wire with the clock wires on M2 and above. A
+   new wire within a clock net's rule spacing loses its wire and is
+   routed again, with routing obstructions on the free stretches beside
+   that clock net's wires within 10 um, up to twice. The stage reports
+   the count left, which must be 0, and the count of clock wires on M2 and
+   above that have a new wire on the next track (default spacing, which
+   the rule allows). Obstructions beside every such clock wire at once
+   were tried first: they met the clock nets' own vias and jogs and left
+   over 400 router markers.
+8. Threshold voltage. SLVT cells that are neither on a port path nor on a
+   clock net take the LVT cell of the same footprint where every path
+   through them keeps at least 25 ps of setup at SS after the swap. The
+   swaps of a pass are made together and timed once, and a swap whose
+   cell then sits on a path under 25 ps is taken back; later passes retry
+   those cells with more slack asked of them. Port paths are left alone,
+   since the top times them against the lane's views with its own
+   budgets, which the lane does not see. A swap changes no wire.
+9. The stage writes the database, DEF, netlist and SPEF. Make merges the
+   GDS and writes the abstract and the timing views at SS, TT and FF, each
+   corner in a session of its own.
+
+The threshold of 25 ps keeps every swapped path well clear of the lane's
+worst path: the released lane reads +4.0 ps at SS in the flow and +6.4 ps
+at sign-off, and flat timing reads +4.0 ps in a lane. A path that the
+swap leaves at 25 ps can lose the 2.4 ps seen between the flow and
+sign-off, the difference between the lane alone and flat, and more, and
+still stay above the released worst path, so the setup figures of
+release 1.1 are kept at every level.
+
+The timing views are written from the released constraints: a timing
+model's arcs come from the layout's delays and the registers' checks, and
+do not depend on input delays.
