@@ -279,6 +279,8 @@ include tools/eco.mk
 scan_shift_stage_carlow_fri := $(call last_stage,carlow_fri)
 include scripts/scan_shift.mk
 include tools/flat_timing.mk
+include tools/lane_budgets.mk
+include tools/power_figures.mk
 
 # ECO 1 CHECKS
 # The project's own checks on the ECO's layout: equivalence of its netlist
@@ -315,6 +317,160 @@ check-floorplan-eco1: $(ECO1)/eco1.odb
 early-eco1: $(ECO1)/eco1.odb
 	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_CORES) --early $(ECO1)/eco1.def --out $(BUILD)/signoff/carlow_fri_eco1.early
 
+# ============================================================ ECO 2
+# Release 1.2 takes out of the lane the hold cells and SLVT cells that its
+# minimum input delay of 0 put there. The lane's constraints of ECO 2 are a
+# patch in eco/eco2 that applies to a copy of constraints/ under
+# build/eco2/src. The ECO stage works on the released lane's last
+# database, and the top of 1.2 is ECO 1's layout with the ECO 2 lane's
+# views and GDS. The lane's folder sits beside the top's, where the top's
+# stages look for a hardened block's views.
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_LANE := $(ECO2)/fold_lane
+ECO2_TOP := $(ECO2)/carlow_fri
+ECO2_SDC := $(ECO2_SRC)/constraints/fold_lane.sdc
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_START := $(BUILD)/fold_lane/$(call last_stage,fold_lane)
+
+$(ECO2_SRC)/applied: $(ECO2_PATCHES) $(wildcard constraints/*.sdc)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r constraints $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	printf '%s\n' $(ECO2_PATCHES) > $@
+
+# LANE STAGE
+# The synthesis stages go beside the ECO's netlist for the equivalence
+# check.
+$(ECO2_LANE)/eco2.stamp: $(ECO2_SRC)/applied $(ECO2_START).odb FORCE
+	$(call stamp,$(ECO2_START).odb $(ECO2_START).spef $(ECO2_SDC) $(FLOW_LIB) flow/lib/recovery_eco.tcl flow/fold_lane/setup.tcl)
+
+$(ECO2_LANE)/eco2.odb: $(ECO2_LANE)/eco2.stamp
+	rm -rf $(@D)/stages && cp -r $(BUILD)/fold_lane/stages $(@D)/
+	ECO_NAME=eco2 START=$(ECO2_START).odb SDC=$(ECO2_SDC) $(call pnr_run,fold_lane,recovery_eco,$(ECO2_LANE)) \
+	  > $(@D)/eco2.log 2>&1 || { tail -30 $(@D)/eco2.log; exit 1; }
+	@cat $(@D)/reports/eco2_change.rpt
+
+# The timing views are written from the released constraints, since a
+# timing model's arcs do not depend on the input delays that ECO 2 changes.
+$(ECO2_LANE)/views.log: $(ECO2_LANE)/eco2.odb flow/lib/views.tcl $(FLOW_LIB) constraints/fold_lane.sdc
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner VIEW_STAGE=eco2 $(call pnr_run,fold_lane,views,$(ECO2_LANE)) > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	cat $(@D)/views_*.log > $@
+
+$(ECO2_LANE)/final.gds: $(ECO2_LANE)/eco2.odb flow/lib/merge_gds.py
+	klayout -zz -r flow/lib/merge_gds.py -rd design=fold_lane -rd def_file=$(@D)/eco2.def -rd out=$@ \
+	  -rd technology=$(call kit,layer_map) -rd lefs="$(call layout_lefs,fold_lane)" -rd gds_files="$(call layout_gds,fold_lane)" \
+	  -rd allow_empty="" > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@tail -1 $(@D)/final.log
+
+# TOP OF RELEASE 1.2
+# ECO 1's database, DEF and parasitics unchanged, linked into the top's
+# folder so that its views and hand-off find the ECO 2 lane beside it.
+eco2_top_lefs = $(call kit,tech_lef) $(call kit,cell_lefs) $(foreach macro,$(carlow_fri_MACROS),$(call kit,lef_dir)/$(macro).lef) \
+	$(abspath $(ECO2_LANE)/views/fold_lane.lef)
+
+$(ECO2_TOP)/eco1.odb: $(ECO1)/eco1.odb
+	mkdir -p $(@D)
+	for suffix in odb def v spef; do ln -sfn $(abspath $(ECO1))/eco1.$$suffix $(@D)/eco1.$$suffix; done
+
+$(ECO2_TOP)/final.gds: $(ECO2_TOP)/eco1.odb $(ECO2_LANE)/final.gds $(ECO2_LANE)/views.log flow/lib/merge_gds.py
+	klayout -zz -r flow/lib/merge_gds.py -rd design=carlow_fri -rd def_file=$(ECO1)/eco1.def -rd out=$@ \
+	  -rd technology=$(call kit,layer_map) -rd lefs="$(eco2_top_lefs)" -rd gds_files="$(call kit,cell_gds) $(ECO2_LANE)/final.gds" \
+	  -rd allow_empty="$(carlow_fri_MACROS)" > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	@tail -1 $(@D)/final.log
+
+doc/images/fold_lane_eco2.png: $(ECO2_LANE)/eco2.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,fold_lane)" DEF=$(ECO2_LANE)/eco2.def IMAGE=$@ \
+	  openroad -exit -no_init flow/lib/picture.tcl > $(ECO2_LANE)/picture.log 2>&1 || { tail -20 $(ECO2_LANE)/picture.log; exit 1; }
+
+.PHONY: eco2-src eco2-layout eco2-views eco2
+eco2-src: $(ECO2_SRC)/applied
+eco2-layout: $(ECO2_LANE)/eco2.odb
+eco2-views: $(ECO2_LANE)/views.log
+eco2: $(ECO2_LANE)/final.gds $(ECO2_LANE)/views.log $(ECO2_TOP)/final.gds doc/images/fold_lane_eco2.png
+
+# ECO 2 CHECKS
+# The project's own checks on the ECO 2 layouts: equivalence of the lane's
+# netlist to its RTL, slack and router markers of the stage, the budget
+# check on the top's arrivals, scan shift through all 32 chains, flat
+# timing, utilization and SLVT, the floorplan and scan targets, and
+# sign-off's early check on both DEFs.
+$(eval $(call equiv_check,eco2,fold_lane,fold_lane,$(ECO2_LANE),$(ECO2_LANE)/eco2.v))
+
+.PHONY: eco2-results check-budgets lane-arrivals scan-shift-eco2 flat-timing-eco2 check-usage-eco2 check-floorplan-eco2 early-eco2 eco2-figures
+eco2-results: $(ECO2_LANE)/eco2.odb
+	python3 scripts/check_results.py eco2/fold_lane eco2 --build $(BUILD)
+	grep -qx 'router_violations 0' $(ECO2_LANE)/reports/eco2_wire.rpt \
+	  || { echo "FAIL  eco2: router markers left, see $(ECO2_LANE)/reports/eco2_wire.rpt"; exit 1; }
+	grep -qx 'new wires within the spacing rule of a clock net 0' $(ECO2_LANE)/reports/eco2_change.rpt \
+	  || { echo "FAIL  eco2: new wires within a clock net's spacing rule, see $(ECO2_LANE)/reports/eco2_clock_neighbours.txt"; exit 1; }
+	grep -qx 'hold cells removed [0-9]*, still removable 0, .*' $(ECO2_LANE)/reports/eco2_change.rpt \
+	  || { echo "FAIL  eco2: hold cells left that the stage's rule removes, see $(ECO2_LANE)/reports/eco2_change.rpt"; exit 1; }
+
+# The top's earliest arrival at every lane input, against the budgets of
+# the ECO 2 constraints, in both modes at FF
+check-budgets: $(ECO2_LANE)/eco2.odb $(ECO1)/eco1.odb
+	$(lane_budgets_run) check --build $(BUILD) --out $(ECO2)/budgets --lane-sdc $(ECO2_SDC) \
+	  --top-netlist $(ECO1)/eco1.v --top-spef $(ECO1)/eco1.spef --lane-netlist $(ECO2_LANE)/eco2.v --lane-spef $(ECO2_LANE)/eco2.spef
+
+# The arrivals that the budgets come from: release 1.1's top and lane, at
+# SS, TT and FF in both modes
+lane-arrivals: $(ECO1)/eco1.odb $(BUILD)/fold_lane/route.odb
+	$(lane_budgets_run) measure --build $(BUILD) --out $(ECO2)/arrivals \
+	  --top-netlist $(ECO1)/eco1.v --top-spef $(ECO1)/eco1.spef --lane-netlist $(BUILD)/fold_lane/route.v --lane-spef $(BUILD)/fold_lane/route.spef
+
+scan-shift-eco2: $(ECO2_LANE)/eco2.odb $(ECO1)/eco1.odb
+	@mkdir -p $(ECO2)/scan_shift
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)" --lane $(ECO2_LANE)/eco2.v --top $(ECO1)/eco1.v \
+	  --out $(ECO2)/scan_shift | tee $(ECO2)/scan_shift/result.txt
+
+flat-timing-eco2: $(ECO2_LANE)/eco2.odb $(ECO1)/eco1.odb
+	$(flat_timing_run) --build $(BUILD) --out $(ECO2)/flat_timing --top-netlist $(ECO1)/eco1.v --top-spef $(ECO1)/eco1.spef \
+	  --lane-netlist $(ECO2_LANE)/eco2.v --lane-spef $(ECO2_LANE)/eco2.spef
+
+check-usage-eco2: $(ECO2_LANE)/eco2.odb $(ECO1)/eco1.odb
+	python3 scripts/check_usage.py --build $(BUILD) --def fold_lane=$(ECO2_LANE)/eco2.def --def carlow_fri=$(ECO1)/eco1.def
+
+# The lane's floorplan utilization comes from its released floorplan stage,
+# which the ECO leaves as it is; the rest is read on the ECO's DEF.
+check-floorplan-eco2: $(ECO2_LANE)/eco2.odb
+	LEVEL=fold_lane DEF=$(ECO2_LANE)/eco2.def BUILD_DIR=$(BUILD)/fold_lane \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(ECO2_LANE)/check_floorplan.log 2>&1 \
+	  || { cat $(ECO2_LANE)/check_floorplan.log; exit 1; }
+	@tail -3 $(ECO2_LANE)/check_floorplan.log
+
+early-eco2: $(ECO2_LANE)/eco2.odb $(ECO2_TOP)/final.gds
+	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_CORES) --early $(ECO2_LANE)/eco2.def --out $(BUILD)/signoff/fold_lane_eco2.early
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_CORES) --early $(ECO1)/eco1.def --out $(BUILD)/signoff/carlow_fri_eco2.early
+
+# Hold cells by the paths that they serve, and leakage and cell figures at
+# TT and SS, of release 1.1 against release 1.2
+eco2-figures: $(ECO2_LANE)/eco2.odb $(ECO1)/eco1.odb
+	@mkdir -p $(ECO2)/figures/1.1 $(ECO2)/figures/1.2
+	python3 scripts/hold_cells.py --netlist $(BUILD)/fold_lane/route.v --netlist $(ECO2_LANE)/eco2.v \
+	  --csv $(ECO2)/figures/hold_cells.csv | tee $(ECO2)/figures/hold_cells.txt
+	$(power_figures_run) --build $(BUILD) --out $(ECO2)/figures/1.1 --corners TT SS \
+	  --top-netlist $(ECO1)/eco1.v --top-def $(ECO1)/eco1.def --top-spef $(ECO1)/eco1.spef \
+	  --lane-netlist $(BUILD)/fold_lane/route.v --lane-def $(BUILD)/fold_lane/route.def --lane-spef $(BUILD)/fold_lane/route.spef
+	$(power_figures_run) --build $(BUILD) --out $(ECO2)/figures/1.2 --corners TT SS \
+	  --top-netlist $(ECO1)/eco1.v --top-def $(ECO1)/eco1.def --top-spef $(ECO1)/eco1.spef \
+	  --lane-netlist $(ECO2_LANE)/eco2.v --lane-def $(ECO2_LANE)/eco2.def --lane-spef $(ECO2_LANE)/eco2.spef
+
+# What ECO 2 recovers: the plan's estimates from release 1.1's own figures
+# and the stage's lists, and the check of the measured figures of both
+# releases against them
+.PHONY: eco2-estimate check-recovery
+eco2-estimate: $(ECO2_LANE)/eco2.odb
+	@mkdir -p $(ECO2)/recovery
+	python3 scripts/check_recovery.py --build $(BUILD) estimate --out $(ECO2)/recovery/estimate.txt | tee $(ECO2)/recovery/estimate.log
+
+check-recovery:
+	python3 scripts/check_recovery.py --build $(BUILD) check
+
 # FLAT TIMING
 # The top with both lanes' netlists and parasitics, func and shift at SS and
 # FF, one session each. It reads the routed stages as they stand, and never
@@ -347,6 +503,11 @@ help:
 	@echo "eco1-proofs                       the same properties on ECO 1's patched RTL"
 	@echo "eco1-pictures                     ECO 1's cells and changed registers on the die and at the parser"
 	@echo "eco1-sim, eco1-sim-states         ECO 1's patched testbench on the patched RTL"
+	@echo "eco2-layout, eco2                 ECO 2's lane stage; with its views, both GDS and the picture"
+	@echo "lane-arrivals, check-budgets      the top's arrivals at the lane inputs, and the check against ECO 2's budgets"
+	@echo "eco2-figures, eco2-estimate       hold cells, leakage and cell figures of 1.1 and 1.2; the plan's estimates"
+	@echo "check-recovery                    ECO 2's measured recovery against the estimates"
+	@echo "ci-flow-eco2, ci-layout-eco2      ECO 2's part of CI"
 	@echo "eco1-patch, eco1-layout, eco1     ECO 1's patch, its layout stage, its GDS and picture"
 	@echo "ci-flow-eco1, ci-signoff-eco1     ECO 1's part of CI"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -422,10 +583,29 @@ ci-layout-eco1: $(ECO1)/eco1.odb $(BUILD)/fold_lane/final.gds
 ci-signoff-eco1: $(ECO1_SRC)/applied
 	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/carlow_fri_eco1.ci
 
-ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds) ci-layout scan-shift-carlow_fri ci-joint \
-	ci-flow-eco1 ci-layout-eco1
+# ECO 2 in CI: the lane's stage on the released lane's last database, its
+# slack, marker and clock-neighbour check, equivalence to the lane's RTL,
+# the budget check, the early check and the floorplan and scan check, and
+# sign-off's layout checks with [frozen] at both levels. Its design and
+# bench are the lane's and ECO 1's, which their own configurations run, so
+# only the lock and design checks run again here.
+.PHONY: ci-flow-eco2 ci-layout-eco2 ci-signoff-eco2
+ci-flow-eco2: $(ECO2_LANE)/eco2.odb eco2-results equiv-eco2 check-budgets early-eco2 check-floorplan-eco2
 
-ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-signoff-eco1
+ci-layout-eco2: $(ECO2_LANE)/eco2.odb $(ECO2_TOP)/final.gds
+	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,grid,routing,frozen \
+	  --out $(BUILD)/signoff_layout/fold_lane_eco2
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing,frozen \
+	  --out $(BUILD)/signoff_layout/carlow_fri_eco2
+
+ci-signoff-eco2: $(ECO2_SRC)/applied
+	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/fold_lane_eco2.ci
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/carlow_fri_eco2.ci
+
+ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds) ci-layout scan-shift-carlow_fri ci-joint \
+	ci-flow-eco1 ci-layout-eco1 ci-flow-eco2 ci-layout-eco2
+
+ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-signoff-eco1 ci-signoff-eco2
 
 # Each target's output is printed whole once it ends.
 ci:
@@ -461,6 +641,12 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	$(MAKE) eco1
 	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco1
 	$(MAKE) eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1 eco1-proofs
+	$(MAKE) eco2
+	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane_eco2
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco2
+	$(MAKE) eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
+	  check-floorplan-eco1 equiv-eco2 eco2-figures
+	$(MAKE) check-recovery
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: both levels' GDS, the top's
@@ -470,16 +656,20 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 # The top's views come from its last stage, each corner in a session of its
 # own, into the hand-off folder. The kit's extraction rules have one corner,
 # so one SPEF a level serves SS, TT and FF.
-# Release 1.1 hands off the top from ECO 1's layout; HANDOFF_FROM=release
-# gives the 1.0 top from its own last stage.
+# Release 1.2 hands off the top from ECO 1's layout with the ECO 2 lane
+# (HANDOFF_FROM=eco2, the default). HANDOFF_FROM=eco1 gives release 1.1
+# and HANDOFF_FROM=release the 1.0 top, both with the released lane. The
+# top's views read the lane's views from the folder beside the top's.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_FROM ?= eco1
-handoff_dir := $(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1),$(BUILD)/carlow_fri)
-handoff_stage := $(if $(filter eco1,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri))
+HANDOFF_FROM ?= eco2
+handoff_dir := $(or $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_TOP)),$(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1)),$(BUILD)/carlow_fri)
+handoff_stage := $(if $(filter eco1 eco2,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri))
+handoff_lane := $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_LANE)/eco2,$(BUILD)/fold_lane/$(call last_stage,fold_lane))
+handoff_lane_dir := $(patsubst %/,%,$(dir $(handoff_lane)))
 handoff_modes := func shift
 physical_cells = $(call kit,fill_cells) $(call kit,tap_cell)
 
-$(HANDOFF)/logs/views.log: $(handoff_dir)/$(handoff_stage).odb $(BUILD)/fold_lane/views.log \
+$(HANDOFF)/logs/views.log: $(handoff_dir)/$(handoff_stage).odb $(handoff_lane_dir)/views.log \
     flow/lib/views.tcl $(FLOW_LIB) constraints/carlow_fri.sdc
 	@mkdir -p $(@D)
 	for corner in $(CORNERS); do \
@@ -492,28 +682,28 @@ $(HANDOFF)/carlow_fri_logic.v: $(handoff_dir)/$(handoff_stage).odb scripts/logic
 	@mkdir -p $(@D)
 	python3 scripts/logic_netlist.py $(handoff_dir)/$(handoff_stage).v $@ --cells $(physical_cells)
 
-$(HANDOFF)/fold_lane_logic.v: $(BUILD)/fold_lane/$(call last_stage,fold_lane).odb scripts/logic_netlist.py
+$(HANDOFF)/fold_lane_logic.v: $(handoff_lane).odb scripts/logic_netlist.py
 	@mkdir -p $(@D)
-	python3 scripts/logic_netlist.py $(BUILD)/fold_lane/$(call last_stage,fold_lane).v $@ --cells $(physical_cells)
+	python3 scripts/logic_netlist.py $(handoff_lane).v $@ --cells $(physical_cells)
 
 # Each mode's constraints resolved on the routed top, since the port budgets
 # count from its clock tree.
-$(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(BUILD)/fold_lane/views.log constraints/carlow_fri.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(handoff_lane_dir)/views.log constraints/carlow_fri.sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
-	MODE=$* NETLIST=$< SPEF=$(handoff_dir)/$(handoff_stage).spef BLOCK_VIEWS=$(BUILD)/fold_lane/views OUT=$@ \
+	MODE=$* NETLIST=$< SPEF=$(handoff_dir)/$(handoff_stage).spef BLOCK_VIEWS=$(handoff_lane_dir)/views OUT=$@ \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
 
 .PHONY: handoff check-handoff compare-models
-handoff: $(handoff_dir)/final.gds $(BUILD)/fold_lane/final.gds $(HANDOFF)/logs/views.log \
+handoff: $(handoff_dir)/final.gds $(handoff_lane_dir)/final.gds $(HANDOFF)/logs/views.log \
     $(foreach level,$(LEVELS),$(HANDOFF)/$(level)_logic.v) $(foreach mode,$(handoff_modes),$(HANDOFF)/carlow_fri_$(mode).sdc)
 	cp $(handoff_dir)/final.gds $(HANDOFF)/carlow_fri.gds
-	cp $(BUILD)/fold_lane/final.gds $(HANDOFF)/fold_lane.gds
-	cp $(BUILD)/fold_lane/views/fold_lane.lef $(BUILD)/fold_lane/views/fold_lane_*.lib $(HANDOFF)/
+	cp $(handoff_lane_dir)/final.gds $(HANDOFF)/fold_lane.gds
+	cp $(handoff_lane_dir)/views/fold_lane.lef $(handoff_lane_dir)/views/fold_lane_*.lib $(HANDOFF)/
 	cp $(handoff_dir)/$(handoff_stage).v $(HANDOFF)/carlow_fri.v
-	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).v $(HANDOFF)/fold_lane.v
+	cp $(handoff_lane).v $(HANDOFF)/fold_lane.v
 	cp $(handoff_dir)/$(handoff_stage).spef $(HANDOFF)/carlow_fri.spef
-	cp $(BUILD)/fold_lane/$(call last_stage,fold_lane).spef $(HANDOFF)/fold_lane.spef
+	cp $(handoff_lane).spef $(HANDOFF)/fold_lane.spef
 	@ls -l $(HANDOFF)
 
 # Every view read back in a session of its own, as an integrator reads it.
