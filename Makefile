@@ -410,6 +410,18 @@ eco2-results: $(ECO2_LANE)/eco2.odb
 	  || { echo "FAIL  eco2: new wires within a clock net's spacing rule, see $(ECO2_LANE)/reports/eco2_clock_neighbours.txt"; exit 1; }
 	grep -qx 'hold cells removed [0-9]*, still removable 0, .*' $(ECO2_LANE)/reports/eco2_change.rpt \
 	  || { echo "FAIL  eco2: hold cells left that the stage's rule removes, see $(ECO2_LANE)/reports/eco2_change.rpt"; exit 1; }
+	python3 scripts/frozen_except.py $(ECO2_LANE)/reports/eco2_removed.txt signoff/fold_lane_eco2.toml --check
+
+# The top of 1.2 is ECO 1's layout: its DEF, netlist and parasitics are
+# ECO 1's files, and the lane it places has the released abstract, pins,
+# outline and obstructions alike.
+.PHONY: check-eco2-top
+check-eco2-top: $(ECO2_TOP)/eco1.odb $(ECO2_LANE)/views.log
+	for suffix in def v spef; do cmp $(ECO2_TOP)/eco1.$$suffix $(ECO1)/eco1.$$suffix \
+	  || { echo "FAIL  eco2 top: eco1.$$suffix differs from ECO 1's"; exit 1; }; done
+	cmp $(ECO2_LANE)/views/fold_lane.lef $(BUILD)/fold_lane/views/fold_lane.lef \
+	  || { echo "FAIL  eco2 top: the lane's abstract differs from the released one"; exit 1; }
+	@echo "PASS  eco2 top: ECO 1's DEF, netlist and SPEF, and the released lane abstract"
 
 # The top's earliest arrival at every lane input, against the budgets of
 # the ECO 2 constraints, in both modes at FF
@@ -590,12 +602,12 @@ ci-signoff-eco1: $(ECO1_SRC)/applied
 # bench are the lane's and ECO 1's, which their own configurations run, so
 # only the lock and design checks run again here.
 .PHONY: ci-flow-eco2 ci-layout-eco2 ci-signoff-eco2
-ci-flow-eco2: $(ECO2_LANE)/eco2.odb eco2-results equiv-eco2 check-budgets early-eco2 check-floorplan-eco2
+ci-flow-eco2: $(ECO2_LANE)/eco2.odb eco2-results equiv-eco2 check-budgets early-eco2 check-floorplan-eco2 check-eco2-top
 
 ci-layout-eco2: $(ECO2_LANE)/eco2.odb $(ECO2_TOP)/final.gds
 	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,grid,routing,frozen \
 	  --out $(BUILD)/signoff_layout/fold_lane_eco2
-	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing,frozen \
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing \
 	  --out $(BUILD)/signoff_layout/carlow_fri_eco2
 
 ci-signoff-eco2: $(ECO2_SRC)/applied
@@ -645,7 +657,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane_eco2
 	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco2
 	$(MAKE) eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
-	  check-floorplan-eco1 equiv-eco2 eco2-figures
+	  check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
 	$(MAKE) check-recovery
 
 # HAND-OFF VIEWS

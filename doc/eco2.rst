@@ -70,7 +70,10 @@ figure less a margin of at least 12 ps, rounded down to 5 ps:
 
 - 5 ps for the difference between the flow's extraction and sign-off's.
   Sign-off read hold at FF up to 4.6 ps under the flow on the released
-  top (ECO 1 note), and 0.6 ps under it on the lane;
+  top (ECO 1 note), and 0.6 ps under it on the lane. With sign-off's
+  extraction of both levels the group minima of E fall by up to 4.4 ps
+  (``gather_arity8``, 47.8 to 43.4 ps), and single pins that are not their
+  group's minimum by up to 7.3 ps (design review, E2-7);
 - 2 ps for the reference register. The lane's constraints count from the
   early arrival of the register nearest the mean, which a change of the
   clock arrivals can move to another register with another spread;
@@ -96,14 +99,18 @@ and reads the ECO 2 constraints. Every released cell keeps its place.
    followed by a number, as the flow's hold repair names them. Each path
    end gets a budget, its worst hold slack over both modes less the
    stage's target of 6 ps (the released stage's hold margin), at SS and
-   at FF. A cell's gain is the latest arrival at its loads less the
-   earliest arrival at the driver of its input net: what its removal can
-   take at most from any arrival after it, its input net's wire included.
-   A cell goes when every path end that its output reaches keeps its gain
-   in budget at both corners; the gain is then taken from those ends.
-   Cells are taken from the largest gain down. The choice times nothing
-   again, since an arrival falls by at most the sum of the gains of the
-   cells removed before it.
+   at FF. A cell's gain is the earliest arrival at its loads less the
+   earliest arrival at the driver of its input net: its own delay, its
+   output wire and its input net's wire. A cell goes when every path end
+   that its output reaches keeps its gain in budget at both corners; the
+   gain is then taken from those ends. Cells are taken from the largest
+   gain down. The gain leaves out what a removal does to its neighbours'
+   delays: the joined net is lighter or heavier for the input net's
+   driver, and a sharper slew at the next cell or at the register speeds
+   the one and raises the other's hold time. Those ends can fall up to
+   8 ps further than the gains say at SS and 4.3 ps at FF (design review,
+   E2-3), so the joined nets are routed, extracted and timed again before
+   the next round, and the repair restores the target where it misses.
 2. A cell stays where its output reaches more than 64 path ends, where
    both of its nets carry a port, or where the driver of its input net
    has less than 30 ps of setup at SS, since the joined net loads that
@@ -117,8 +124,17 @@ and reads the ECO 2 constraints. Every released cell keeps its place.
    of a pin that is routed stay free, so that the router can reach the
    pin. Clock nets, port nets and nets whose driver has less than 30 ps
    of setup at SS are never freed, so that no clock wire moves and no
-   critical net changes its delay. Nets at the markers of a first route
-   are freed for a second.
+   critical net changes its own wires. While the router works, routing
+   obstructions keep new wires off the track next to every clock wire
+   and every port net's wire on M2 and above: a band beside each wire
+   from the layer's spacing out to its pitch, on the stretches that no
+   other shape comes near, left out on M2 and M3 within 0.2 um of a pin
+   that is routed so that the pin keeps its access. Without them the new
+   wires beside clock and port nets moved the clock arrivals by up to
+   0.9 ps and loaded the ``gather_valid`` port net by 0.35 fF, and the
+   lane's setup at SS fell from +6.4 to +4.8 ps at sign-off (design
+   review, E2-6). Nets at the markers of a first route are freed for a
+   second.
 5. Up to three rounds of choice, removal and routing, each on the wires
    that the previous one left, extracted and timed again. After the last,
    the choice is made once more and its count is reported: the stage
@@ -132,13 +148,11 @@ and reads the ECO 2 constraints. Every released cell keeps its place.
    apply to a net that it holds as special. After the last route the
    stage compares every new wire with the clock wires on M2 and above. A
    new wire within a clock net's rule spacing loses its wire and is
-   routed again, with routing obstructions on the free stretches beside
-   that clock net's wires within 10 um, up to twice. The stage reports
-   the count left, which must be 0, and the count of clock wires on M2 and
-   above that have a new wire on the next track (default spacing, which
-   the rule allows). Obstructions beside every such clock wire at once
-   were tried first: they met the clock nets' own vias and jogs and left
-   over 400 router markers.
+   routed again, with bands beside that clock net's wires within 10 um,
+   up to twice. The stage reports the count left, which must be 0
+   (``make eco2-results``), and the count of clock wire sides that a new
+   wire reaches on the next track, where the bands were left out or a
+   freed neighbour was routed again.
 8. Threshold voltage. SLVT cells that are neither on a port path nor on a
    clock net take the LVT cell of the same footprint where every path
    through them keeps at least 25 ps of setup at SS after the swap. The
@@ -161,4 +175,76 @@ release 1.1 are kept at every level.
 
 The timing views are written from the released constraints: a timing
 model's arcs come from the layout's delays and the registers' checks, and
-do not depend on input delays.
+do not depend on input delays. The FF view of the ECO 2 lane written with
+either set of constraints is the same file, byte for byte.
+
+Sign-off configurations
+-----------------------
+
+``signoff/fold_lane_eco2.toml`` includes the locked limits of the lane, the
+lane's own design file (its RTL is unchanged), the patched constraints in
+both modes, and port budgets that state each group's minimum delay in
+each mode. Its [frozen] table starts from the released lane's DEF and
+keeps ports, pins, pin order, outline, logic, clock tree and placement.
+``except`` names the removed hold cells one by one, as
+``scripts/frozen_except.py`` writes them from the stage's list; a pattern
+such as ``hold*`` would also have excepted the 124 registers ``hold0[*]``
+and ``hold1[*]`` (design review, E2-5). The swaps to LVT are resizes, which
+``logic`` allows, and the joined nets lose only buffers.
+
+``signoff/carlow_fri_eco2.toml`` is ECO 1's configuration with the ECO 2
+lane as the top's hardened block: its views, its GDS and its own sign-off
+report. It has no [frozen] table. Sign-off refuses one whose start is the
+final layout itself (design review, E2-1), and the top's DEF, netlist and
+SPEF are ECO 1's own files. ``make check-eco2-top`` holds them to ECO 1's
+byte for byte, and the ECO 2 lane's abstract to the released one (pins,
+outline and obstructions); what the top sees change comes through the
+lane's views and GDS, which the top's timing, routing, IR and DRC checks
+read.
+
+Goals
+-----
+
+The bounds come from the released layout and the stage's rules, with the
+recovered figures estimated from release 1.1's own sign-off figures
+(``make eco2-estimate``, ``scripts/check_recovery.py``):
+
+- the removed hold cells' power on the workload is their internal power
+  and leakage in the released lane's sign-off run; their switching power
+  belongs to their output nets, which stay as parts of the joined nets;
+- a swapped cell saves its workload leakage times one less the ratio of
+  the two masters' leakage in the TT Liberty;
+- leakage at TT and SS without activity is the Liberty figure of the
+  removed cells and the difference of the two masters of each swap;
+- the top's power falls by twice the lane's, since each lane copy counts
+  with its own run's power. The top's own leakage figure holds no lane and
+  stays as it is.
+
+=====================  ==========  =========  ============================================
+figure                 release     bound      derivation
+                       1.1
+=====================  ==========  =========  ============================================
+lane
+``cells_removed``                  1,913 to   the choice on the released wires removes
+                                   1,950      1,913; later rounds on the joined nets' wires
+                                              may add up to 2%
+``cells_added``                    20         the repair adds at most one cell for each
+                                              hundred removed
+``cells_moved``                    0          every released cell is locked
+``cells_resized``                  5,735      the SLVT cells off the port paths and the
+                                              clock nets
+``nets_rerouted``                  4,290      each removal takes out its output net and
+                                              changes its input net (2 x 1,950), and a
+                                              tenth more for nets freed near the routed
+                                              pins and the repair
+``power_mw``           11.687      11.667     less the estimated 0.027 mW, less 30%
+``cell_area_um2``      5,188.0     5,045.3    less the removed cells' 145.6 um2, less 2%
+top
+``power_mw``           60.798      60.760     less twice the lane's estimate, less 30%
+``cell_area_um2``      6,157.2     6,157.3    ECO 1's top
+=====================  ==========  =========  ============================================
+
+``make check-recovery`` holds the measured figures of both releases to the
+same estimates with the stated tolerances, for the figures that sign-off
+does not bound: the lane's and the chip's leakage at TT and SS, the
+chip's cell count and area, the SLVT share and the hold cells.

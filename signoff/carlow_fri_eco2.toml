@@ -6,14 +6,12 @@ synth = "build/eco1/synth.v"
 def = "build/eco1/eco1.def"
 gds = "build/eco2/carlow_fri/final.gds"
 
-# RELEASE 1.1'S TOP
 # Release 1.2's top is ECO 1's layout as it stands, with the ECO 2 lane's
-# views and GDS in place of the released lane's. Nothing of the top may
-# change.
-[frozen]
-start = "build/eco1/eco1.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+# views and GDS in place of the released lane's. There is no [frozen]
+# table: sign-off refuses one whose start is the final layout itself, so
+# make check-eco2-top holds the top's DEF to ECO 1's and the lane's
+# abstract to the released one instead (ECO 2 note, Sign-off
+# configurations).
 
 [[mode]]
 name = "func"
@@ -103,27 +101,6 @@ sources.VDD = [["M9", 268.740, 12.500], ["M9", 268.740, 18.500], ["M9", 268.740,
 sources.VSS = [["M9", 290.540, 31.500], ["M9", 290.540, 37.500], ["M9", 290.540, 43.500], ["M9", 290.540, 81.500], ["M9", 290.540, 87.500], ["M9", 290.540, 93.500], ["M9", 290.540, 131.500], ["M9", 278.040, 31.500], ["M9", 278.040, 37.500], ["M9", 278.040, 43.500], ["M9", 278.040, 81.500], ["M9", 278.040, 87.500], ["M9", 278.040, 93.500], ["M9", 278.040, 131.500], ["M9", 240.540, 93.500], ["M9", 240.540, 131.500], ["M9", 228.040, 31.500], ["M9", 228.040, 37.500], ["M9", 228.040, 43.500], ["M9", 228.040, 81.500], ["M9", 228.040, 87.500], ["M9", 228.040, 93.500], ["M9", 228.040, 131.500], ["M9", 190.540, 31.500], ["M9", 190.540, 37.500], ["M9", 190.540, 43.500], ["M9", 190.540, 81.500], ["M9", 190.540, 87.500], ["M9", 190.540, 93.500], ["M9", 190.540, 131.500], ["M9", 190.540, 137.500], ["M9", 190.540, 143.500], ["M9", 190.540, 181.500], ["M9", 190.540, 187.500], ["M9", 190.540, 193.500], ["M9", 190.540, 231.500], ["M9", 190.540, 237.500], ["M9", 190.540, 243.500], ["M9", 178.040, 31.500], ["M9", 178.040, 37.500], ["M9", 178.040, 43.500], ["M9", 178.040, 81.500], ["M9", 178.040, 87.500], ["M9", 178.040, 93.500], ["M9", 178.040, 131.500], ["M9", 178.040, 137.500], ["M9", 178.040, 143.500], ["M9", 178.040, 181.500], ["M9", 178.040, 187.500], ["M9", 178.040, 193.500], ["M9", 178.040, 231.500], ["M9", 178.040, 237.500], ["M9", 178.040, 243.500], ["M9", 140.540, 31.500], ["M9", 140.540, 37.500], ["M9", 140.540, 43.500], ["M9", 140.540, 81.500], ["M9", 140.540, 87.500], ["M9", 140.540, 93.500], ["M9", 140.540, 131.500], ["M9", 140.540, 137.500], ["M9", 140.540, 143.500], ["M9", 140.540, 181.500], ["M9", 140.540, 187.500], ["M9", 140.540, 193.500], ["M9", 140.540, 231.500], ["M9", 140.540, 237.500], ["M9", 140.540, 243.500], ["M9", 128.040, 31.500], ["M9", 128.040, 37.500], ["M9", 128.040, 43.500], ["M9", 128.040, 81.500], ["M9", 128.040, 87.500], ["M9", 128.040, 93.500], ["M9", 128.040, 131.500], ["M9", 128.040, 137.500], ["M9", 128.040, 143.500], ["M9", 128.040, 181.500], ["M9", 128.040, 187.500], ["M9", 128.040, 193.500], ["M9", 128.040, 231.500], ["M9", 128.040, 237.500], ["M9", 128.040, 243.500], ["M9", 90.540, 31.500], ["M9", 90.540, 37.500], ["M9", 90.540, 43.500], ["M9", 90.540, 81.500], ["M9", 90.540, 87.500], ["M9", 90.540, 93.500], ["M9", 90.540, 131.500], ["M9", 90.540, 137.500], ["M9", 90.540, 143.500], ["M9", 90.540, 181.500], ["M9", 90.540, 187.500], ["M9", 90.540, 193.500], ["M9", 90.540, 231.500], ["M9", 90.540, 237.500], ["M9", 90.540, 243.500], ["M9", 78.040, 31.500], ["M9", 78.040, 37.500], ["M9", 78.040, 43.500], ["M9", 78.040, 81.500], ["M9", 78.040, 87.500], ["M9", 78.040, 93.500], ["M9", 78.040, 131.500], ["M9", 78.040, 137.500], ["M9", 78.040, 143.500], ["M9", 78.040, 181.500], ["M9", 78.040, 187.500], ["M9", 78.040, 193.500], ["M9", 78.040, 231.500], ["M9", 78.040, 237.500], ["M9", 78.040, 243.500], ["M9", 40.540, 31.500], ["M9", 40.540, 37.500], ["M9", 40.540, 43.500], ["M9", 40.540, 81.500], ["M9", 40.540, 87.500], ["M9", 40.540, 93.500], ["M9", 40.540, 131.500], ["M9", 40.540, 137.500], ["M9", 40.540, 143.500], ["M9", 40.540, 181.500], ["M9", 40.540, 187.500], ["M9", 40.540, 193.500], ["M9", 40.540, 231.500], ["M9", 40.540, 237.500], ["M9", 40.540, 243.500], ["M9", 28.040, 31.500], ["M9", 28.040, 37.500], ["M9", 28.040, 43.500], ["M9", 28.040, 81.500], ["M9", 28.040, 87.500], ["M9", 28.040, 93.500], ["M9", 28.040, 131.500], ["M9", 28.040, 137.500], ["M9", 28.040, 143.500], ["M9", 28.040, 181.500], ["M9", 28.040, 187.500], ["M9", 28.040, 193.500], ["M9", 28.040, 231.500], ["M9", 28.040, 237.500], ["M9", 28.040, 243.500]]
 
 # ECO TARGETS
-# The top changes nothing; power and cell area come from the ECO 2 note.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
 # Release 1.1's power less twice the lane's estimated recovery, less 30% of
 # it; the top's own cell area is ECO 1's.
 [[goal]]

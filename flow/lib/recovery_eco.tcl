@@ -497,6 +497,50 @@ proc clock_keepout {places} {
   return $obstructions
 }
 
+# Bands beside every wire of the named nets on M2 and above, each from the
+# layer's spacing out to its pitch, so that no new wire takes the track
+# next to them. They are left out on M2 and M3 within 0.2 um of a pin that
+# is routed, so that the pin keeps its access.
+proc keepout_bands {names pin_boxes} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.2 * $::dbu)}]
+  array set pins {}
+  foreach box $pin_boxes {
+    lassign $box x0 y0 x1 y1
+    box_grid_add pins [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  array set grid [layer_shapes]
+  set obstructions {}
+  set sides 0
+  set dropped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level < 2} continue
+      set own [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach side [clock_sides $shape [$layer getPitch] [$layer getSpacing]] {
+        incr sides
+        foreach box [free_parts $side $own $level $layer grid] {
+          if {$level <= 3 && [boxes_meet pins {*}$box]} {
+            incr dropped
+            continue
+          }
+          lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+        }
+      }
+    }
+  }
+  puts "$::eco: [llength $obstructions] keep-out bands on the free stretches of $sides sides, $dropped left out at routed pins"
+  return $obstructions
+}
+
 # Nets that are never freed near a routed pin: port nets, whose pins and
 # wires the abstract shows, and nets whose driver has less than the setup
 # guard at SS, whose delay a new route would change.
@@ -630,9 +674,22 @@ proc route_markers {} {
 # Detailed route of the nets without wires, every other net held, beside
 # the clock keep-out. Nets at the markers that a first route leaves are
 # freed for a second. Returns the nets freed near the pins.
+# Nets whose neighbours stay as released: every clock net, and the port
+# nets, whose load the lane's port budgets and views count.
+proc protected_nets {} {
+  set names {}
+  dict for {name reason} $::fixed_nets {
+    if {$reason eq "port"} { lappend names $name }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend names [$net getName] }
+  }
+  return $names
+}
+
 proc route_changed {{keepout {}}} {
   set pins [unrouted_pin_boxes]
-  set obstructions [expr {[llength $keepout] ? [clock_keepout $keepout] : {}}]
+  set obstructions [expr {[llength $keepout] ? [clock_keepout $keepout] : [keepout_bands [protected_nets] $pins]}]
   lassign [hold_wires $pins] held near
   set failed [catch {detailed_route -output_drc $::drc_report -droute_end_iter 16 -droute_time_limit 1200 -verbose 1} message]
   foreach net $held { $net clearSpecial }
