@@ -19,18 +19,18 @@ SLVT = re.compile(r"_ASAP7_75t_SL$")
 # sign-off report holds the top's own cells and the SRAMs but no lane, so
 # ECO 2 leaves it as it is.
 EXPECTED = {
-    "lane.placed_cells": (1920, 0.02),
-    "lane.cell_area_um2": (145.6, 0.02),
+    "lane.placed_cells": (1922, 0.02),
+    "lane.cell_area_um2": (145.8, 0.02),
     "lane.power_mw": (0.027, 0.30),
     "lane.leakage_power_mw": (0.0146, 0.20),
     "top.power_mw": (0.055, 0.30),
     "top.leakage_power_mw": (0.0, 0.20),
     "TT.lane.leakage_uw": (23.6, 0.20),
-    "TT.chip.leakage_uw": (47.3, 0.20),
-    "SS.lane.leakage_uw": (138.0, 0.20),
-    "SS.chip.leakage_uw": (276.0, 0.20),
-    "chip.cells": (3840, 0.02),
-    "chip.area_um2": (291.1, 0.02),
+    "TT.chip.leakage_uw": (47.2, 0.20),
+    "SS.lane.leakage_uw": (137.9, 0.20),
+    "SS.chip.leakage_uw": (275.7, 0.20),
+    "chip.cells": (3844, 0.02),
+    "chip.area_um2": (291.6, 0.02),
 }
 
 
