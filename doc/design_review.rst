@@ -583,3 +583,119 @@ now counts them, and the patch computation checks its own result (every
 input driven, each patched register's input equal in structure to the
 patched synthesis). On the old sweep that check fails with five undriven
 inputs.
+
+ECO 2 review
+------------
+
+The plan of ECO 2 (lane power and area recovery, see the ECO 2 note) was
+reviewed from the statement of work, the plan, the patched constraints, the
+sign-off configurations, the measured arrivals and the stage's first
+layout, by timing the lane alone, the flat chip and the top with lane views
+written from that layout, one corner a session, and by repeating sign-off's
+extraction. The budgets held against the top's real arrivals at every
+corner, in both modes and for both lanes, and the top needs no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - no.
+     - case and numbers
+     - severity
+     - fix and covering run
+   * - E2-1
+     - The top's [frozen] table named ECO 1's DEF as both start and final
+       layout. Sign-off refuses that ("frozen.start is the final layout
+       itself"), so the frozen check and the goals on cells and nets could
+       not run, and CI's layout check of the 1.2 top would have failed.
+     - high
+     - The 1.2 top has no [frozen] table and no goals on cells and nets.
+       ``make check-eco2-top`` holds the top's DEF, netlist and SPEF to ECO
+       1's byte for byte and the lane's abstract to the released one, in
+       CI and ``make signoff``. Seen to fail on a netlist copy with one
+       more line.
+   * - E2-2
+     - ``make eco2-results`` looked for a report line that the stage does
+       not write, so it always failed, and it contradicted the plan's rule
+       on clock spacing.
+     - medium
+     - The check reads the stage's own line, new wires within a clock
+       net's spacing rule, which must be 0, and the count of removable hold
+       cells left, which must be 0.
+   * - E2-3
+     - A hold cell's gain is not an upper bound. At SS ``in_tag[1]/D`` read
+       5.70 ps after its cell went, against a bound of 6.63 ps: the input
+       net's driver sped up from 32.28 to 28.46 ps on the lighter joined
+       net, and the register's hold time rose from 7.89 to 8.95 ps with the
+       sharper slew. Over the lane 986 of 1,897 ends at SS and 1,021 at FF
+       fell further than the sum of the gains, by up to 8.07 and 4.30 ps.
+     - medium
+     - The plan no longer claims that the choice needs no timing. Each
+       round is routed, extracted and timed again, and the repair restores
+       the target where it misses; on the final stage hold is +6.6 ps at SS
+       and +7.1 ps at FF in the flow with no repair cell.
+   * - E2-4
+     - The ``nets_rerouted`` bound of 2,560 would fail. Sign-off counts
+       every net present on one side only: 1,921 removed nets and 1,904
+       with other wires, 3,826 in all.
+     - medium
+     - Two nets for each removal (2 x 1,950) and a tenth more: 4,290.
+       Goals check.
+   * - E2-5
+     - ``except = ["hold*"]`` also matched the 124 registers ``hold0[*]``
+       and ``hold1[*]``, clock tree sinks that would have escaped the
+       placement, clock tree and logic keeps. ``hold0[2]`` is the reference
+       register of the ECO 2 constraints.
+     - low
+     - The except list names the removed cells one by one, written by
+       ``scripts/frozen_except.py`` from the stage's list and checked
+       against it in ``make eco2-results``.
+   * - E2-6
+     - The lane's setup at SS fell on a port path, ``gather_valid`` to the
+       input clock gate's enable: +6.72 to +4.91 ps with sign-off's
+       extraction. The reference register's clock moved by +0.77 ps, the
+       ``gather_valid`` port net took 1.88 to 2.21 fF from new neighbours,
+       and the capture clock moved by +0.5 ps. The swap rule leaves port
+       paths alone, so it could not protect this one.
+     - low
+     - The stage keeps new wires off the track beside every clock and port
+       net wire (routing bands while the router works). The lane's setup at
+       SS is back to +6.4 ps at sign-off; the next-track count at clock
+       wires fell from 1,192 to 654 sides.
+   * - E2-7
+     - With sign-off's extraction the group minima of E fall by up to
+       4.4 ps (``gather_arity8`` 47.8 to 43.4 ps), and single pins by up to
+       7.3 ps.
+     - low
+     - Inside the 5 ps allowed for extraction on every group minimum; the
+       plan gives the figures. The budgets keep at least 8.4 ps under
+       sign-off's extraction.
+   * - E2-8
+     - The plan defined the gain with the latest arrival at the loads,
+       which for ``hold4637`` at SS is the setup arrival and gives 512 ps.
+       The stage uses the earliest.
+     - low
+     - The plan says earliest.
+   * - E2-9
+     - The named port entries of the lane's configuration had no mode, so
+       they bound the shift mode's maximum input delay to 0.408 ns instead
+       of 3.0 ns.
+     - low
+     - Each group has a func and a shift entry. Sdc check.
+   * - E2-10
+     - The first clock spacing round left 12 markers between a clock net
+       and the stage's own obstructions.
+     - resolved
+     - The bands start a layer's spacing away from the wire (run 71 on).
+
+Checked and found sound: each lane's ``clk`` comes from the top's ungated
+leaf buffer while the launch registers sit behind ``u_merge_gate``, and E is
+the same in both modes; in the flat chip with the ECO 2 lanes at FF the
+hold slack at sampled inputs exceeds the lane-alone slack by more than E
+less the budget (3.6 to 10.1 ps to spare), since the lane alone gets no
+clock reconvergence credit; the top's hold at the lane pins against the
+new views is at least 37.1 ps at FF (``gather_beta[53]``) and its setup at
+the lane inputs improves; the views do not depend on the input delays;
+none of the 2,057 swapped cells of the first layout lies on a port path or
+a clock net; the lane's [frozen] keeps allow the removed buffers and the
+swaps.

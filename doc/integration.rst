@@ -122,6 +122,36 @@ interface                                           delay outside
 
 Every stream port except ``out_ready`` meets one register next to its pin.
 
+Arrivals the top owes the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each lane's constraints give every input group a minimum
+delay above 0 (ECO 2 note, Budgets), and the lane's hold repair counts on
+it: the top must deliver each group no earlier than this after the mean
+clock arrival at the lane's registers, counted as the lane's constraints
+count an input delay, at every corner and in both modes. A later ECO of the
+top keeps these arrivals, and ``make check-budgets`` holds the top's
+extracted layout to them at FF in both modes, for both lanes.
+
+==================  ============  ==================  ===========================
+group               minimum       earliest in 1.2     launched by
+                    arrival       (FF, both modes)
+==================  ============  ==================  ===========================
+``gather_data``     25 ps         40.8 ps             ``u_crossbar`` registers
+``gather_beta``     30 ps         42.7 ps             ``u_crossbar`` registers
+``gather_inverse``  20 ps         36.5 ps             ``u_crossbar`` registers
+``gather_tag``      30 ps         44.9 ps             ``u_crossbar`` registers
+``gather_valid``    20 ps         33.4 ps             one register per lane
+``gather_arity8``   35 ps         47.8 ps             ``u_crossbar`` register
+``rst_n``           85 ps         101.9 ps            ``rst_lane_n`` registers
+``scan_in``         65 ps         81.3 ps             the top's ``scan_in`` ports
+                                                      through buffers
+==================  ============  ==================  ===========================
+
+The earliest arrivals are the top's, unchanged since release 1.1, with the
+ECO 2 lanes' own input wires; ``scan_in`` rests on the top's own input
+budget of 0 at its ``scan_in`` ports.
+
 Scan
 ----
 

@@ -914,6 +914,27 @@ released layout (``make signoff`` at commit b9b840d) it passes in both modes
 at SS and FF, with +4.0 ps of setup at SS inside a lane, +3.1 ps at the top's
 own endpoints, and +8.0 ps of hold at FF inside a lane.
 
+The released constraints give every lane input a minimum delay of 0. From
+release 1.2 the lane's constraints (ECO 2) give each input group a minimum
+delay below the top's earliest arrival, counted from the mean clock arrival
+at the lane's registers:
+
+==================  ========  =====================================
+group               minimum   top's earliest arrival, FF, release 1.1
+==================  ========  =====================================
+``gather_data``     25 ps     40.8 ps
+``gather_beta``     30 ps     42.7 ps
+``gather_inverse``  20 ps     36.5 ps
+``gather_tag``      30 ps     44.9 ps
+``gather_valid``    20 ps     32.9 ps
+``gather_arity8``   35 ps     47.8 ps
+``rst_n``           85 ps     101.9 ps
+``scan_in``         65 ps     81.0 ps
+==================  ========  =====================================
+
+The ECO 2 note derives the margin, and the integration notes list the
+arrivals that a later change of the top must keep.
+
 Floorplan
 ---------
 
@@ -1215,6 +1236,19 @@ An illegal CLEAR (another length, or ``in_last`` early or late) fails the
 header checks as an unknown type did in 1.0 and is dropped. Reset is as in
 1.0: the flag is reset from ``rst_sync_n`` at edges E + 2 to E + L + 1, and a
 CLEAR taken in those edges is discarded with the other beats.
+
+ECO 2: power and area recovery
+------------------------------
+
+Release 1.2 changes neither the RTL nor the ports. With the lane's inputs
+budgeted as above, the lane's hold repair no longer needs most of its
+delay cells, and ECO 2 removes them from the released lane's layout:
+1,922 of its 3,241 hold cells, 1,147 of them on input paths, 146 on scan
+links and 629 between registers, where the released repair had left more
+than the target needs. It also
+gives 2,055 SLVT cells with 25 ps of setup to spare at SS the LVT cell of
+the same footprint. The top is release 1.1's, with the ECO 2 lane in both
+places. The ECO 2 note gives the rules and the figures.
 
 Changes from the architecture plan
 ----------------------------------
