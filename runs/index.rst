@@ -71,6 +71,20 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 60     eco1        release      cca0a1c    +5.3      0         +7.7      n/a       0         6,157      index.rst
 61     eco1        release      65f858e    +5.3      0         +7.7      n/a       0         6,157      release_carlow_fri_eco1.txt
 62     eco1        eco          (tree)     +3.2      0         +12.1     n/a       0         n/a        eco1.rst
+63     eco2 lane   eco          (tree)     n/a       n/a       n/a       n/a       n/a       n/a        eco2.rst
+64     eco2 lane   eco          (tree)     n/a       n/a       n/a       n/a       75,791    n/a        eco2.rst
+65     eco2 lane   eco          (tree)     +3.4      0         +6.8      n/a       320       n/a        eco2.rst
+66     eco2 lane   eco          (tree)     +3.2      0         +7.0      n/a       0         n/a        eco2.rst
+67     eco2 lane   eco          (tree)     +4.2      0         +7.0      n/a       0         n/a        eco2.rst
+68     eco2 lane   eco          (tree)     +3.8      n/a       +6.7      n/a       n/a       n/a        eco2.rst
+69     eco2 lane   eco          (tree)     +4.2      0         +7.0      n/a       12        5,075      eco2.rst
+70     eco2 lane   eco          (tree)     +4.2      0         +7.0      n/a       12        5,075      eco2.rst
+71     eco2 lane   eco          81faedc    +4.2      0         +7.0      n/a       0         5,075      eco2.rst
+72     eco2 lane   sign-off     81faedc    +4.8      0         +6.2      n/a       0         5,042      eco2.rst
+73     eco2 lane   eco          (tree)     +4.1      0         +7.1      n/a       0         n/a        eco2.rst
+74     eco2 lane   eco          (tree)     +4.2      0         +7.1      n/a       53        n/a        eco2.rst
+75     eco2 lane   eco          03b68a8    +4.2      0         +7.1      n/a       0         5,075      eco2.rst
+76     eco2 lane   slack        03b68a8    +6.4      0         +6.3      n/a       n/a       n/a        eco2.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -117,7 +131,13 @@ change no input of the build. Run 60 (commit cca0a1c) failed its record
 check alone, since the checkout's ``runs/signoff.csv`` had no row of ECO 1
 (run 59 had written them, but they were not committed yet); every other
 check passed. Run 61 (commit 65f858e, which commits those rows) passes: it
-is release 1.1. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+is release 1.1. Runs 63 to 76 are the lane's ECO 2 stage and the sign-off checks that
+judged its layouts (``eco2.rst``); their area is the flow's standard-cell
+area with fill, decap and taps left out, or sign-off's for run 72. Runs 63,
+64 and 68 were stopped during their first detailed route, and run 64's
+DRC figure counts the markers of that route. Runs 73 to 75 ran on a
+scratch copy of the script that commit 03b68a8 then took up as run 75's,
+and run 76 is sign-off's slack check alone on run 75's DEF. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 

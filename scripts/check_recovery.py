@@ -25,10 +25,10 @@ EXPECTED = {
     "lane.leakage_power_mw": (0.0146, 0.20),
     "top.power_mw": (0.055, 0.30),
     "top.leakage_power_mw": (0.0, 0.20),
-    "TT.lane.leakage_uw": (23.6, 0.20),
-    "TT.chip.leakage_uw": (47.2, 0.20),
-    "SS.lane.leakage_uw": (137.9, 0.20),
-    "SS.chip.leakage_uw": (275.7, 0.20),
+    "TT.lane.leakage_uw": (14.1, 0.20),
+    "TT.chip.leakage_uw": (28.3, 0.20),
+    "SS.lane.leakage_uw": (81.5, 0.20),
+    "SS.chip.leakage_uw": (163.1, 0.20),
     "chip.cells": (3844, 0.02),
     "chip.area_um2": (291.6, 0.02),
 }
@@ -214,6 +214,21 @@ def is_standard(name, master, masters, source):
 
 
 # ESTIMATE
+def read_instance_leakage(path):
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines()[1:], 2):
+        words = line.split("\t")
+        try:
+            rows[words[0]] = float(words[1])
+        except (IndexError, ValueError):
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+    if not rows:
+        raise InputError(f"{path} lists no cell")
+    return rows
+
+
 def estimate(arguments):
     removed = read_removed(arguments.removed)
     before, _, gone, added, swapped, resized = changes(arguments.released_netlist, arguments.eco_netlist, removed)
@@ -255,14 +270,20 @@ def estimate(arguments):
     swap_leakage = sum(power[name][2] * (1 - leakage["TT"][new] / leakage["TT"][old]) for name, old, new in swapped)
     power_change = -(removed_internal + removed_leakage + swap_leakage)
 
-    # Leakage at TT and SS from the kit's Liberty, as the power figures
-    # count it without activity. Sign-off weighs each state by the
-    # workload, and there the swapped cells leak well below their Liberty
-    # mean, so its leakage figure is estimated from the power terms above.
+    # Leakage at TT and SS without activity, from each cell's own leakage
+    # in release 1.1's power figures (the timer's default duty on its
+    # inputs): a removed cell saves all of it, a swapped cell the share that
+    # the two masters' Liberty leakage gives. Sign-off weighs each state by
+    # the workload instead, so its leakage figure is estimated from the
+    # power terms above.
     leakage_change = {}
     for corner, table in leakage.items():
-        leakage_change[corner] = -(sum(table[before[name]] for name in removed)
-                                   + sum(table[old] - table[new] for _, old, new in swapped))
+        own = read_instance_leakage(Path(arguments.figures_before) / f"lane_{corner}_instances.tsv")
+        unknown = [name for name in removed + [name for name, _, _ in swapped] if name not in own]
+        if unknown:
+            raise InputError(f"lane_{corner}_instances.tsv has no row for {len(unknown)} cells, {unknown[0]} first")
+        leakage_change[corner] = -(sum(own[name] for name in removed)
+                                   + sum(own[name] * (1 - table[new] / table[old]) for name, old, new in swapped))
 
     # 1.1 VALUES
     known = {}

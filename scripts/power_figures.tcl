@@ -136,6 +136,19 @@ set slvt "ref_name =~ *_ASAP7_75t_SL && !($physical)"
 part hold [get_cells -regexp {hold[0-9]+}]
 part slvt [get_cells -filter $slvt *]
 
+# Each standard cell's leakage in the lane alone, for the estimates of a
+# change that removes or swaps cells.
+if {$level eq "lane"} {
+  set text [captured [list report_power -instances [get_cells -filter "!($physical)" *] -format json -digits 9]]
+  set rows [regexp -all -inline {"name": "([^"]+)",[^\}]*"leakage": ([-+0-9.eE]+)} $text]
+  if {![llength $rows]} { error "power figures: no leakage reported for the lane's cells" }
+  set handle [open $out_dir/${name}_instances.tsv w]
+  puts $handle "instance\tleakage_w"
+  foreach {match instance value} $rows { puts $handle "$instance\t$value" }
+  close $handle
+  figure instances_listed [expr {[llength $rows] / 3}]
+}
+
 # The parts must add up to the design's total within the rounding of the
 # reports, or a cell was left out or counted twice.
 if {$level eq "chip"} {
