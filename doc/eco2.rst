@@ -248,3 +248,27 @@ top
 same estimates with the stated tolerances, for the figures that sign-off
 does not bound: the lane's and the chip's leakage at TT and SS, the
 chip's cell count and area, the SLVT share and the hold cells.
+
+Results
+-------
+
+The stage on the released lane (run 75; ``runs/eco2.rst``) removes 1,922
+hold cells, adds none, moves none and gives 2,055 SLVT cells the LVT cell
+of their footprint, with no router marker, no new wire within a clock
+net's spacing rule and no hold cell left that its rule would remove. Hold
+cells by the paths they served (``make eco2-figures``):
+
+==========  ===========  ===========  =======
+paths       release 1.1  release 1.2  removed
+==========  ===========  ===========  =======
+inputs      2,303        1,156        1,147
+scan        294          148          146
+internal    644          15           629
+total       3,241        1,319        1,922
+==========  ===========  ===========  =======
+
+About one delay cell stays on each input bit: the budgets of 20 to 35 ps
+cover most of the 40 ps or so that the released hold repair gave each
+input, but not all. The internal and scan cells went where the released
+repair, made on global-route estimates, had left more than the target on
+the routed wires.

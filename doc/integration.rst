@@ -205,10 +205,22 @@ Views of the hard macro
 ``make handoff`` writes the views into ``build/handoff`` from the last stage
 of each level, and ``make check-handoff`` reads each of them back in a fresh
 session of OpenROAD, OpenSTA or KLayout and fails on any view that does not
-read. For release 1.1 the top's views come from ECO 1's layout
-(``build/eco1``), and the lane's from its routing, which ECO 1 leaves as
-released. ``make handoff HANDOFF_FROM=release`` gives the 1.0 top from its
-own ECO stage.
+read. For release 1.2 the top's views come from ECO 1's layout with the ECO 2
+lane's views beside it (``build/eco2/carlow_fri``), and the lane's from ECO
+2's stage (``build/eco2/fold_lane``). ``make handoff HANDOFF_FROM=eco1``
+gives release 1.1 and ``HANDOFF_FROM=release`` the 1.0 top.
+
+What ECO 2 changes for the chip:
+
+- The lane's GDS, netlists, SPEF and timing views: 1,922 hold cells fewer
+  and 2,055 cells at LVT instead of SLVT, and the joined nets' wires. The
+  lane's abstract (outline, pins, obstructions) is the released one, byte
+  for byte, and so are the top's own GDS cells, netlists and SPEF.
+- The top's timing models are written again with the new lane views, and
+  ``make compare-models`` holds them to the top's own timing with the ECO 2
+  lanes (``runs/handoff_1.2.txt``). The interface's timing and the port
+  budgets are unchanged.
+- Power on the workload falls from 60.8 to 60.6 mW.
 
 What ECO 1 changes for the chip:
 
@@ -335,7 +347,10 @@ The sign-off power check runs the testbench's workload on the routed netlist
 at 680 ps and the TT corner. It gives 11.69 mW for a lane and 60.78 mW for
 the block (run 46), of which 54.2 mW are the lanes and the SRAMs (the SRAMs
 from their typical-only Liberty and the per-macro estimates below) and
-2.7 mW leakage.
+2.7 mW leakage. Release 1.2 (runs 82 and 83) gives 11.58 mW for a lane and
+60.59 mW for the block. Its standard cells leak 193 uW at TT and 1.61 mW at
+SS without activity (28 uW and 163 uW less than 1.1), and the SRAM models
+2.58 mW at every corner, since they have a typical view only.
 The figures below were the estimates before that run, kept for their basis.
 
 ==================================  ============  =============================================

@@ -1161,7 +1161,8 @@ VDD (14.5 mV, inside lane 0) and 2.32% on VSS (16.2 mV, inside lane 1), at
 60.8 mW. That counts each lane with the 11.69 mW of its own run and the SRAMs
 with their Liberty power and the estimates per macro. A lane has no M8 over
 it, so its supply comes down from M9 only, and the worst drop of either rail
-lies inside a lane.
+lies inside a lane. Release 1.2 gives 2.06% on VDD and 2.30% on VSS at
+60.6 mW, each lane at its own run's 11.58 mW, and 0.30% in the lane.
 
 Sizes
 -----
