@@ -272,3 +272,46 @@ cover most of the 40 ps or so that the released hold repair gave each
 input, but not all. The internal and scan cells went where the released
 repair, made on global-route estimates, had left more than the target on
 the routed wires.
+
+Sign-off of the ECO 2 lane and the 1.2 top (runs 82 and 83), against
+release 1.1 (runs 79 and 81):
+
+=========================================  ================  ================
+figure                                     release 1.1       release 1.2
+=========================================  ================  ================
+lane setup at SS, hold at FF               +6.4, +7.4 ps     +6.4, +6.3 ps
+lane hold at SS and TT                     +20.3, +14.2 ps   +6.9, +9.9 ps
+top setup at SS, hold at FF                +5.3, +7.7 ps     +5.3, +7.7 ps
+flat, setup at SS (top, lane)              +3.9, +4.0 ps     +3.9, +4.2 ps
+flat, hold at FF in a lane                 +8.0 ps           +7.1 ps
+lane cells, cell area                      32,284, 5,188.0   30,362, 5,042.2
+lane nets rerouted                                           3,833
+lane power, leakage (workload, TT)         11.687, 0.081 mW  11.581, 0.067 mW
+top power (workload, TT)                   60.798 mW         60.587 mW
+lane leakage at TT and SS, no activity     77.6, 593.4 uW    63.4, 511.8 uW
+SLVT share, lane and overall               17.8%, 13.5%      12.2%, 9.8%
+top IR drop, VDD and VSS                   2.08%, 2.32%      2.06%, 2.30%
+router markers, lane and top               0, 0              0, 0
+=========================================  ================  ================
+
+Every goal holds: 1,922 cells removed, none added or moved, 2,055 resized,
+3,833 nets rerouted, lane power 11.581 mW (at most 11.667), lane cell
+area 5,042.2 um2 (at most 5,045.3), top power 60.587 mW (at most 60.760)
+and top cell area 6,157.2 um2. The recovery check holds every measured
+fall to its estimate (``make check-recovery``): the lane's power fell by
+0.105 mW against 0.027 estimated (the estimate leaves out the removed
+cells' input pins on their drivers' nets and any change of the swapped
+cells' internal power), and its workload leakage by 14.6 uW, as
+estimated.
+
+The first estimate of leakage without activity took each swap's saving
+from the two masters' Liberty leakage averaged over states, and gave a
+fall of 23.6 uW at TT where 14.1 uW were measured: the cells' own leakage
+at the timer's default duty lies well under that average. The estimate
+now starts from each cell's own leakage in release 1.1's power figures,
+the basis of the measurement, and gives 14.1 uW.
+
+Lane hold at FF is +6.3 ps at sign-off, 1.1 ps under 1.1's, with the
+stage's target of 6 ps met in the flow (+7.1 ps) and flat (+7.1 ps). Hold
+at SS fell from +20.3 to +6.9 ps, since the internal cells that went had
+given SS paths more than the target needs.
