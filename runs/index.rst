@@ -85,6 +85,15 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 74     eco2 lane   eco          (tree)     +4.2      0         +7.1      n/a       53        n/a        eco2.rst
 75     eco2 lane   eco          03b68a8    +4.2      0         +7.1      n/a       0         5,075      eco2.rst
 76     eco2 lane   slack        03b68a8    +6.4      0         +6.3      n/a       n/a       n/a        eco2.rst
+77     eco2 lane   sign-off     03b68a8    +6.4      0         +6.3      n/a       0         5,042      eco2.rst
+78     eco2 top    sign-off     03b68a8    +5.3      0         +7.7      n/a       0         6,157      eco2.rst
+79     fold_lane   sign-off     03613af    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+80     carlow_fri  sign-off     03613af    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+81     eco1        sign-off     03613af    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
+82     eco2 lane   sign-off     03613af    +6.4      0         +6.3      n/a       0         5,042      signoff_fold_lane_eco2.txt
+83     eco2 top    sign-off     03613af    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco2.txt
+84     eco2 lane   release      03613af    +6.4      0         +6.3      n/a       0         5,042      release_fold_lane_eco2.txt
+85     eco2 top    release      03613af    +5.3      0         +7.7      n/a       0         6,157      release_carlow_fri_eco2.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -137,7 +146,18 @@ area with fill, decap and taps left out, or sign-off's for run 72. Runs 63,
 64 and 68 were stopped during their first detailed route, and run 64's
 DRC figure counts the markers of that route. Runs 73 to 75 ran on a
 scratch copy of the script that commit 03b68a8 then took up as run 75's,
-and run 76 is sign-off's slack check alone on run 75's DEF. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+and run 76 is sign-off's slack check alone on run 75's DEF. Runs 77 and
+78 are whole sign-off runs of both ECO 2 configurations with ``--record``
+in the working build, on the layout of run 75; both pass. Runs 79 to 83
+are ``make signoff`` from a clean checkout of commit 03613af with
+``build/`` empty, beside the lock folder: all five configurations give
+SIGNOFF PASS, and runs 79 to 81 repeat the figures of runs 57 to 59. That
+``make signoff`` then failed at its last step alone, the recovery check,
+whose first estimates of leakage without activity were too high (ECO 2
+note, Results); the check of commit 9afdae2 passed on the same build. Runs
+84 and 85 are ``signoff run --release`` of both ECO 2 configurations on
+that build, from the same checkout updated to the commit that records
+their figures, which changes no input of the build: release 1.2. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 
@@ -150,4 +170,8 @@ checks, its own checks and the proofs on the patched RTL), on a new
 machine with ``make signoff`` running beside it: commit 9055298 (before
 the proofs on the patched RTL joined) passed in 1,110 s and commit 68cb10e
 in 1,298 s; commit c342ab1 (release 1.1) passed in 932 s on an otherwise
-idle machine.
+idle machine. With ECO 2 in CI (its lane stage, its checks and sign-off's
+layout checks of both ECO 2 configurations), commit 822cd97 passed in
+2,446 s at low priority beside ``make signoff``; the lane's layout
+check of ECO 2, whose two SS timing sessions take one core each, is the
+longest part.

@@ -39,6 +39,26 @@ carlow_fri_eco1,setup_slack_ns,0.005331
 carlow_fri_eco1,synth_cells,21625
 carlow_fri_eco1,timed_endpoints,52802
 carlow_fri_eco1,wire_length_um,978835
+carlow_fri_eco2,bench_arity4_coset_cycles,32
+carlow_fri_eco2,bench_arity4_from_ns,28286.3
+carlow_fri_eco2,bench_arity4_to_ns,42909
+carlow_fri_eco2,bench_arity8_coset_cycles,64
+carlow_fri_eco2,bench_arity8_from_ns,7112.46
+carlow_fri_eco2,bench_arity8_to_ns,19820.3
+carlow_fri_eco2,bench_cycles,66790
+carlow_fri_eco2,cell_area_um2,6157.21
+carlow_fri_eco2,core_area_um2,85088.2
+carlow_fri_eco2,die_area_um2,85720.3
+carlow_fri_eco2,excepted_endpoints,68
+carlow_fri_eco2,exceptions,5
+carlow_fri_eco2,hold_slack_ns,0.007721
+carlow_fri_eco2,max_delays_ns,5.68
+carlow_fri_eco2,period_ns,0.68
+carlow_fri_eco2,power_mw,60.5875
+carlow_fri_eco2,setup_slack_ns,0.005331
+carlow_fri_eco2,synth_cells,21625
+carlow_fri_eco2,timed_endpoints,52802
+carlow_fri_eco2,wire_length_um,978835
 fold_lane,bench_arity4_coset_cycles,32
 fold_lane,bench_arity4_from_ns,28286.3
 fold_lane,bench_arity4_to_ns,42909
@@ -58,3 +78,22 @@ fold_lane,setup_slack_ns,0.006398
 fold_lane,synth_cells,26324
 fold_lane,timed_endpoints,25410
 fold_lane,wire_length_um,176662
+fold_lane_eco2,bench_arity4_coset_cycles,32
+fold_lane_eco2,bench_arity4_from_ns,28286.3
+fold_lane_eco2,bench_arity4_to_ns,42909
+fold_lane_eco2,bench_arity8_coset_cycles,64
+fold_lane_eco2,bench_arity8_from_ns,7112.46
+fold_lane_eco2,bench_arity8_to_ns,19820.3
+fold_lane_eco2,bench_cycles,66790
+fold_lane_eco2,cell_area_um2,5042.19
+fold_lane_eco2,core_area_um2,7464.96
+fold_lane_eco2,die_area_um2,7842.87
+fold_lane_eco2,excepted_endpoints,16
+fold_lane_eco2,exceptions,3
+fold_lane_eco2,hold_slack_ns,0.006293
+fold_lane_eco2,period_ns,0.68
+fold_lane_eco2,power_mw,11.5813
+fold_lane_eco2,setup_slack_ns,0.00644
+fold_lane_eco2,synth_cells,26324
+fold_lane_eco2,timed_endpoints,25410
+fold_lane_eco2,wire_length_um,175474
