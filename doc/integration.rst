@@ -218,8 +218,9 @@ What ECO 2 changes for the chip:
   for byte, and so are the top's own GDS cells, netlists and SPEF.
 - The top's timing models are written again with the new lane views, and
   ``make compare-models`` holds them to the top's own timing with the ECO 2
-  lanes (``runs/handoff_1.2.txt``). The interface's timing and the port
-  budgets are unchanged.
+  lanes (``runs/handoff_1.2.txt``). Against release 1.1 only the
+  ``scan_out`` arcs, whose chains pass through the lanes, move, by 0.4 ps
+  at most. The interface's timing and the port budgets are unchanged.
 - Power on the workload falls from 60.8 to 60.6 mW.
 
 What ECO 1 changes for the chip:
