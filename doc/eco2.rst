@@ -214,8 +214,9 @@ recovered figures estimated from release 1.1's own sign-off figures
   belongs to their output nets, which stay as parts of the joined nets;
 - a swapped cell saves its workload leakage times one less the ratio of
   the two masters' leakage in the TT Liberty;
-- leakage at TT and SS without activity is the Liberty figure of the
-  removed cells and the difference of the two masters of each swap;
+- leakage at TT and SS without activity is each removed cell's own
+  leakage in release 1.1's power figures, and for each swap its own
+  leakage times one less the two masters' Liberty ratio at that corner;
 - the top's power falls by twice the lane's, since each lane copy counts
   with its own run's power. The top's own leakage figure holds no lane and
   stays as it is.

@@ -92,3 +92,33 @@ SLVT cells moved to LVT, setup at SS +4.2 ps and hold +6.6 ps at SS and
 +7.1 ps at FF in the flow, no router marker, no new wire within a clock
 net's spacing rule, and no hold cell left that the choice would remove.
 The stage in the build folder reproduced it byte for byte.
+
+Sign-off (runs 77 to 85)
+------------------------
+
+Runs 77 and 78 signed off both ECO 2 configurations in the working build
+with ``--record``. ``make signoff`` from a clean checkout of commit 03613af
+with ``build/`` empty (runs 79 to 83) rebuilt every level, ECO 1 and ECO
+2, reproduced the stage byte for byte and gave SIGNOFF PASS for all five
+configurations; runs 79 to 81 equal runs 57 to 59 in every figure. The
+own checks on the ECO 2 layouts passed in it, but for its last step:
+
+::
+
+  FAIL  TT.lane.leakage_uw: 77.6 to 63.4 uW, fell 14.1, at least 18.9 needed (estimate 23.6 less 20%)
+  FAIL  SS.lane.leakage_uw: 593.4 to 511.8 uW, fell 81.6, at least 110.3 needed (estimate 137.9 less 20%)
+  check_recovery: 16 passed, 4 failed
+
+The estimate took each swap's saving from the Liberty leakage averaged
+over the cell's states, while the measurement weighs the states at the
+timer's default duty, where the SLVT cells leak well under that average.
+Commit 9afdae2 takes the estimate from each cell's own leakage in release
+1.1's figures, the measurement's basis (14.1 and 81.5 uW), and the check
+then passed on the same build (20 of 20). The measured figures did not
+change.
+
+Runs 84 and 85, ``signoff run --release`` of both ECO 2 configurations on
+that build from the checkout updated to commit 913d92d, which records
+their figures: see ``release_fold_lane_eco2.txt`` and
+``release_carlow_fri_eco2.txt``.
+

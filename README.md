@@ -38,9 +38,11 @@ the stage's slack, markers and clock spacing, the budget check of the top's
 arrivals at every lane input, scan shift through all 32 chains, flat timing
 with both ECO 2 lanes, utilization and SLVT, the floorplan and scan check,
 the check that the 1.2 top is ECO 1's, and the equivalence of the lane's
-ECO netlist to its RTL. The recovery check (`make check-recovery`) was run
-again at commit 9afdae2, which takes its leakage estimates from each
-cell's own leakage (ECO 2 note, Goals), and passed. `make handoff` made the
+ECO netlist to its RTL. The last step of that `make signoff`, the recovery
+check (`make check-recovery`), failed on its first estimates of leakage
+without activity; with the estimates of commit 9afdae2, taken from each
+cell's own leakage (ECO 2 note, Results), it passed on the same build at
+commit 913d92d, as did `make eco2-figures` before it. `make handoff` made the
 views of 1.2 and `make check-handoff` and `make compare-models` read them
 back (`runs/handoff_1.2.txt`). Nothing is listed in `signoff/pending`.
 Releases 1.0 and 1.1 stay signed off as they were (runs 45 to 48, 57 to
