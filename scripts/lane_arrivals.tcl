@@ -165,7 +165,7 @@ proc start_of {pin} {
 # The sinks of the tree are the rising-edge registers without macros and
 # without cells that drive a clock, each taken midway between its early and
 # late arrival. The whole-design mean must agree with the constraints'
-# helper before the lane means are trusted.
+# procedure before the lane means are trusted.
 proc drives_clock {cell} {
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     if {[llength [get_property $output clocks]]} { return 1 }
@@ -194,11 +194,11 @@ proc mean_of {sinks prefix} {
   return [list [expr {$total / $count}] $count]
 }
 
-set helper [mean_clock_arrival clk]
+set constraints_mean [mean_clock_arrival clk]
 lassign [mean_of $sinks ""] whole count
-record mean_all $whole $count $helper
-if {abs($whole - $helper) > 0.01} {
-  error "lane arrivals: mean clock arrival [format %.3f $whole] ps differs from the constraints' [format %.3f $helper] ps"
+record mean_all $whole $count $constraints_mean
+if {abs($whole - $constraints_mean) > 0.01} {
+  error "lane arrivals: mean clock arrival [format %.3f $whole] ps differs from the constraints' [format %.3f $constraints_mean] ps"
 }
 
 set labels [expr {$kind eq "flat" ? $lane_instances : "fold_lane"}]
