@@ -172,6 +172,7 @@ the proofs on the patched RTL joined) passed in 1,110 s and commit 68cb10e
 in 1,298 s; commit c342ab1 (release 1.1) passed in 932 s on an otherwise
 idle machine. With ECO 2 in CI (its lane stage, its checks and sign-off's
 layout checks of both ECO 2 configurations), commit 822cd97 passed in
-2,446 s at low priority beside ``make signoff``; the lane's layout
-check of ECO 2, whose two SS timing sessions take one core each, is the
-longest part.
+2,446 s at low priority beside ``make signoff``, and commit 1c3df43
+(release 1.2 with its records) in 2,205 s on an otherwise idle machine,
+over the 30 minutes aimed at: the lane's layout check of ECO 2, whose two
+SS timing sessions take one core each, is its longest part.

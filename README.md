@@ -123,8 +123,9 @@ What is not covered by the sign-off, or rests on estimates:
   those near the pins it routes; 51 nets with unchanged pins still have new
   wires (run 55). ECO 1's new wires beside one capture branch lowered the
   top's hold at FF from +11.2 to +7.7 ps (runs 58 and 59), which 1.2 keeps.
-- `make ci` builds and checks ECO 1 and ECO 2 beside both levels (runs
-  record, CI runs).
+- `make ci` builds and checks ECO 1 and ECO 2 beside both levels: it
+  passed in 2,205 s at commit 1c3df43 on an otherwise idle machine, over
+  the 30 minutes aimed at (runs record, CI runs).
 
 ## Targets and results
 
