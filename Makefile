@@ -4,7 +4,16 @@ SHELL := bash
 .SECONDARY:
 .SUFFIXES:
 
-BUILD ?= build
+# SPEED GRADES
+# GRADE names a speed grade with constraints, layout scripts and sign-off
+# configurations of its own (constraints/LEVEL_GRADE.sdc, flow/LEVEL_GRADE,
+# signoff/LEVEL_GRADE.toml), built in a folder of its own. Left empty, it
+# gives the released grade at 680 ps.
+GRADE ?=
+GRADES := 1600
+level_name = $(1)$(if $(GRADE),_$(GRADE))
+
+BUILD ?= build$(if $(GRADE),/$(GRADE))
 LEVELS := fold_lane carlow_fri
 
 include tools/tools.mk
@@ -30,6 +39,29 @@ carlow_fri_FILE_LISTS := rtl/fold_lane.f rtl/carlow_fri.f
 carlow_fri_BLACKBOXES := fold_lane
 carlow_fri_MACROS := fakeram_256x128 fakeram_256x64
 
+# GRADE SOURCES
+# A speed grade implements the function of release 1.2, the released RTL
+# with ECO 1's patches, and takes its own patches after them, from
+# eco/gradeGRADE. They apply to a copy under the grade's build folder.
+ifneq ($(GRADE),)
+GRADE_SRC := $(BUILD)/src
+GRADE_APPLIED := $(GRADE_SRC)/applied
+GRADE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/grade$(GRADE)/*.patch))
+
+$(GRADE_APPLIED): $(GRADE_PATCHES) $(wildcard rtl/* tb/*.sv tests/cases/* model/*.py model/*.mk)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)/tests
+	cp -r rtl tb model $(GRADE_SRC)/
+	cp -r tests/cases $(GRADE_SRC)/tests/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	for list in $(GRADE_SRC)/rtl/*.f; do sed -i 's|^rtl/|$(GRADE_SRC)/rtl/|' $$list; done
+	printf '%s\n' $(GRADE_PATCHES) > $@
+
+fold_lane_FILE_LISTS := $(GRADE_SRC)/rtl/fold_lane.f
+fold_lane_FILES := $(GRADE_SRC)/rtl/clock_gate.sv
+carlow_fri_FILE_LISTS := $(GRADE_SRC)/rtl/fold_lane.f $(GRADE_SRC)/rtl/carlow_fri.f
+endif
+
 # ============================================================ CONTENT STAMPS
 # A stage reruns only when the content of its inputs changed. Each stage
 # has a stamp file of input hashes that is rewritten only when it differs.
@@ -47,8 +79,8 @@ sources_of = $($(1)_FILES) $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell gre
 FLOW_LIB := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl
 
 # ============================================================ SYNTHESIS
-$(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,tools/synth.tcl flow/lib/platform.tcl constraints/$*.sdc $(call sources_of,$*),$($*_BLACKBOXES) $($*_MACROS))
+$(BUILD)/%/synth.stamp: $(GRADE_APPLIED) FORCE
+	$(call stamp,tools/synth.tcl flow/lib/platform.tcl constraints/$(call level_name,$*).sdc $(call sources_of,$*),$($*_BLACKBOXES) $($*_MACROS))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call synth_run,$*,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -58,17 +90,20 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 # Stages of a level: floorplan (outline, scan swap, pins, taps, grid),
 # place (global placement, scan stitch, repair, legal placement), cts.
 # Each reads the previous stage's database and writes <stage>.odb, .def, .v.
-level_files = flow/$(1)/setup.tcl flow/$(1)/$(2).tcl
+# A grade's script may source the released level's script of its stage, so
+# both count.
+level_files = flow/$(call level_name,$(1))/setup.tcl flow/$(call level_name,$(1))/$(2).tcl \
+	$(if $(GRADE),flow/$(1)/setup.tcl flow/$(1)/$(2).tcl)
 
 .SECONDEXPANSION:
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(block_views_$$*) FORCE
-	$(call stamp,$(BUILD)/$*/synth.v constraints/$*.sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$*/pdn.tcl $(block_files_$*))
+	$(call stamp,$(BUILD)/$*/synth.v constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$(call level_name,$*)/pdn.tcl $(if $(GRADE),flow/$*/pdn.tcl) $(block_files_$*))
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place))
+	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place))
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$(BUILD)/$*/place.odb constraints/$*.sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
+	$(call stamp,$(BUILD)/$*/place.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
 
 # ECO
 # The lane's ECO works on its clock tree stage, the top's on its routed
@@ -81,7 +116,7 @@ eco_stage = $(or $(ECO_STAGE),$($(1)_ECO_STAGE))
 last_stage = $(if $(filter route,$($(1)_ECO_STAGE)),eco,route)
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/$$(call eco_stage,$$*).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(call eco_stage,$*).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(call eco_stage,$*))
+	$(call stamp,$(BUILD)/$*/$(call eco_stage,$*).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(call eco_stage,$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	ECO_STAGE=$(call eco_stage,$*) $(call pnr_run,$*,eco,$(@D)) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
@@ -101,7 +136,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 ROUTE_STAGE ?= cts
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/$(ROUTE_STAGE).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(ROUTE_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/route.tcl $(call level_files,$*,route),$(ROUTE_STAGE))
+	$(call stamp,$(BUILD)/$*/$(ROUTE_STAGE).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/route.tcl $(call level_files,$*,route),$(ROUTE_STAGE))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	ROUTE_STAGE=$(ROUTE_STAGE) $(call pnr_run,$*,route,$(@D)) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
@@ -130,6 +165,14 @@ doc/images/%.png: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/$(call last_stage,$*).def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
+# A grade's pictures carry its name.
+ifneq ($(GRADE),)
+doc/images/%_$(GRADE).png: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/$(call last_stage,$*).def IMAGE=$@ \
+	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+endif
+
 # Picture of a placed level, for a level that is not routed yet.
 doc/images/%_placed.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
@@ -142,7 +185,7 @@ VIEW_STAGE ?= route
 CORNERS := SS TT FF
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(VIEW_STAGE).odb constraints/$*.sdc $(FLOW_LIB) flow/lib/views.tcl,$(VIEW_STAGE))
+	$(call stamp,$(BUILD)/$*/$(VIEW_STAGE).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/views.tcl,$(VIEW_STAGE))
 
 $(BUILD)/%/views.log: $(BUILD)/%/views.stamp
 	for corner in $(CORNERS); do \
@@ -165,16 +208,16 @@ place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
 route-$(1): $(BUILD)/$(1)/route.odb
-final-$(1): $(BUILD)/$(1)/final.gds doc/images/$(1).png
+final-$(1): $(BUILD)/$(1)/final.gds doc/images/$(call level_name,$(1)).png
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/place.def BUILD_DIR=$(BUILD)/$(1) \
+	LEVEL=$(call level_name,$(1)) DEF=$(BUILD)/$(1)/place.def BUILD_DIR=$(BUILD)/$(1) \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1 \
 	  || { cat $(BUILD)/$(1)/check_floorplan.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/check_floorplan.log
 
 early-$(1): $(BUILD)/$(1)/place.odb
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff/$(1).early
+	signoff run signoff/$(call level_name,$(1)).toml -j $$(SIGNOFF_CORES) --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff/$(1).early
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
@@ -552,7 +595,7 @@ define ci_level
 # Sign-off's lock, design, bench, coverage and mutant checks, which read no
 # layout
 ci-signoff-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).ci
+	signoff run signoff/$(call level_name,$(1)).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(1).ci
 
 # The level at full size through its last stage, the early sign-off run and
 # the floorplan check on the placed design, and the equivalence check on the
@@ -568,7 +611,7 @@ ci-flow-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb early-$(1) check-floorpl
 # read the level's DEF, not its GDS, so they start before the merge. A
 # hardened block is named with its GDS.
 ci-layout-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/final.gds)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing --out $(BUILD)/signoff_layout/$(1)
+	signoff run signoff/$(call level_name,$(1)).toml -j $(SIGNOFF_LAYOUT_CORES) --only constrained,exceptions,macros,grid,routing --out $(BUILD)/signoff_layout/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 

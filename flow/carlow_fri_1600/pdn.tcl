@@ -1,0 +1,1 @@
+source flow/carlow_fri/pdn.tcl

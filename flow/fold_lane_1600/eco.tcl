@@ -1,0 +1,1 @@
+source flow/fold_lane/eco.tcl
