@@ -533,7 +533,7 @@ check-recovery:
 .PHONY: flat-timing flat-timing-dev
 flat-timing:
 	$(flat_timing_run) --build $(BUILD) --top-netlist $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v \
-	  --top-spef $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef
+	  --top-spef $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef --top-sdc constraints/$(call level_name,carlow_fri).sdc
 
 flat-timing-dev:
 	$(flat_timing_run) --build $(BUILD) --no-top-spef
@@ -602,7 +602,7 @@ ci-signoff-$(1):
 # netlist. The last stage must show no negative slack and no router marker
 # that signoff/pending does not list.
 ci-flow-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb early-$(1) check-floorplan-$(1) equiv-$(1)
-	python3 scripts/check_results.py $(1) $(call last_stage,$(1)) --build $(BUILD)
+	python3 scripts/check_results.py $(1) $(call last_stage,$(1)) --build $(BUILD) --name $(call level_name,$(1))
 	$(if $(filter eco,$(call last_stage,$(1))),$(call eco_markers,$(1)))
 
 # Sign-off's checks of the routed layout that CI must not pass with a fault:
@@ -702,6 +702,55 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	$(MAKE) eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
 	  check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
 	$(MAKE) check-recovery
+
+# ============================================================ SPEED GRADE 1600
+# The grade's targets run in a make of their own with GRADE set, on the
+# grade's build folder below this one. Inside it, grade-flow builds both
+# levels to GDS with the lane's views, grade-checks runs the project's own
+# checks, grade-ci what CI runs and grade-signoff the whole sign-off of
+# both levels with the own checks after it.
+ifeq ($(GRADE),)
+GRADE_MAKE = $(MAKE) GRADE=$(1) BUILD=$(BUILD)/$(1)
+.PHONY: $(foreach grade,$(GRADES),$(grade)-flow $(grade)-checks $(grade)-ci $(grade)-signoff $(grade)-ci-signoff)
+$(foreach grade,$(GRADES),$(grade)-flow $(grade)-checks $(grade)-ci $(grade)-signoff $(grade)-ci-signoff):
+	$(call GRADE_MAKE,$(firstword $(subst -, ,$@))) grade-$(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+else
+.PHONY: grade-src grade-flow grade-results grade-proofs grade-sim-states grade-checks grade-ci grade-ci-signoff grade-signoff
+grade-src: $(GRADE_APPLIED)
+
+grade-flow: final-fold_lane views-fold_lane final-carlow_fri
+
+grade-results: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb
+	python3 scripts/check_results.py fold_lane route --build $(BUILD) --name $(call level_name,fold_lane)
+	python3 scripts/check_results.py carlow_fri $(call last_stage,carlow_fri) --build $(BUILD) --name $(call level_name,carlow_fri)
+	$(call eco_markers,carlow_fri)
+
+# The eight formal properties on the grade's RTL
+grade-proofs: $(GRADE_APPLIED)
+	rm -rf $(GRADE_SRC)/sim && mkdir -p $(GRADE_SRC)/sim && cp -r sim/models $(GRADE_SRC)/sim/
+	PROOF_DIR=$(abspath $(BUILD))/proofs $(GRADE_SRC)/tb/proofs/run.sh
+
+# The four-state run and the random-start runs of the grade's bench
+grade-sim-states: $(GRADE_APPLIED)
+	$(MAKE) sim-states SIM_DIR=$(BUILD)/sim SIM_LISTS="$(GRADE_SRC)/rtl/carlow_fri.f $(GRADE_SRC)/rtl/fold_lane.f" \
+	  SIM_BENCH=$(GRADE_SRC)/tb/carlow_fri_tb.sv SIM_PERIOD_NS=0.625 SIM_POPPY_OPTIONS="+cases=$(GRADE_SRC)/tests/cases/"
+
+# Own checks on the grade's layouts, after the flow
+grade-checks: grade-flow
+	$(MAKE) grade-results scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing \
+	  check-floorplan-fold_lane check-floorplan-carlow_fri equiv-fold_lane equiv-carlow_fri
+
+grade-ci-signoff: $(GRADE_APPLIED) ci-signoff-fold_lane ci-signoff-carlow_fri
+
+grade-ci: $(GRADE_APPLIED)
+	$(MAKE) ci-flow-fold_lane ci-flow-carlow_fri $(BUILD)/fold_lane/final.gds $(BUILD)/carlow_fri/final.gds ci-layout \
+	  scan-shift-carlow_fri ci-joint
+
+grade-signoff: grade-flow
+	signoff run signoff/$(call level_name,fold_lane).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(call level_name,fold_lane)
+	signoff run signoff/$(call level_name,carlow_fri).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(call level_name,carlow_fri)
+	$(MAKE) grade-checks grade-proofs grade-sim-states
+endif
 
 # HAND-OFF VIEWS
 # What an integration team takes of the chip: both levels' GDS, the top's

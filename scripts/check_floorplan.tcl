@@ -9,11 +9,14 @@ set blocks {}
 set scan_inner_only {}
 source flow/$level/setup.tcl
 
+# A speed grade's level (fold_lane_1600) has the targets of its level.
+set base [regsub {_[0-9]+$} $level {}]
+
 # TARGETS
 # Starting utilization is taken on the scan netlist at the floorplan stage.
 # West and south pins of the top follow its data flow, and the lane's pins
 # face the merge register (west) and the scatter path (east).
-switch $level {
+switch $base {
   fold_lane {
     set utilization {0.60 0.65}
     set top_layer M6
@@ -95,7 +98,7 @@ if {[llength $corners] == 6} {
     }
   }
   result notch [expr {[llength $notch] == 4}] "inner corner of the L at ([um [lindex $notch 0]], [um [lindex $notch 1]])"
-} elseif {$level eq "carlow_fri"} {
+} elseif {$base eq "carlow_fri"} {
   result outline 0 "the die has [llength $corners] corners, not the six of an L"
 }
 
@@ -298,7 +301,7 @@ proc buffered_loads {net pin {depth 0}} {
 # The synchronizer's first stage is the flop whose D comes from rst_n.
 set sync_first {}
 set reset_port [$block findBTerm rst_n]
-if {$level eq "carlow_fri" && $reset_port ne "NULL"} {
+if {$base eq "carlow_fri" && $reset_port ne "NULL"} {
   set loads [buffered_loads [$reset_port getNet] D]
   if {[llength $loads] == 1} { set sync_first [[lindex $loads 0] getName] }
   result sync-found [expr {$sync_first ne ""}] "synchronizer first stage: $sync_first"

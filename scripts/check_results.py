@@ -23,10 +23,12 @@ def main():
     parser.add_argument("stage")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", help="the level's name in signoff/pending, such as a speed grade's fold_lane_1600 (default LEVEL)")
     arguments = parser.parse_args()
 
     reports = Path(arguments.build) / arguments.level / "reports"
-    listed = listed_items(Path(arguments.pending), arguments.level, arguments.stage)
+    level_name = arguments.name or arguments.level
+    listed = listed_items(Path(arguments.pending), level_name, arguments.stage)
     results = []
 
     # SLACK
@@ -71,7 +73,7 @@ def main():
             if passed:
                 text += " (listed in signoff/pending but passes)"
         print(f"{verdict:5} {key:18} {text}")
-    print(f"check_results {arguments.level} {arguments.stage}: {failures} failed")
+    print(f"check_results {level_name} {arguments.stage}: {failures} failed")
     return 1 if failures else 0
 
 

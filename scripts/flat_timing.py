@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--lane-netlist")
     parser.add_argument("--lane-spef")
+    parser.add_argument("--top-sdc", help="the top's constraints, default those of the released grade")
     parser.add_argument("--no-top-spef", action="store_true",
                         help="read no parasitics for the top, while it is not routed")
     parser.add_argument("--period", help="tighter clock period in ps, to see the check fail")
@@ -53,7 +54,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     settings = {"FLAT_BUILD": arguments.build, "FLAT_DIR": str(out)}
     for option, variable in [("top_netlist", "TOP_NETLIST"), ("top_spef", "TOP_SPEF"),
-                             ("lane_netlist", "LANE_NETLIST"), ("lane_spef", "LANE_SPEF"),
+                             ("lane_netlist", "LANE_NETLIST"), ("lane_spef", "LANE_SPEF"), ("top_sdc", "TOP_SDC"),
                              ("period", "FLAT_PERIOD")]:
         if getattr(arguments, option):
             settings[variable] = getattr(arguments, option)

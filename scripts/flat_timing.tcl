@@ -16,6 +16,7 @@ set top_spef [setting TOP_SPEF $build/carlow_fri/route.spef]
 set lane_netlist [setting LANE_NETLIST $build/fold_lane/route.v]
 set lane_spef [setting LANE_SPEF $build/fold_lane/route.spef]
 set lane_instances [setting LANE_INSTANCES {g_lane[0].u_lane g_lane[1].u_lane}]
+set top_sdc [setting TOP_SDC constraints/carlow_fri.sdc]
 set without_top_spef [setting FLAT_NO_TOP_SPEF 0]
 set_thread_count [setting THREADS 1]
 
@@ -113,7 +114,7 @@ progress "parasitics read"
 # clock arrival and every clock is propagated.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/carlow_fri.sdc
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
 # A tighter period serves only to see the check fail. The constraints set
@@ -131,7 +132,10 @@ progress "constraints read"
 # A driver without loads needs no parasitics. Without the top's file, the
 # top's own drivers and the lane drivers whose nets reach into the top are
 # passed over and counted.
+# A driver whose output is left open, such as a full adder's unused
+# carry, is listed as unannotated but has no net and no load.
 proc loads {pin} {
+  if {![llength [get_nets -quiet -of_objects $pin]]} { return {} }
   set text [captured [list report_net [get_full_name $pin]]]
   if {![regexp {Load pins\n(.*?)(\n\s*\n|$)} $text -> block]} { return {} }
   return [lmap line [split $block "\n"] { lindex [string trim $line] 0 }]

@@ -66,6 +66,8 @@ name = "fold_lane"
 lef = "build/1600/fold_lane/views/fold_lane.lef"
 gds = "build/1600/fold_lane/final.gds"
 lib = { slow = "build/1600/fold_lane/views/fold_lane_ss.lib", typical = "build/1600/fold_lane/views/fold_lane_tt.lib", fast = "build/1600/fold_lane/views/fold_lane_ff.lib" }
+# The grade's lane is signed off under its own name
+report = "build/1600/signoff/fold_lane_1600/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
