@@ -1251,6 +1251,140 @@ gives 2,055 SLVT cells with 25 ps of setup to spare at SS the LVT cell of
 the same footprint. The top is release 1.1's, with the ECO 2 lane in both
 places. The ECO 2 note gives the rules and the figures.
 
+Speed grade 1600
+----------------
+
+The chip's faster bin runs the core at 1.6 GHz, so the block has a second
+speed grade, 1600, closed at 625 ps at SS (0.63 V, 100 C). It implements the
+function of release 1.2 (the released RTL with ECO 1's patches) with the same
+ports, memories, modes, scan chains, outline and pin sides, from synthesis
+on. Releases 1.0 to 1.2 stay as they are, and make builds them unchanged.
+
+=================================  ============================================
+item                               grade 1600
+=================================  ============================================
+clock                              ``clk`` 625 ps at SS in ``func``, 5 ns in
+                                   ``shift``
+uncertainty and OCV                as released (setup 20 ps, hold 8 ps, 5%)
+port budgets of the top            as released (inbound 305 ps, outbound
+                                   270 ps, minimum delay 0)
+outline, pins, layers              as released
+SLVT                               at most 32% of cells, per level and overall
+static IR drop                     0.5% in the lane, 2.5% at the top
+fold rate                          at most 66 and 33 cycles per coset per lane
+cells                              at most 40,000 synthesized per level
+=================================  ============================================
+
+The grade has its own constraints (``constraints/LEVEL_1600.sdc``), layout
+folders (``flow/LEVEL_1600``, whose stage scripts source the released ones
+where nothing changes) and sign-off configurations
+(``signoff/LEVEL_1600.toml``). ``make GRADE=1600 TARGET`` builds any level
+target of the grade in ``build/1600``.
+
+Stage budget at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================================  ===========  ===========
+item                                              680 ps       625 ps
+================================================  ===========  ===========
+clock-to-output (SDFHx1, LVT)                     76 to 90     76 to 90
+setup                                             about 25     about 25
+setup uncertainty                                 20           20
+OCV (5% on data and the non-common clock path)    about 35     about 30
+left for logic and wire                           about 510    about 455
+================================================  ===========  ===========
+
+A clock gate's enable has less. An ``ICGx1`` needs about 35 ps of enable
+setup at SS, and a gate is clocked ahead of its registers by its place in the
+tree, 40 to 160 ps in the lane. Its enable path therefore has about 400 ps
+less that advance.
+
+We keep the RTL of release 1.2 in the grade. The first run of the grade
+(synthesis, placement, tree and routing at 625 ps with the released
+scripts) closed both levels in the flow: the lane at +9.3 ps at SS after
+routing and the top at +6.5 ps after its ECO stage, hold +7.0 and +12.1 ps
+at FF, with no router marker. Synthesis and repair at 625 ps met the
+multiplier's stages with more SLVT cells (27.1% of the lane's cells against
+17.8% released), so no multiplier stage is added, the frame schedule stays
+as above and the Horner loop keeps its 11 of 16 cycles. An RTL change would need a stage that
+sizing, Vt, placement and the tree cannot close, shown by a report, and
+would be a patch applied after ECO 1's.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in the released levels: LVT buffers, a 25 ps skew
+target and 60 ps slew in the lane and at the top, the SRAM clock gates hung
+on the register tree after it is built, 100 ps ahead of their registers at
+SS. Every port register must sit within 30 ps of the mean clock arrival at
+SS, TT and FF, which sign-off's clocks check measures. The clock gates that
+``gather_valid`` feeds in the lane stay beside their enable's driver, as in
+the released lane.
+
+Hold
+~~~~
+
+- The top's ports keep a minimum input delay of 0, which the specification's
+  limits require, because that delay belongs to the chip's channel. Their
+  hold is met inside the top, by the port registers' place on the tree and
+  by delay cells on the port paths.
+- The lane's inputs get minimum delays per input group from the first run's
+  top, as ECO 2 derived them: the earliest arrival at FF at any lane input of
+  the group, in either mode, less at least 12 ps (5 for extraction, 2 for the
+  reference register, 5 for a later top ECO), rounded down to 5 ps. The
+  lane's hold repair then puts delay cells only where the top's real
+  arrivals need them.
+- Hold repair runs after setup repair with setup kept above its margin, so
+  no delay cell lands on a path that is close to its setup limit. The lane
+  repairs hold 6 ps past 0, because flat timing reads hold in a lane 4 to
+  6 ps worse than the lane alone.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+At 680 ps the lane's inputs had 60% of the period outside (408 ps). At
+625 ps that rule leaves 250 ps inside, and the path from ``gather_valid`` to
+the input clock gate's enable needs about 266 ps, because the gate is clocked
+about 158 ps before the mean arrival. The grade therefore gives each input
+group its own maximum input delay, the top's latest arrival at SS at any
+lane input of the group, counted from the mean clock arrival at the lane's
+registers, plus margin. Outputs keep 60% of the period outside (375 ps).
+The flat timing run over both levels checks the split with both lanes'
+netlists and parasitics in place, and the budget check compares the top's
+arrivals with the lane's budgets at SS and FF.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Registers and clock trees stay LVT. Synthesis and repair use SLVT where
+timing needs it, priced at 1.3 times its area. The first run gave 27.1% of
+the lane's cells and 9.4% of the top's as SLVT, 20.7% overall, under the
+32% limit at each level and overall.
+
+Scan
+~~~~
+
+No flop is added, so the chains are the released ones: eight lane chains of
+at most 785 flops and sixteen top chains of at most 664, 32 top scan ports.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The top's outline, macro places, channels and pins are the released ones.
+The lane keeps the released 86.4 um square core (88.56 um die), because the
+top stacks a lane, the strip and both bank rows in its frozen height. The
+grade's lane synthesizes 1.6% larger and fills that core to about 63% at
+the floorplan, against 62% released.
+
+Release 1.2's worst VSS drop at the top (2.30%) lies inside lane 1, which
+has no M8 over it, and follows the lane's power. At 625 ps the lanes draw
+about 9% more, which takes it to about 2.5%. On the bump lattice (Power
+grid) each bump feeds two of the four M9 straps of its net in each 50 um,
+so half of the M9 straps over a lane have no bump of their own, and the lane's own M6 pins run
+parallel to M8, so the grade adds M8 straps over the lanes joined to M9
+only. They carry current from the bump-fed M9 straps to the others without
+taking M7 tracks from the top's routes over the lanes.
+
 Changes from the architecture plan
 ----------------------------------
 
