@@ -662,9 +662,23 @@ ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level) $(BUILD)/$(level)/final.gds)
 
 ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level)) ci-signoff-eco1 ci-signoff-eco2
 
-# Each target's output is printed whole once it ends.
+# RELEASED CONFIGURATIONS IN CI
+# The released levels and their ECO stages no longer change, so their
+# layouts, stages and layout checks run in make signoff alone, and CI keeps
+# the lock, design and bench checks of their configurations.
+.PHONY: ci-released
+ci-released: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
+	signoff run signoff/fold_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/fold_lane.ci
+	signoff run signoff/carlow_fri.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/carlow_fri.ci
+	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/carlow_fri_eco1.ci
+	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/fold_lane_eco2.ci
+	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/carlow_fri_eco2.ci
+
+# CI builds the 1600 grade's two levels through detailed routing with their
+# checks, and runs sign-off's lock to mutant checks on both grade
+# configurations. Each target's output is printed whole once it ends.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-flow ci-signoff model proofs eco1-proofs
+	$(MAKE) -j $(CI_JOBS) --output-sync=target 1600-ci 1600-ci-signoff ci-released model proofs 1600-proofs
 
 # FORMAL PROOFS
 # Properties of the RTL that stand for the mutants that no port can tell
@@ -686,7 +700,7 @@ eco1-proofs: $(ECO1_SRC)/applied
 SIGNOFF_RUN_CORES ?= 8
 
 # ECO 1 follows the released levels: its layout, its whole sign-off and
-# the project's own checks on its layout.
+# the project's own checks on its layout. The speed grades come last.
 signoff: final-fold_lane views-fold_lane final-carlow_fri
 	signoff run signoff/fold_lane.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
@@ -702,6 +716,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 	$(MAKE) eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
 	  check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
 	$(MAKE) check-recovery
+	$(MAKE) $(foreach grade,$(GRADES),$(grade)-signoff)
 
 # ============================================================ SPEED GRADE 1600
 # The grade's targets run in a make of their own with GRADE set, on the
@@ -711,8 +726,9 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 # both levels with the own checks after it.
 ifeq ($(GRADE),)
 GRADE_MAKE = $(MAKE) GRADE=$(1) BUILD=$(BUILD)/$(1)
-.PHONY: $(foreach grade,$(GRADES),$(grade)-flow $(grade)-checks $(grade)-ci $(grade)-signoff $(grade)-ci-signoff)
-$(foreach grade,$(GRADES),$(grade)-flow $(grade)-checks $(grade)-ci $(grade)-signoff $(grade)-ci-signoff):
+GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models
+.PHONY: $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target)))
+$(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target))):
 	$(call GRADE_MAKE,$(firstword $(subst -, ,$@))) grade-$(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 else
 .PHONY: grade-src grade-flow grade-results grade-proofs grade-sim-states grade-checks grade-ci grade-ci-signoff grade-signoff
@@ -746,6 +762,11 @@ grade-ci: $(GRADE_APPLIED)
 	$(MAKE) ci-flow-fold_lane ci-flow-carlow_fri $(BUILD)/fold_lane/final.gds $(BUILD)/carlow_fri/final.gds ci-layout \
 	  scan-shift-carlow_fri ci-joint
 
+.PHONY: grade-handoff grade-check-handoff grade-compare-models
+grade-handoff: handoff
+grade-check-handoff: check-handoff
+grade-compare-models: compare-models
+
 grade-signoff: grade-flow
 	signoff run signoff/$(call level_name,fold_lane).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(call level_name,fold_lane)
 	signoff run signoff/$(call level_name,carlow_fri).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(call level_name,carlow_fri)
@@ -763,9 +784,11 @@ endif
 # Release 1.2 hands off the top from ECO 1's layout with the ECO 2 lane
 # (HANDOFF_FROM=eco2, the default). HANDOFF_FROM=eco1 gives release 1.1
 # and HANDOFF_FROM=release the 1.0 top, both with the released lane. The
-# top's views read the lane's views from the folder beside the top's.
+# top's views read the lane's views from the folder beside the top's. A
+# speed grade hands off its own levels (make GRADE=1600 handoff, or
+# make 1600-handoff), in its own build folder.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_FROM ?= eco2
+HANDOFF_FROM ?= $(if $(GRADE),release,eco2)
 handoff_dir := $(or $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_TOP)),$(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1)),$(BUILD)/carlow_fri)
 handoff_stage := $(if $(filter eco1 eco2,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri))
 handoff_lane := $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_LANE)/eco2,$(BUILD)/fold_lane/$(call last_stage,fold_lane))
@@ -792,11 +815,15 @@ $(HANDOFF)/fold_lane_logic.v: $(handoff_lane).odb scripts/logic_netlist.py
 
 # Each mode's constraints resolved on the routed top, since the port budgets
 # count from its clock tree.
-$(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(handoff_lane_dir)/views.log constraints/carlow_fri.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/carlow_fri_%.sdc: $(HANDOFF)/carlow_fri_logic.v $(handoff_lane_dir)/views.log constraints/$(call level_name,carlow_fri).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)/logs
-	MODE=$* NETLIST=$< SPEF=$(handoff_dir)/$(handoff_stage).spef BLOCK_VIEWS=$(handoff_lane_dir)/views OUT=$@ \
+	LEVEL=$(call level_name,carlow_fri) MODE=$* NETLIST=$< SPEF=$(handoff_dir)/$(handoff_stage).spef BLOCK_VIEWS=$(handoff_lane_dir)/views OUT=$@ \
 	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+
+# The models are compared at the grade's period.
+GRADE_PERIOD_1600 := 625
+MODEL_PERIOD := $(if $(GRADE),$(GRADE_PERIOD_$(GRADE)),680)
 
 .PHONY: handoff check-handoff compare-models
 handoff: $(handoff_dir)/final.gds $(handoff_lane_dir)/final.gds $(HANDOFF)/logs/views.log \
@@ -817,7 +844,7 @@ check-handoff:
 # The top's timing models against its own timing on the routed netlist and
 # SPEF, port by port, at SS and FF.
 compare-models:
-	python3 scripts/compare_models.py --handoff $(HANDOFF) --threads $(THREADS)
+	python3 scripts/compare_models.py --handoff $(HANDOFF) --threads $(THREADS) --period $(MODEL_PERIOD)
 
 # UTILIZATION AND SLVT SHARE
 # Both levels' last DEFs, the lane counted once for each copy.

@@ -62,7 +62,7 @@ def write_wrapper(ports, path):
 
 def session(side, corner, handoff, wrapper, out, threads):
     env = dict(os.environ, SIDE=side.split("_")[0], DERATE=str(int(side.endswith("derated"))), CORNER=corner,
-               HANDOFF=str(handoff), WRAPPER=str(wrapper), OUT=str(out))
+               HANDOFF=str(handoff), WRAPPER=str(wrapper), OUT=str(out), PERIOD=f"{PERIOD:g}")
     start = time.time()
     try:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(TCL)],
@@ -99,7 +99,10 @@ def main():
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="read the figures of an earlier run")
+    parser.add_argument("--period", type=float, default=PERIOD, help="clock period in ps of the grade handed off")
     args = parser.parse_args()
+    global PERIOD
+    PERIOD = args.period
     work = args.handoff / "compare"
     work.mkdir(parents=True, exist_ok=True)
 

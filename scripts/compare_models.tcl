@@ -28,7 +28,9 @@ if {$side eq "block"} {
 # CONSTRAINTS
 # Clock, uncertainty, case analysis and load as in the level's SDC, without
 # driving cells, as the views are written.
-create_clock -name clk -period 680 [get_ports clk]
+set period 680
+if {[info exists ::env(PERIOD)]} { set period $::env(PERIOD) }
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]

@@ -2,6 +2,7 @@
 # resolved against the routed clock tree, with no helper sourced.
 source flow/lib/platform.tcl
 set level carlow_fri
+if {[info exists ::env(LEVEL)]} { set level $::env(LEVEL) }
 source flow/$level/setup.tcl
 
 foreach lib [kit_libs SS] { read_liberty $lib }

@@ -40,8 +40,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.272]
-output_ns = [0.0, 0.272]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
