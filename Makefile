@@ -726,7 +726,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 # both levels with the own checks after it.
 ifeq ($(GRADE),)
 GRADE_MAKE = $(MAKE) GRADE=$(1) BUILD=$(BUILD)/$(1)
-GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models
+GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models budgets arrivals
 .PHONY: $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target)))
 $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target))):
 	$(call GRADE_MAKE,$(firstword $(subst -, ,$@))) grade-$(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
@@ -751,16 +751,30 @@ grade-sim-states: $(GRADE_APPLIED)
 	$(MAKE) sim-states SIM_DIR=$(BUILD)/sim SIM_LISTS="$(GRADE_SRC)/rtl/carlow_fri.f $(GRADE_SRC)/rtl/fold_lane.f" \
 	  SIM_BENCH=$(GRADE_SRC)/tb/carlow_fri_tb.sv SIM_PERIOD_NS=0.625 SIM_POPPY_OPTIONS="+cases=$(GRADE_SRC)/tests/cases/"
 
+# The top's arrivals at every lane input against the lane's input budgets,
+# earliest at FF in both modes and latest at SS in func, and the arrivals
+# that the budgets come from
+.PHONY: grade-budgets grade-arrivals
+grade_budget_files = --build $(BUILD) --top-netlist $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v \
+	--top-spef $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef --top-sdc constraints/$(call level_name,carlow_fri).sdc \
+	--lane-netlist $(BUILD)/fold_lane/route.v --lane-spef $(BUILD)/fold_lane/route.spef --lane-sdc constraints/$(call level_name,fold_lane).sdc
+
+grade-budgets: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb
+	$(lane_budgets_run) check --latest --jobs 4 --out $(BUILD)/budgets $(grade_budget_files)
+
+grade-arrivals: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb
+	$(lane_budgets_run) measure --latest --jobs 4 --out $(BUILD)/arrivals $(grade_budget_files)
+
 # Own checks on the grade's layouts, after the flow
 grade-checks: grade-flow
 	$(MAKE) grade-results scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing \
-	  check-floorplan-fold_lane check-floorplan-carlow_fri equiv-fold_lane equiv-carlow_fri
+	  check-floorplan-fold_lane check-floorplan-carlow_fri equiv-fold_lane equiv-carlow_fri grade-budgets
 
 grade-ci-signoff: $(GRADE_APPLIED) ci-signoff-fold_lane ci-signoff-carlow_fri
 
 grade-ci: $(GRADE_APPLIED)
 	$(MAKE) ci-flow-fold_lane ci-flow-carlow_fri $(BUILD)/fold_lane/final.gds $(BUILD)/carlow_fri/final.gds ci-layout \
-	  scan-shift-carlow_fri ci-joint
+	  scan-shift-carlow_fri ci-joint grade-budgets
 
 .PHONY: grade-handoff grade-check-handoff grade-compare-models
 grade-handoff: handoff

@@ -18,6 +18,7 @@ set lane_spef [setting LANE_SPEF $build/fold_lane/route.spef]
 set lane_sdc [setting LANE_SDC constraints/fold_lane.sdc]
 set lane_instances [setting LANE_INSTANCES {g_lane[0].u_lane g_lane[1].u_lane}]
 set raise [setting ARRIVALS_RAISE ""]
+set time_latest [setting ARRIVALS_LATEST 0] ;# not latest, which the lane SDC sets at the global level
 set out [setting ARRIVALS_OUT $build/lane_budgets/${kind}_${mode}_$corner.tsv]
 set_thread_count [setting THREADS 1]
 
@@ -25,6 +26,7 @@ if {$kind ni {flat lane}} { error "lane arrivals: session kind $kind is neither 
 if {$corner ni {SS TT FF}} { error "lane arrivals: corner $corner is not one of SS, TT and FF" }
 if {$mode ni {func shift}} { error "lane arrivals: mode $mode is neither func nor shift" }
 if {$raise ne "" && $kind ne "lane"} { error "lane arrivals: a raised budget belongs to the lane session" }
+if {$time_latest ni {0 1}} { error "lane arrivals: ARRIVALS_LATEST is $time_latest, not 0 or 1" }
 set name ${kind}_${mode}_$corner
 
 # RESULTS
@@ -144,6 +146,18 @@ proc earliest {pin} {
   return $best
 }
 
+proc latest {pin} {
+  set best {}
+  foreach entry [arrivals $pin] {
+    lassign $entry tag rise_min rise_max fall_min fall_max
+    foreach {transition value} [list r $rise_max f $fall_max] {
+      if {$value eq "---"} continue
+      if {![llength $best] || $value > [lindex $best 0]} { set best [list $value $tag $transition] }
+    }
+  }
+  return $best
+}
+
 proc clock_arrival {pin} {
   foreach entry [arrivals $pin] {
     lassign $entry tag rise_min rise_max
@@ -152,8 +166,8 @@ proc clock_arrival {pin} {
   error "lane arrivals: no rising clock arrival at [get_full_name $pin]"
 }
 
-proc start_of {pin} {
-  set text [captured [list report_checks -to $pin -path_delay min -unconstrained -digits 3]]
+proc start_of {pin {side min}} {
+  set text [captured [list report_checks -to $pin -path_delay $side -unconstrained -digits 3]]
   if {![regexp {Startpoint: (\S+)\s+\(([^\n)]*)\)\n} $text -> start start_kind]} { return {} }
   if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time$} $text -> arrival]} {
     error "lane arrivals: no arrival in the path to [get_full_name $pin]"
@@ -210,11 +224,12 @@ foreach label $labels {
 progress "mean clock arrival [format %.1f $whole] ps"
 
 # LANE SDC AS READ
-# The lane session reads its minimum input delays back from the timer. A
-# raised group gets the same command with the larger value, so the clock
-# and reference pin stay those that the lane SDC gave. The command drops
+# The lane session reads its input delays back from the timer. A raised
+# group gets the same command with the larger value, so the clock and
+# reference pin stay those that the lane SDC gave. The command drops
 # -add_delay, with which the timer keeps the smaller of two minimum delays.
-proc min_input_delays {} {
+proc input_delays {side} {
+  set other [expr {$side eq "min" ? "max" : "min"}]
   set file $::out.sdc
   write_sdc $file
   set handle [open $file]
@@ -228,12 +243,14 @@ proc min_input_delays {} {
         || ![string is double -strict $value]} {
       error "lane arrivals: unparsed input delay: $line"
     }
-    if {[regexp {(^| )-max( |$)} $options]} continue
-    if {![regexp {(^| )-min( |$)} $options]} { set options "-min $options" }
+    if {[regexp "(^| )-${other}( |\$)" $options]} continue
+    if {![regexp "(^| )-${side}( |\$)" $options]} { set options "-$side $options" }
     foreach port $ports { dict lappend found $port [list $value $options] }
   }
   return $found
 }
+
+proc min_input_delays {} { input_delays min }
 
 proc group_ports {group} {
   lmap port [get_ports -filter "direction == input" *] {
@@ -334,9 +351,18 @@ dict for {label ports} $measured {
 }
 set text [captured {report_parasitic_annotation -report_unannotated}]
 set unannotated 0
+set unconnected 0
 foreach line [split $text "\n"] {
   if {![regexp {^ (\S.*)$} $line -> driver]} continue
   set driver [string map {\\ {}} [string trim $driver]]
+
+  # An output pin that the netlist leaves open is listed too, but it has no
+  # net to report and reaches no load. The timer gives its net as NULL.
+  set pin [get_pins -quiet [literal $driver]]
+  if {[llength $pin] && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+    incr unconnected
+    continue
+  }
   set report [captured [list report_net $driver]]
   if {![regexp {Load pins\n(.*?)(\n\s*\n|$)} $report -> block]} continue
   foreach load [split $block "\n"] {
@@ -348,6 +374,10 @@ foreach line [split $text "\n"] {
   }
 }
 record unannotated_measured $unannotated
+if {$unconnected} {
+  record unconnected_drivers $unconnected
+  progress "$unconnected unannotated drivers without a net"
+}
 progress "loads found and annotation checked"
 
 # ARRIVALS
@@ -398,6 +428,72 @@ dict for {label ports} $measured {
   }
 }
 progress "[dict get $counts arrival] inputs timed, [dict get $counts unloaded] without loads"
+
+# LATEST ARRIVALS
+# The same on the max path, the latest arrival over rise and fall. The lane
+# session also records its maximum input delays, which the budgets script
+# takes back out of A_alone. A setup false path from a port stops its max
+# path, so a port whose loads all lack a late arrival is recorded as such.
+# The budgets script accepts it only where both levels agree.
+if {$time_latest} {
+  if {$kind eq "lane"} {
+    dict for {port entries} [input_delays max] {
+      set values [lsort -unique -real [lmap entry $entries { lindex $entry 0 }]]
+      if {[llength $values] != 1} { error "lane arrivals: $port has the maximum input delays {$values}, not one" }
+      record budget_max $port [lindex $values 0]
+    }
+  }
+
+  record latest_columns lane port relative mean absolute tag loads pin source startpoint start_kind
+  set timed 0
+  dict for {label ports} $measured {
+    set prefix [expr {$kind eq "flat" ? "$label/" : ""}]
+    dict for {port loads} $ports {
+      if {![llength $loads]} continue
+      set names [join [lmap load $loads { string range [get_full_name $load] [string length $prefix] end }] ,]
+      set best {}
+      set missing {}
+      foreach pin $loads {
+        set arrival [latest $pin]
+        if {![llength $arrival]} {
+          lappend missing [get_full_name $pin]
+          continue
+        }
+        if {![llength $best] || [lindex $arrival 0] > [lindex $best 0]} { set best [concat $arrival [list $pin]] }
+      }
+      if {![llength $best]} {
+        record latest_none $label $port $names
+        continue
+      }
+      if {[llength $missing]} {
+        fail "$label $port: loads [join $missing {, }] have no late arrival, the others have one"
+        continue
+      }
+      lassign $best absolute tag transition pin
+      set pin_name [get_full_name $pin]
+      set start [start_of $pin max]
+      if {![llength $start]} {
+        fail "$label $port: no max path reaches $pin_name"
+        continue
+      }
+      lassign $start start_point start_kind path_arrival
+      if {abs($path_arrival - $absolute) > 0.01} {
+        set start_kind "$start_kind; path arrives at $path_arrival"
+      }
+      set source "-"
+      if {$kind eq "lane"} {
+        set port_arrival [latest [get_ports [literal $port]]]
+        if {[llength $port_arrival]} { set source [format %.3f [lindex $port_arrival 0]] }
+      }
+      record latest $label $port [format %.3f [expr {$absolute - $mean($label)}]] [format %.3f $mean($label)] \
+        [format %.3f $absolute] "$tag $transition" $names [string range $pin_name [string length $prefix] end] \
+        $source $start_point $start_kind
+      incr timed
+    }
+  }
+  record latest_timed $timed
+  progress "$timed inputs timed on the max path"
+}
 
 # VERDICT
 if {[llength $problems]} {
