@@ -40,27 +40,31 @@ set_load 10 $outputs
 # BOUNDARY
 # Every port meets a register on this side and another in the top. Outputs
 # leave 60% of the period outside. Each input group has the top's latest
-# arrival at SS with margin as its maximum delay, and its earliest arrival
-# at FF less margin as its minimum delay (specification, Speed grade 1600).
+# arrival at SS as its maximum delay and its earliest arrival at FF as its
+# minimum, both counted from the mean clock arrival at the lane's registers
+# on the grade's first top (specification, Speed grade 1600).
 source /opt/signoff/sdc.tcl
 set outside [expr {0.6 * $period}]
 set_output_delay {*}[at_mean_arrival clk] -max $outside $outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $outputs
 
-if {$mode eq "func"} {
-  set budgets {
-    gather_data 375 25
-    gather_beta 375 30
-    gather_inverse 375 20
-    gather_tag 375 30
-    gather_valid 330 20
-    gather_arity8 375 35
-    rst_n 375 85
-    scan_in 375 65
-  }
-} else {
-  set budgets [list gather_data $outside 25 gather_beta $outside 30 gather_inverse $outside 20 gather_tag $outside 30 \
-    gather_valid $outside 20 gather_arity8 $outside 35 rst_n $outside 85 scan_in $outside 65]
+# The maximum is the latest arrival plus at least 12 ps (5 extraction, 2
+# reference register, 5 a later top ECO), rounded up to 5 ps, and the
+# minimum the earliest arrival less as much, rounded down. scan_in has no
+# setup check in func, and shift keeps 60% of its period.
+set budgets {
+  gather_data 280 45
+  gather_beta 275 40
+  gather_inverse 190 40
+  gather_tag 190 45
+  gather_valid 235 45
+  gather_arity8 165 50
+  rst_n 220 70
+  scan_in 375 65
+}
+if {$mode eq "shift"} {
+  set budgets [lmap {group latest earliest} $budgets { list $group $outside $earliest }]
+  set budgets [concat {*}$budgets]
 }
 foreach {group latest earliest} $budgets {
   set_input_delay {*}[at_mean_arrival clk] -max $latest [get_ports $group*]

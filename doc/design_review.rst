@@ -699,3 +699,132 @@ the lane inputs improves; the views do not depend on the input delays;
 none of the 2,057 swapped cells of the first layout lies on a port path or
 a clock net; the lane's [frozen] keeps allow the removed buffers and the
 swaps.
+
+Speed grade 1600 review
+-----------------------
+
+The grade's idea was reviewed before its plan from the statement of work,
+the plan, the specification of release 1.2 and the grade's limits, with the
+budgets recomputed at 625 ps (G1 to G5). The grade's plan (specification,
+Speed grade 1600) was then reviewed from the statement of work, the
+specification, the grade's limits, constraints and sign-off configurations
+and the first run's reports, by timing the first run's top with both lanes
+at SS and FF (G6 to G11). Each finding is fixed in the plan, the limits,
+the constraints or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 47
+
+   * - no.
+     - case and numbers
+     - severity
+     - fix and covering run
+   * - G1
+     - An added multiplier stage overfills the lane's scan chains. 6,274
+       scan flops on 8 chains leave 126 flops under 800 a chain, and a
+       stage 2 cut holds about 376 flops, so chains would average 831.
+     - high
+     - The plan states the headroom. The grade adds no flop, because the
+       first run closed the lane without an RTL change, so the chains stay
+       at 785 at most. Scan shift through every chain of the grade and the
+       chain lengths of the floorplan check.
+   * - G2
+     - The 60% lane input rule fails ``gather_valid`` at 625 ps. 375 ps
+       outside leaves 250 ps inside, and the path to the input clock gate
+       needs about 266 ps.
+     - high
+     - Each input group has its own maximum input delay from the top's
+       latest arrival at SS (235 ps for ``gather_valid``). Flat timing of
+       the grade at SS, and ``make 1600-budgets``.
+   * - G3
+     - Minimum input budgets at the top are not allowed. The locked
+       ``in_*`` budget requires a minimum of at most 0, which belongs to
+       the chip's channel.
+     - high
+     - Minimum budgets at the lane only. The top's ports keep 0 and meet
+       hold inside the top. Hold at FF and setup at SS of ``in_data`` to
+       ``u_parser.port_data`` in the grade's sign-off.
+   * - G4
+     - The top's IR drop reaches its 2.5% at the grade's power. Release
+       1.2's worst VSS drop is 2.30% inside lane 1, which has no M8 over
+       it, and follows the lane's power, so at 625 ps it is about 2.50%.
+     - medium
+     - M8 straps over the lanes, joined to M9 (G6). The split stays at
+       0.5% and 2.5%. The ``ir`` check of ``carlow_fri_1600`` with the
+       lanes at their own power at 625 ps.
+   * - G5
+     - ``status_error`` had no output budget in the limits, so an SDC with
+       a 100 ps output delay would pass against the specification's
+       270 ps.
+     - low
+     - The grade's limits give it 270 ps in ``func``, and its
+       configuration in ``shift``. The ``sdc`` check of
+       ``carlow_fri_1600``.
+   * - G6
+     - The plan's M8 straps over the lanes existed only in the plan. The
+       grade's grid script sourced the released one, which puts no M8 over
+       the lanes, and 2.30% scaled by 680/625 is the 2.5% limit itself.
+     - high
+     - The grade's own grid script adds M8 straps over the lanes, in the
+       gaps between the lane's M6 pin pairs (5.466 um from the lane's
+       lower edge, then every 5.4 um, the nets alternating), joined to M9
+       alone. The grid reports no part of either net cut off. The ``ir``
+       check of ``carlow_fri_1600``.
+   * - G7
+     - The lane's minimum budgets were release 1.1's, and ``rst_n`` broke
+       its own. The first run's top delivers ``g_lane[1].u_lane/rst_n``
+       84.8 ps after the lane's mean clock arrival at FF, against 85 ps.
+       The budget check could not run on the grade: it stopped on a full
+       adder's open output (``_48577_/CON``) and was not among the grade's
+       checks.
+     - medium
+     - Minimum budgets from the grade's own arrivals less 12 ps (45, 40,
+       40, 45, 45, 50, 70 and 65 ps). The check skips drivers with an open
+       output and checks the latest arrivals too. ``make 1600-budgets`` in
+       CI and ``make signoff``, seen to fail on a constraints copy with
+       ``gather_data`` at 250 ps (latest arrival 266.5 ps).
+   * - G8
+     - The top's scan port budget in ``func`` was the 680 ps figure. The
+       configuration asked for 0.272 ns and the grade's constraints set
+       40% of 625 ps, 0.250 ns. Sign-off's sdc check failed 16 scan ports.
+     - medium
+     - 0.250 ns in the configuration. The ``sdc`` check of
+       ``carlow_fri_1600``.
+   * - G9
+     - The plan claimed that hold repair keeps setup above a margin. No
+       hold repair gives one, and on the first run the top's worst setup
+       path at SS (+6.5 ps) carries four delay cells (127.5 ps) and the
+       path from ``in_data[63]`` to its port register (+11.4 ps) eight
+       (179.6 ps).
+     - medium
+     - The plan states that hold repair keeps setup at 0 or better with
+       no margin, and gives both paths. Their delay cells meet hold at FF
+       of a port at minimum delay 0 and of an SRAM read. Sign-off's setup
+       at SS.
+   * - G10
+     - The grade had no hand-off. The hand-off rules read the released
+       constraints and ECO 2's folders, so the grade's SDC and views would
+       have carried 680 ps, and the integration notes gave release 1.2's
+       clock and arrivals alone.
+     - medium
+     - ``make 1600-handoff``, ``1600-check-handoff`` and
+       ``1600-compare-models`` with the grade's constraints and period,
+       and a grade section in the integration notes.
+   * - G11
+     - The review table did not carry G1 to G5.
+     - low
+     - This section.
+
+Checked and found sound: about 460 ps of logic a stage after flop
+overhead, uncertainty and OCV; the clock gate enable budget, whose setup
+measured 47.2 ps, and ``gather_valid``, which the lane takes up to 345 ps
+outside against the top's latest 222.1 ps; port registers within -17.7 to
++4.0 ps of the mean at SS and -9.3 to +5.7 ps at FF; SRAM advance 93.0 to
+115.5 ps at SS and 51.4 to 82.9 ps at FF; SLVT 27.1% of the lane's cells,
+9.4% of the top's and 20.7% overall; 27,103 and 21,723 synthesized cells;
+every chain at 785 flops or fewer; the L at 0.558 at the floorplan and the
+lane's core at 63.3%; M8 straps over the lanes clear of the lane's via
+pads by at least 0.5 um and using no M7 track; both grade limits files as
+locked, and the lane's constraints and configuration equal for every group
+in both modes.

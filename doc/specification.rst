@@ -1331,13 +1331,20 @@ Hold
 - The lane's inputs get minimum delays per input group from the first run's
   top, as ECO 2 derived them: the earliest arrival at FF at any lane input of
   the group, in either mode, less at least 12 ps (5 for extraction, 2 for the
-  reference register, 5 for a later top ECO), rounded down to 5 ps. The
-  lane's hold repair then puts delay cells only where the top's real
-  arrivals need them.
-- Hold repair runs after setup repair with setup kept above its margin, so
-  no delay cell lands on a path that is close to its setup limit. The lane
-  repairs hold 6 ps past 0, because flat timing reads hold in a lane 4 to
-  6 ps worse than the lane alone.
+  reference register, 5 for a later top ECO), rounded down to 5 ps (see Lane
+  port budgets). The lane's hold repair then puts delay cells only where the
+  top's real arrivals need them.
+- Hold repair runs after setup repair and never takes a path's setup slack
+  below 0, but it keeps no setup margin, so a path close to its setup limit
+  can carry delay cells that its own hold needs. On the first run the top's
+  worst setup path at SS, from a drain select register to a row word
+  register (+6.5 ps), carries four delay cells (127.5 ps at SS), and the
+  path from ``in_data`` to the parser's port register (+11.4 ps) carries
+  eight (179.6 ps), because the port's minimum delay is 0 and the port
+  register is clocked after the reference register at FF. Sign-off's setup
+  at SS stays above the grade's 10 ps aim with them.
+- The lane repairs hold 6 ps past 0, because flat timing reads hold in a
+  lane 4 to 6 ps worse than the lane alone.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -1346,12 +1353,35 @@ At 680 ps the lane's inputs had 60% of the period outside (408 ps). At
 625 ps that rule leaves 250 ps inside, and the path from ``gather_valid`` to
 the input clock gate's enable needs about 266 ps, because the gate is clocked
 about 158 ps before the mean arrival. The grade therefore gives each input
-group its own maximum input delay, the top's latest arrival at SS at any
-lane input of the group, counted from the mean clock arrival at the lane's
-registers, plus margin. Outputs keep 60% of the period outside (375 ps).
-The flat timing run over both levels checks the split with both lanes'
-netlists and parasitics in place, and the budget check compares the top's
-arrivals with the lane's budgets at SS and FF.
+group its own maximum input delay, the top's latest arrival at SS in
+``func`` at any lane input of the group plus at least 12 ps, rounded up to
+5 ps, and its minimum delay as under Hold. Arrivals are counted from the
+mean clock arrival at the lane's registers, with the lane's own driving
+cell and port wire taken out (the ECO 2 note, Budgets, gives the method).
+They were measured on the first run's top and both lanes
+(``make 1600-arrivals``).
+
+==================  ==========  =========  ==========  =========
+group               latest, SS  maximum    earliest,   minimum
+                                           FF
+==================  ==========  =========  ==========  =========
+``gather_data``     266.5 ps    280 ps     57.2 ps     45 ps
+``gather_beta``     262.4 ps    275 ps     54.7 ps     40 ps
+``gather_inverse``  177.9 ps    190 ps     53.3 ps     40 ps
+``gather_tag``      175.9 ps    190 ps     59.4 ps     45 ps
+``gather_valid``    222.1 ps    235 ps     61.0 ps     45 ps
+``gather_arity8``   152.2 ps    165 ps     62.0 ps     50 ps
+``rst_n``           203.2 ps    220 ps     84.8 ps     70 ps
+``scan_in``         none        375 ps     77.4 ps     65 ps
+==================  ==========  =========  ==========  =========
+
+``scan_in`` has no setup check in ``func`` at either level, so it keeps 60%
+of the period. In ``shift`` every input keeps 60% of 5 ns as its maximum
+and the same minimum as in ``func``, since the earliest arrivals at FF are
+equal in both modes. Outputs keep 60% of the period outside (375 ps). The
+flat timing run over both levels checks the split with both lanes'
+netlists and parasitics in place, and ``make 1600-budgets`` checks the top's
+arrivals against both budgets of every group on the final layouts.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
