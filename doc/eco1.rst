@@ -178,3 +178,48 @@ The project's own checks run on the ECO layout too: scan shift through
 every chain, flat timing with both lanes, utilization and SLVT, the
 floorplan and scan check, and the equivalence of its netlist to the
 patched RTL.
+
+Results
+-------
+
+.. image:: images/carlow_fri_eco1.png
+   :alt: Routed top after ECO 1: the L outline with the notch at the
+         north-east, both bank rows in the west leg, the two lanes along the
+         south edge under the strip, the inverse memories in the east leg
+
+ECO 1 is release 1.1. ``make signoff`` from a clean checkout of commit
+9055298 gave SIGNOFF PASS on its layout (run 59), and ``signoff run
+--release`` passed on the same build (run 61). The own checks below come
+from the same ``make signoff``. Release 1.0's figures are those of runs 45
+and 46 and of ``make signoff`` at commit b9b840d, which runs 57 and 58
+repeat. The limits are the released top's, and coverage must reach 90% of
+lines and of branches.
+
+=====================================  =====================  =====================  ==========================
+figure                                 release 1.0            release 1.1            from
+=====================================  =====================  =====================  ==========================
+setup at SS, func                      +12.9 ps               +5.3 ps                runs 46 and 59
+setup at TT and FF, func               +139.6, +188.3 ps      +139.9, +184.9 ps      runs 46 and 59
+setup at SS, shift                     +2,349.3 ps            +2,568 ps              runs 46 and 59
+hold at FF, both modes                 +11.2 ps               +7.7 ps                runs 46 and 59
+hold at SS and TT, both modes          +30.5, +19.8 ps        +30.5, +19.7 ps        runs 46 and 59
+flat setup at SS, top and in a lane    +3.1, +4.0 ps          +3.9, +4.0 ps          ``make flat-timing``,
+                                                                                     ``flat-timing-eco1``
+flat hold at FF, in a lane             +8.0 ps                +8.0 ps                as above
+utilization of the L, routed           0.590                  0.591                  ``make check-usage``,
+                                                                                     ``check-usage-eco1``
+SLVT share, top and overall            5.7%, 13.4%            5.8%, 13.5%            as above
+fold rate, arity 8 and 4               64.0, 32.0             64.0, 32.0             runs 46 and 59
+mutants caught, of 30 and of 20        28, 16                 28, 16                 runs 46 and 59
+coverage, lines and branches                                  100%, 99.7%            run 59
+equivalence to the patched RTL                                EQUIVALENT, 5,483      ``make equiv-eco1``
+                                                              compare points
+sign-off                               PASS, ``--release``    PASS, ``--release``    runs 45 to 48, 59 and 61
+                                       passes                 passes
+=====================================  =====================  =====================  ==========================
+
+All ten runs of the patched bench pass, the eight of release 1.0 among
+them. The surviving mutants are 18, 29, 93, 96, 97 and 105, as in release
+1.0, and none is in a patched module. The formal proofs behind them pass
+on the patched RTL (``make eco1-proofs``). The 32 chains are the released
+ones and all of them shift through (``make scan-shift-eco1``).

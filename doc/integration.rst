@@ -371,3 +371,48 @@ total                               about 68 mW   about 98 mA at 0.7 V
 
 Leakage is not in the table. With the SRAM clocks ungated the SRAM clock edges
 alone would draw about 80 mW, so every SRAM has its own clock gate.
+
+Known limits of the released grade
+----------------------------------
+
+These notes hold for releases 1.0 to 1.2 at 680 ps. They list what the
+sign-off does not cover, or covers only through an estimate, and what a
+later change of the block has to keep.
+
+- The SRAMs have a typical-only timing view, derated 10% each way at every
+  corner, and their power is the specification's estimate per macro (see
+  Power figures).
+- The hand-off timing models cover mission mode only, so no view holds
+  shift-mode scan timing (see Views of the hard macro).
+- The models' clock to output arcs leave out the constraints' 5% on-chip
+  variation, so the chip's constraints must apply that derate to the block
+  (see Views of the hard macro for the size of the difference).
+- The IR drop figures hold only for the chip's bumps on the lattice given
+  under Connecting the chip's grid.
+- The router detours nets that are routed again at the mouth of the merge
+  column, up to twelve times their length (runs 39 to 43). A later ECO there
+  must be judged by sign-off's electrical check, as the released one was.
+- From release 1.2 the lanes count on the top's arrivals at their inputs
+  (see Arrivals the top owes the lanes), and a later change of the top must
+  keep them. ``make check-budgets`` checks them at FF only and on the flow's
+  extraction. Sign-off's own extraction reads the group minima up to 4.4 ps
+  earlier (design review, E2-7), which is inside the 12 ps margin.
+- The 1.2 top has no [frozen] table, because sign-off refuses one whose
+  start is the final layout itself. ``make check-eco2-top`` holds the top's
+  DEF, netlist and SPEF to ECO 1's instead, and the lane's abstract to the
+  released one.
+- ECO 2's stage keeps new wires off the track beside clock and port net
+  wires on M2 to M6, but not within 0.2 um of a pin that it routes, and
+  neighbours freed near those pins may be routed again. 654 clock wire
+  sides have a new wire on the next track, against 1,192 without the bands.
+  Lane hold at FF fell from +7.4 to +6.3 ps at sign-off, still above the
+  6 ps target that the stage sets in the flow.
+- A hold cell's removal gain in ECO 2 is not a strict bound, because the
+  delays and hold times of its neighbours move too (design review, E2-3).
+  The stage times again after each round and repairs what misses. It needed
+  no repair cell.
+- ECO 1's layout stage holds the wires of every net except those it routes
+  and those near the pins it routes, and 51 nets with unchanged pins still
+  have new wires (run 55). New wires beside one capture branch lowered the
+  top's hold at FF from +11.2 to +7.7 ps (runs 58 and 59), and release 1.2
+  keeps that layout.
