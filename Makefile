@@ -97,7 +97,7 @@ level_files = flow/$(call level_name,$(1))/setup.tcl flow/$(call level_name,$(1)
 
 .SECONDEXPANSION:
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(block_views_$$*) FORCE
-	$(call stamp,$(BUILD)/$*/synth.v constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$(call level_name,$*)/pdn.tcl $(if $(GRADE),flow/$*/pdn.tcl) $(block_files_$*))
+	$(call stamp,$(BUILD)/$*/synth.v constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$(call level_name,$*)/pdn.tcl $(if $(GRADE),flow/$*/pdn.tcl) $(wildcard flow/$(call level_name,$*)/pins.tcl) $(block_files_$*))
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place))
@@ -730,6 +730,12 @@ GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff che
 .PHONY: $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target)))
 $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target))):
 	$(call GRADE_MAKE,$(firstword $(subst -, ,$@))) grade-$(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+# The grade's lane keeps the released lane's pins. Their commands are
+# written from the released lane's floorplan and committed.
+.PHONY: 1600-lane-pins
+1600-lane-pins: $(BUILD)/fold_lane/floorplan.odb
+	python3 scripts/lane_pins.py $(BUILD)/fold_lane/floorplan.def flow/fold_lane_1600/pins.tcl
 else
 .PHONY: grade-src grade-flow grade-results grade-proofs grade-sim-states grade-checks grade-ci grade-ci-signoff grade-signoff
 grade-src: $(GRADE_APPLIED)
@@ -774,7 +780,7 @@ grade-ci-signoff: $(GRADE_APPLIED) ci-signoff-fold_lane ci-signoff-carlow_fri
 
 grade-ci: $(GRADE_APPLIED)
 	$(MAKE) ci-flow-fold_lane ci-flow-carlow_fri $(BUILD)/fold_lane/final.gds $(BUILD)/carlow_fri/final.gds ci-layout \
-	  scan-shift-carlow_fri ci-joint grade-budgets
+	  scan-shift-carlow_fri ci-joint grade-budgets grade-sim-states
 
 .PHONY: grade-handoff grade-check-handoff grade-compare-models
 grade-handoff: handoff

@@ -21,8 +21,10 @@ puts [format "fold_lane core %.2f x %.2f um, die %.2f x %.2f um" $width $height 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # PINS
-# The gather bus, clock, reset and scan inputs face the merge register on
-# the west edge, the results and scan outputs go east to the scatter path.
-set_io_pin_constraint -pin_names {clk rst_n gather_* scan_en scan_in*} -region left:*
-set_io_pin_constraint -pin_names {fold_* scan_out*} -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+# The grade keeps every pin of the released lane where it was: the gather
+# bus, clock, reset and scan inputs on the west edge facing the merge
+# register, the results and scan outputs east. The top's merge column was
+# drawn round them. With the pins placed afresh for the grade's netlist,
+# the top's global route ended 2,660 tracks over at the column's mouth and
+# detailed routing left 36 markers there.
+source flow/fold_lane_1600/pins.tcl
