@@ -100,10 +100,10 @@ $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(block_views_$$*) FORCE
 	$(call stamp,$(BUILD)/$*/synth.v constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/floorplan.tcl $(call level_files,$*,floorplan) flow/$(call level_name,$*)/pdn.tcl $(if $(GRADE),flow/$*/pdn.tcl) $(wildcard flow/$(call level_name,$*)/pins.tcl) $(block_files_$*))
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place))
+	$(call stamp,$(BUILD)/$*/floorplan.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/place.tcl $(call level_files,$*,place) $(grade_block_files_$*))
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$(BUILD)/$*/place.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts))
+	$(call stamp,$(BUILD)/$*/place.odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/cts.tcl $(call level_files,$*,cts) $(grade_block_files_$*))
 
 # ECO
 # The lane's ECO works on its clock tree stage, the top's on its routed
@@ -116,7 +116,7 @@ eco_stage = $(or $(ECO_STAGE),$($(1)_ECO_STAGE))
 last_stage = $(if $(filter route,$($(1)_ECO_STAGE)),eco,route)
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/$$(call eco_stage,$$*).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(call eco_stage,$*).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco),$(call eco_stage,$*))
+	$(call stamp,$(BUILD)/$*/$(call eco_stage,$*).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/eco.tcl $(call level_files,$*,eco) $(grade_block_files_$*),$(call eco_stage,$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	ECO_STAGE=$(call eco_stage,$*) $(call pnr_run,$*,eco,$(@D)) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
@@ -136,7 +136,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 ROUTE_STAGE ?= cts
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/$(ROUTE_STAGE).odb FORCE
-	$(call stamp,$(BUILD)/$*/$(ROUTE_STAGE).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/route.tcl $(call level_files,$*,route),$(ROUTE_STAGE))
+	$(call stamp,$(BUILD)/$*/$(ROUTE_STAGE).odb constraints/$(call level_name,$*).sdc $(FLOW_LIB) flow/lib/route.tcl $(call level_files,$*,route) $(grade_block_files_$*),$(ROUTE_STAGE))
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	ROUTE_STAGE=$(ROUTE_STAGE) $(call pnr_run,$*,route,$(@D)) > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
@@ -195,8 +195,12 @@ $(BUILD)/%/views.log: $(BUILD)/%/views.stamp
 	cat $(@D)/views_*.log > $@
 
 # The top places the lane as a hardened block from its abstract and views.
+# In a grade every stage of the top also follows the lane's timing views,
+# which leave the floorplan's database unchanged when only the lane's
+# timing moves.
 block_views_carlow_fri := $(BUILD)/fold_lane/views.log
 block_files_carlow_fri := $(BUILD)/fold_lane/views/fold_lane.lef $(foreach corner,ss tt ff,$(BUILD)/fold_lane/views/fold_lane_$(corner).lib)
+grade_block_files_carlow_fri := $(if $(GRADE),$(block_files_carlow_fri))
 
 # ============================================================ TARGETS BY LEVEL
 define level_targets

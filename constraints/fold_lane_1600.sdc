@@ -42,25 +42,26 @@ set_load 10 $outputs
 # leave 60% of the period outside. Each input group has the top's latest
 # arrival at SS as its maximum delay and its earliest arrival at FF as its
 # minimum, both counted from the mean clock arrival at the lane's registers
-# on the grade's first top (specification, Speed grade 1600).
+# over the grade's first four routed tops (specification, Speed grade 1600).
 source /opt/signoff/sdc.tcl
 set outside [expr {0.6 * $period}]
 set_output_delay {*}[at_mean_arrival clk] -max $outside $outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $outputs
 
-# The maximum is the latest arrival plus at least 12 ps (5 extraction, 2
-# reference register, 5 a later top ECO), rounded up to 5 ps, and the
-# minimum the earliest arrival less as much, rounded down. scan_in has no
-# setup check in func, and shift keeps 60% of its period.
+# The maximum is the latest arrival plus at least 40 ps, the spread of the
+# latest arrivals between the tops, rounded up to 5 ps. The minimum is the
+# earliest arrival less at least 12 ps (5 extraction, 2 reference register,
+# 5 a later top ECO), rounded down. scan_in has no setup check in func, and
+# shift keeps 60% of its period.
 set budgets {
-  gather_data 280 45
-  gather_beta 275 40
-  gather_inverse 190 40
-  gather_tag 190 45
-  gather_valid 235 45
-  gather_arity8 165 50
-  rst_n 220 70
-  scan_in 375 65
+  gather_data 310 15
+  gather_beta 330 20
+  gather_inverse 260 15
+  gather_tag 235 20
+  gather_valid 265 30
+  gather_arity8 210 25
+  rst_n 275 40
+  scan_in 375 60
 }
 if {$mode eq "shift"} {
   set budgets [lmap {group latest earliest} $budgets { list $group $outside $earliest }]

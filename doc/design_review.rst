@@ -735,7 +735,7 @@ the constraints or the flow.
        needs about 266 ps.
      - high
      - Each input group has its own maximum input delay from the top's
-       latest arrival at SS (235 ps for ``gather_valid``). Flat timing of
+       latest arrival at SS (265 ps for ``gather_valid``). Flat timing of
        the grade at SS, and ``make 1600-budgets``.
    * - G3
      - Minimum input budgets at the top are not allowed. The locked
@@ -779,9 +779,12 @@ the constraints or the flow.
        adder's open output (``_48577_/CON``) and was not among the grade's
        checks.
      - medium
-     - Minimum budgets from the grade's own arrivals less 12 ps (45, 40,
-       40, 45, 45, 50, 70 and 65 ps). The check skips drivers with an open
-       output and checks the latest arrivals too. ``make 1600-budgets`` in
+     - Both budgets of every group from the grade's own arrivals on its
+       first routed tops: the maximum with 40 ps of margin, the minimum
+       with 12 ps under the top's arrivals without padding (15, 20, 15, 20,
+       30, 25, 40 and 60 ps). Budgets from one top alone failed on the
+       next by up to 27.8 ps (specification, Lane port budgets). The check skips drivers
+       with an open output and checks the latest arrivals too. ``make 1600-budgets`` in
        CI and ``make signoff``, seen to fail on a constraints copy with
        ``gather_data`` at 250 ps (latest arrival 266.5 ps).
    * - G8

@@ -1331,9 +1331,10 @@ Hold
 - The lane's inputs get minimum delays per input group from the first run's
   top, as ECO 2 derived them: the earliest arrival at FF at any lane input of
   the group, in either mode, less at least 12 ps (5 for extraction, 2 for the
-  reference register, 5 for a later top ECO), rounded down to 5 ps (see Lane
-  port budgets). The lane's hold repair then puts delay cells only where the
-  top's real arrivals need them.
+  reference register, 5 for a later top ECO), rounded down to 5 ps, taken
+  below the top's arrivals without padding (see Lane port budgets). The
+  lane's hold repair then puts delay cells only where the top's real
+  arrivals need them.
 - Hold repair runs after setup repair and never takes a path's setup slack
   below 0, but it keeps no setup margin, so a path close to its setup limit
   can carry delay cells that its own hold needs. On the first run the top's
@@ -1354,26 +1355,41 @@ At 680 ps the lane's inputs had 60% of the period outside (408 ps). At
 the input clock gate's enable needs about 266 ps, because the gate is clocked
 about 158 ps before the mean arrival. The grade therefore gives each input
 group its own maximum input delay, the top's latest arrival at SS in
-``func`` at any lane input of the group plus at least 12 ps, rounded up to
-5 ps, and its minimum delay as under Hold. Arrivals are counted from the
-mean clock arrival at the lane's registers, with the lane's own driving
-cell and port wire taken out (the ECO 2 note, Budgets, gives the method).
-They were measured on the first run's top and both lanes
-(``make 1600-arrivals``).
+``func`` at any lane input of the group plus at least 40 ps, rounded up to
+5 ps. Arrivals are counted from the mean clock arrival at the lane's
+registers, with the lane's own driving cell and port wire taken out (the
+ECO 2 note, Budgets, gives the method), and were measured with
+``make 1600-arrivals`` on the grade's first four routed tops. The 40 ps
+cover the spread of a single arrival between those tops, which differ in
+the lane's pin order (tops 1 and 2), in the place of the lanes' reset
+registers (tops 2 and 3) and in the lane's own layout (tops 3 and 4).
+With 12 ps, the fourth top's ``gather_arity8`` arrived 1.1 ps after a
+budget taken from the first three.
 
-==================  ==========  =========  ==========  =========
-group               latest, SS  maximum    earliest,   minimum
-                                           FF
-==================  ==========  =========  ==========  =========
-``gather_data``     266.5 ps    280 ps     57.2 ps     45 ps
-``gather_beta``     262.4 ps    275 ps     54.7 ps     40 ps
-``gather_inverse``  177.9 ps    190 ps     53.3 ps     40 ps
-``gather_tag``      175.9 ps    190 ps     59.4 ps     45 ps
-``gather_valid``    222.1 ps    235 ps     61.0 ps     45 ps
-``gather_arity8``   152.2 ps    165 ps     62.0 ps     50 ps
-``rst_n``           203.2 ps    220 ps     84.8 ps     70 ps
-``scan_in``         none        375 ps     77.4 ps     65 ps
-==================  ==========  =========  ==========  =========
+The minimum delays need more care than in ECO 2, whose top was frozen.
+Here the top is laid out against the lane's timing view, whose hold
+requirement at each input already counts on the lane's minimum delay, so
+the top's hold repair pads an input only up to that requirement, a few ps
+below the budget. On the third top, laid out against minimum delays of 30
+to 70 ps, five groups arrived 1.7 to 16.5 ps under their budgets in this
+way, while flat timing held. A minimum delay therefore has to lie under the
+top's arrival without padding. Each minimum is the earliest arrival at FF
+over the first three tops less at least 12 ps, rounded down to 5 ps, and
+the lane's own hold repair covers the rest. The fourth top, laid out
+against them, arrived 35 to 45 ps over every minimum.
+
+==================  ==================================  ========  ==============================  ========
+group               latest at SS, tops 1 to 4           maximum   earliest at FF, tops 1 to 4     minimum
+==================  ==================================  ========  ==============================  ========
+``gather_data``     266.5, 223.1, 203.2, 255.1 ps       310 ps    57.2, 46.2, 30.6, 56.3 ps       15 ps
+``gather_beta``     262.4, 285.3, 246.1, 275.1 ps       330 ps    54.7, 49.1, 32.1, 57.6 ps       20 ps
+``gather_inverse``  177.9, 217.8, 171.9, 194.9 ps       260 ps    53.3, 49.9, 27.7, 50.6 ps       15 ps
+``gather_tag``      175.9, 189.1, 157.0, 194.3 ps       235 ps    59.4, 48.9, 33.3, 59.3 ps       20 ps
+``gather_valid``    222.1, 164.6, 172.5, 186.8 ps       265 ps    61.0, 42.1, 54.3, 64.3 ps       30 ps
+``gather_arity8``   152.2, 146.5, 127.3, 166.1 ps       210 ps    62.0, 52.2, 37.3, 62.5 ps       25 ps
+``rst_n``           203.2, 232.2, 163.6, 193.1 ps       275 ps    84.8, 89.6, 53.5, 60.1 ps       40 ps
+``scan_in``         none                                375 ps    77.4, 76.3, 75.9, 85.8 ps       60 ps
+==================  ==================================  ========  ==============================  ========
 
 ``scan_in`` has no setup check in ``func`` at either level, so it keeps 60%
 of the period. In ``shift`` every input keeps 60% of 5 ns as its maximum
@@ -1405,6 +1421,15 @@ The lane keeps the released 86.4 um square core (88.56 um die), because the
 top stacks a lane, the strip and both bank rows in its frozen height. The
 grade's lane synthesizes 1.6% larger and fills that core to about 63% at
 the floorplan, against 62% released.
+
+The lane keeps every pin of the released lane in its place, because the
+top's merge column was drawn round them. Pins placed afresh for the
+grade's netlist left 2,660 tracks of overflow at the mouth of the column
+and 36 router markers there, against 401 tracks and none with the released
+pins. Each lane's reset register and the inverter that drives its
+``rst_n`` pin join the merge column's region at the top, beside the
+lanes' ``rst_n`` pins at the column's foot. Left free, the register of
+lane 1 was placed 130 um from its pin.
 
 Release 1.2's worst VSS drop at the top (2.30%) lies inside lane 1, which
 has no M8 over it, and follows the lane's power. At 625 ps the lanes draw

@@ -17,7 +17,7 @@ sdc = ["constraints/fold_lane_1600.sdc"]
 # PORT BUDGETS
 # Outputs keep 60% of the period outside. Each input group has the top's
 # latest arrival at SS as its maximum and its earliest arrival at FF as
-# its minimum, both with 12 ps of margin (specification, Speed grade 1600).
+# its minimum, with 40 and 12 ps of margin (specification, Speed grade 1600).
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -35,112 +35,112 @@ load_ff = 10
 [[timing.port]]
 name = "gather_data*"
 modes = ["func"]
-input_ns = [0.045, 0.280]
+input_ns = [0.015, 0.310]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "gather_data*"
 modes = ["shift"]
-input_ns = [0.045, 3.000]
+input_ns = [0.015, 3.000]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "gather_beta*"
+modes = ["func"]
+input_ns = [0.020, 0.330]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_beta*"
+modes = ["shift"]
+input_ns = [0.020, 3.000]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_inverse*"
+modes = ["func"]
+input_ns = [0.015, 0.260]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_inverse*"
+modes = ["shift"]
+input_ns = [0.015, 3.000]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_tag*"
+modes = ["func"]
+input_ns = [0.020, 0.235]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_tag*"
+modes = ["shift"]
+input_ns = [0.020, 3.000]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_valid"
+modes = ["func"]
+input_ns = [0.030, 0.265]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_valid"
+modes = ["shift"]
+input_ns = [0.030, 3.000]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_arity8"
+modes = ["func"]
+input_ns = [0.025, 0.210]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "gather_arity8"
+modes = ["shift"]
+input_ns = [0.025, 3.000]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
 modes = ["func"]
 input_ns = [0.040, 0.275]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = "gather_beta*"
+name = "rst_n"
 modes = ["shift"]
 input_ns = [0.040, 3.000]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = "gather_inverse*"
-modes = ["func"]
-input_ns = [0.040, 0.190]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_inverse*"
-modes = ["shift"]
-input_ns = [0.040, 3.000]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_tag*"
-modes = ["func"]
-input_ns = [0.045, 0.190]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_tag*"
-modes = ["shift"]
-input_ns = [0.045, 3.000]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_valid"
-modes = ["func"]
-input_ns = [0.045, 0.235]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_valid"
-modes = ["shift"]
-input_ns = [0.045, 3.000]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_arity8"
-modes = ["func"]
-input_ns = [0.050, 0.165]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "gather_arity8"
-modes = ["shift"]
-input_ns = [0.050, 3.000]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.070, 0.220]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.070, 3.000]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.065, 0.375]
+input_ns = [0.060, 0.375]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.065, 3.000]
+input_ns = [0.060, 3.000]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
