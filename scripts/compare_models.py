@@ -95,13 +95,13 @@ def class_of(port):
 
 
 def main():
+    global PERIOD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="read the figures of an earlier run")
     parser.add_argument("--period", type=float, default=PERIOD, help="clock period in ps of the grade handed off")
     args = parser.parse_args()
-    global PERIOD
     PERIOD = args.period
     work = args.handoff / "compare"
     work.mkdir(parents=True, exist_ok=True)
