@@ -731,9 +731,18 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 ifeq ($(GRADE),)
 GRADE_MAKE = $(MAKE) GRADE=$(1) BUILD=$(BUILD)/$(1)
 GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models budgets arrivals
-.PHONY: $(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target)))
-$(foreach grade,$(GRADES),$(foreach target,$(GRADE_TARGETS),$(grade)-$(target))):
-	$(call GRADE_MAKE,$(firstword $(subst -, ,$@))) grade-$(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+# The grade's sources are copied once, ahead of the grade's makes, which
+# run side by side in CI.
+define grade_wrappers
+.PHONY: $(1)-src $(foreach target,$(GRADE_TARGETS),$(1)-$(target))
+$(1)-src:
+	$$(call GRADE_MAKE,$(1)) grade-src
+
+$(foreach target,$(GRADE_TARGETS),$(1)-$(target)): $(1)-src
+	$$(call GRADE_MAKE,$(1)) grade-$$(patsubst $(1)-%,%,$$@)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_wrappers,$(grade))))
 
 # The grade's lane keeps the released lane's pins. Their commands are
 # written from the released lane's floorplan and committed.
