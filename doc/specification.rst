@@ -1376,7 +1376,7 @@ way, while flat timing held. A minimum delay therefore has to lie under the
 top's arrival without padding. Each minimum is the earliest arrival at FF
 over the first three tops less at least 12 ps, rounded down to 5 ps, and
 the lane's own hold repair covers the rest. The fourth top, laid out
-against them, arrived 35 to 45 ps over every minimum.
+against them, arrived 20 to 45 ps over every minimum.
 
 ==================  ==================================  ========  ==============================  ========
 group               latest at SS, tops 1 to 4           maximum   earliest at FF, tops 1 to 4     minimum

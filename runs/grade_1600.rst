@@ -103,3 +103,57 @@ alone::
 
 Each budget now covers both tops with 12 ps of margin (specification,
 Lane port budgets).
+
+Lane budgets against the layout
+-------------------------------
+
+Taking the budgets from measured tops turned out to be a loop, because
+each new lane moves the top. Runs 98 to 105 are the steps, every top with
+the released lane pins:
+
+=====  ====================================================  ===========  ===========  =====================================
+run    lane budgets and top change                           lane setup   top setup    budget check on the top
+                                                             at SS        at SS
+=====  ====================================================  ===========  ===========  =====================================
+98     from the first top alone                              +9.6 ps      +11.7 ps     4 groups fail, up to -27.8 ps
+99     from the first two tops                               +5.8 ps      (not rerun)
+100    the top's stages follow the lane's timing views       +5.8 ps      +17.6 ps     rst_n latest 319.9 ps against 245
+103    lanes' reset registers in the merge column's region   +5.8 ps      +6.8 ps      5 minimums fail, up to -16.5 ps
+104    minimums under the arrivals without padding           +7.7 ps      +2.4 ps      gather_arity8 latest 1.1 ps over
+105    maximums 40 ps over the latest of four tops           +12.4 ps     +1.4 ps      every budget met
+=====  ====================================================  ===========  ===========  =====================================
+
+Setup figures are the flow's, after the route stage in the lane and after
+the ECO stage at the top.
+
+- Run 99's top did not rerun its stages: its floorplan database was the
+  same, since only the lane's timing views had changed, and the later
+  stages were stamped on the floorplan alone. In a grade every stage of
+  the top now follows the lane's views.
+- In run 100 the placer put lane 1's reset register in the strip, 130 um
+  from the lane's ``rst_n`` pin at the column's foot. The lanes' reset
+  registers and the inverters that drive their pins now join the merge
+  column's region.
+- Run 103 moved the minimums the other way. The top is laid out against the
+  lane's timing view, whose hold requirement at each input already counts
+  on the lane's minimum delay, so its hold repair pads an input only up to
+  that requirement, and five groups arrived under their budgets while flat
+  timing held. The minimums now lie 12 ps under the earliest arrival of
+  three tops, low enough that the top pads nothing; on run 104's top every
+  group then arrived 20 to 45 ps over its minimum.
+- The maximums keep 40 ps over the latest arrival, the spread of single
+  arrivals between tops.
+
+Run 101 was a whole sign-off of run 99's lane, stopped once the lane
+changed again; its slack check read +9.1 ps at SS and +7.4 ps at FF. Run
+102 tried a 15 ps setup margin in the lane's repairs: +16.6 ps at SS after
+routing, but 35.5% of the lane's cells became SLVT, over the 32% limit, so
+it was not kept. The lane of run 105 has 30.8% SLVT cells.
+
+Run 106 is the sign-off timing check of run 105's top (slack and sdc):
+setup +2.5 ps at SS, hold +11.0 ps at FF. Its worst path runs from the
+parser's ``beat_noncanonical`` register, behind the parser's decode clock
+gate, into the enable of a challenge register's clock gate in the
+sequencer, which is clocked 194 ps ahead of the launching register. The
+first top read +12.7 ps at sign-off on the same kind of path; the grade's
+10 ps aim is not met at the top.
