@@ -578,6 +578,7 @@ help:
 	@echo "1600-budgets, 1600-arrivals       the top's arrivals at the lane inputs against the grade's budgets"
 	@echo "1600-proofs, 1600-sim-states      the formal properties and the four-state runs on the grade's RTL"
 	@echo "1600-lane-pins                    the grade lane's pin commands from the released lane's floorplan"
+	@echo "1600-figures                      the grade's leakage and cell figures at TT and SS"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -739,7 +740,7 @@ signoff: final-fold_lane views-fold_lane final-carlow_fri
 # both levels with the own checks after it.
 ifeq ($(GRADE),)
 GRADE_MAKE = $(MAKE) GRADE=$(1) BUILD=$(BUILD)/$(1)
-GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models budgets arrivals
+GRADE_TARGETS := flow checks ci ci-signoff signoff proofs sim-states handoff check-handoff compare-models budgets arrivals figures
 
 # The grade's sources are copied once, ahead of the grade's makes, which
 # run side by side in CI.
@@ -792,6 +793,14 @@ grade-budgets: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stag
 
 grade-arrivals: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb
 	$(lane_budgets_run) measure --latest --jobs 4 --out $(BUILD)/arrivals $(grade_budget_files)
+
+# Leakage and cell figures of the grade at TT and SS, beside release 1.2's
+.PHONY: grade-figures
+grade-figures: $(BUILD)/fold_lane/route.odb $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb
+	$(power_figures_run) --build $(BUILD) --out $(BUILD)/figures --corners TT SS \
+	  --top-netlist $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).v --top-def $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).def \
+	  --top-spef $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).spef --lane-netlist $(BUILD)/fold_lane/route.v \
+	  --lane-def $(BUILD)/fold_lane/route.def --lane-spef $(BUILD)/fold_lane/route.spef
 
 # Own checks on the grade's layouts, after the flow
 grade-checks: grade-flow
