@@ -19,6 +19,26 @@ carlow_fri,setup_slack_ns,0.012858
 carlow_fri,synth_cells,21555
 carlow_fri,timed_endpoints,52802
 carlow_fri,wire_length_um,977332
+carlow_fri_1600,bench_arity4_coset_cycles,32
+carlow_fri_1600,bench_arity4_from_ns,26040
+carlow_fri_1600,bench_arity4_to_ns,39501.5
+carlow_fri_1600,bench_arity8_coset_cycles,64
+carlow_fri_1600,bench_arity8_from_ns,6547.65
+carlow_fri_1600,bench_arity8_to_ns,18246.3
+carlow_fri_1600,bench_cycles,66790
+carlow_fri_1600,cell_area_um2,6119.84
+carlow_fri_1600,core_area_um2,85088.2
+carlow_fri_1600,die_area_um2,85720.3
+carlow_fri_1600,excepted_endpoints,68
+carlow_fri_1600,exceptions,5
+carlow_fri_1600,hold_slack_ns,0.010979
+carlow_fri_1600,max_delays_ns,5.625
+carlow_fri_1600,period_ns,0.625
+carlow_fri_1600,power_mw,64.1605
+carlow_fri_1600,setup_slack_ns,0.002465
+carlow_fri_1600,synth_cells,21701
+carlow_fri_1600,timed_endpoints,52802
+carlow_fri_1600,wire_length_um,996663
 carlow_fri_eco1,bench_arity4_coset_cycles,32
 carlow_fri_eco1,bench_arity4_from_ns,28286.3
 carlow_fri_eco1,bench_arity4_to_ns,42909
@@ -78,6 +98,25 @@ fold_lane,setup_slack_ns,0.006398
 fold_lane,synth_cells,26324
 fold_lane,timed_endpoints,25410
 fold_lane,wire_length_um,176662
+fold_lane_1600,bench_arity4_coset_cycles,32
+fold_lane_1600,bench_arity4_from_ns,26040
+fold_lane_1600,bench_arity4_to_ns,39501.5
+fold_lane_1600,bench_arity8_coset_cycles,64
+fold_lane_1600,bench_arity8_from_ns,6547.65
+fold_lane_1600,bench_arity8_to_ns,18246.3
+fold_lane_1600,bench_cycles,66790
+fold_lane_1600,cell_area_um2,5209.03
+fold_lane_1600,core_area_um2,7464.96
+fold_lane_1600,die_area_um2,7842.87
+fold_lane_1600,excepted_endpoints,16
+fold_lane_1600,exceptions,3
+fold_lane_1600,hold_slack_ns,0.007215
+fold_lane_1600,period_ns,0.625
+fold_lane_1600,power_mw,13.0164
+fold_lane_1600,setup_slack_ns,0.017525
+fold_lane_1600,synth_cells,27148
+fold_lane_1600,timed_endpoints,25410
+fold_lane_1600,wire_length_um,177726
 fold_lane_eco2,bench_arity4_coset_cycles,32
 fold_lane_eco2,bench_arity4_from_ns,28286.3
 fold_lane_eco2,bench_arity4_to_ns,42909
