@@ -94,6 +94,29 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 83     eco2 top    sign-off     03613af    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco2.txt
 84     eco2 lane   release      03613af    +6.4      0         +6.3      n/a       0         5,042      release_fold_lane_eco2.txt
 85     eco2 top    release      03613af    +5.3      0         +7.7      n/a       0         6,157      release_carlow_fri_eco2.txt
+86     1600 lane   route        c8be9b0    +10.8     0         +6.9      n/a       n/a       n/a        grade_1600.rst
+87     1600 lane   route        c8be9b0    +9.3      0         +7.0      n/a       0         n/a        grade_1600.rst
+88     1600 top    eco          c8be9b0    +6.5      0         +12.1     802       0         n/a        grade_1600.rst
+89     1600 lane   sign-off     26e6294    +14.0     0         +6.9      n/a       0         5,162      grade_1600.rst
+90     1600 top    sign-off     26e6294    +12.7     0         +11.1     n/a       n/a       n/a        grade_1600.rst
+91     1600 top    eco          010a09e    +6.5      0         +12.1     n/a       0         n/a        grade_1600.rst
+92     1600 lane   route        ce672ba    +11.9     0         +4.7      n/a       0         n/a        grade_1600.rst
+93     1600 top    route        ce672ba    n/a       n/a       n/a       2,660     36        n/a        grade_1600.rst
+94     1600 top    groute       ce672ba    -186.0    -6,277.6  +6.5      554       n/a       n/a        grade_1600.rst
+95     1600 top    groute       ce672ba    -129.8    -1,601.7  +12.1     2,660     n/a       n/a        grade_1600.rst
+96     1600 top    route        ce672ba    n/a       n/a       n/a       784       193       n/a        grade_1600.rst
+97     1600 top    route        ce672ba    +17.8     0         +10.0     401       0         n/a        grade_1600.rst
+98     1600 top    eco          21c398e    +11.7     0         +12.1     401       0         n/a        grade_1600.rst
+99     1600 lane   route        21c398e    +5.8      0         +7.3      n/a       0         n/a        grade_1600.rst
+100    1600 top    eco          21c398e    +17.6     0         +12.2     489       0         n/a        grade_1600.rst
+101    1600 lane   sign-off     21c398e    +9.1      n/a       +7.4      n/a       n/a       n/a        grade_1600.rst
+102    1600 lane   route        21c398e    +16.6     0         +7.8      n/a       0         5,252      grade_1600.rst
+103    1600 top    eco          21c398e    +6.8      0         +12.1     415       0         n/a        grade_1600.rst
+104    1600 top    eco          21c398e    +2.4      0         +12.2     967       0         n/a        grade_1600.rst
+105    1600 top    eco          3e51885    +1.4      0         +12.1     544       0         6,120      grade_1600.rst
+106    1600 top    sign-off     3e51885    +2.5      0         +11.0     n/a       n/a       6,120      grade_1600.rst
+107    1600 lane   sign-off     a08b6b2    +17.5     0         +7.2      n/a       0         5,209      signoff_fold_lane_1600.txt
+108    1600 top    sign-off     a08b6b2    +2.5      0         +11.0     n/a       0         6,120      signoff_carlow_fri_1600.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -157,7 +180,22 @@ whose first estimates of leakage without activity were too high (ECO 2
 note, Results); the check of commit 9afdae2 passed on the same build. Runs
 84 and 85 are ``signoff run --release`` of both ECO 2 configurations on
 that build, from the same checkout updated to the commit that records
-their figures, which changes no input of the build: release 1.2. Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
+their figures, which changes no input of the build: release 1.2.
+
+Runs 86 to 108 are the 1600 grade at 625 ps (``grade_1600.rst``); each
+row's stage is the last it reached, its setup is at SS and its hold at FF.
+Runs 86 to 106 were made in the working build, from the scripts of the
+commit named or from the working tree before the next commit: run 86 on
+the outline that the floorplan stopped, runs 94 and 95 stopped after global
+routing (groute), and runs 94 to 97 and 102 are trials in build folders of
+their own. Run 93's detailed routing left 36 markers, so it has no
+extracted slack. Runs 90 and 106 are sign-off's timing checks alone, and
+runs 89 and 101 whole sign-off runs without ``--record`` (101 stopped after
+its slack check). Runs 107 and 108 are ``make 1600-signoff`` from a clean
+checkout of commit a08b6b2 with ``build/`` empty, beside the lock folder,
+with ``--record``: both grade levels give SIGNOFF PASS.
+
+Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
 held to them.
 
