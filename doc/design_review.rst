@@ -728,7 +728,8 @@ the constraints or the flow.
      - The plan states the headroom. The grade adds no flop, because the
        first run closed the lane without an RTL change, so the chains stay
        at 785 at most. Scan shift through every chain of the grade and the
-       chain lengths of the floorplan check.
+       chain lengths of the floorplan check: 32 of 32 chains shift through
+       (``make 1600-signoff``, commit a08b6b2).
    * - G2
      - The 60% lane input rule fails ``gather_valid`` at 625 ps. 375 ps
        outside leaves 250 ps inside, and the path to the input clock gate
@@ -736,7 +737,8 @@ the constraints or the flow.
      - high
      - Each input group has its own maximum input delay from the top's
        latest arrival at SS (265 ps for ``gather_valid``). Flat timing of
-       the grade at SS, and ``make 1600-budgets``.
+       the grade at SS (+12.4 ps in a lane) and ``make 1600-budgets`` (every
+       budget met) pass in the same build.
    * - G3
      - Minimum input budgets at the top are not allowed. The locked
        ``in_*`` budget requires a minimum of at most 0, which belongs to
@@ -744,7 +746,8 @@ the constraints or the flow.
      - high
      - Minimum budgets at the lane only. The top's ports keep 0 and meet
        hold inside the top. Hold at FF and setup at SS of ``in_data`` to
-       ``u_parser.port_data`` in the grade's sign-off.
+       ``u_parser.port_data`` in the grade's sign-off: the top's hold at FF
+       is +11.0 ps and its setup at SS +2.5 ps over all paths (run 108).
    * - G4
      - The top's IR drop reaches its 2.5% at the grade's power. Release
        1.2's worst VSS drop is 2.30% inside lane 1, which has no M8 over
@@ -752,7 +755,8 @@ the constraints or the flow.
      - medium
      - M8 straps over the lanes, joined to M9 (G6). The split stays at
        0.5% and 2.5%. The ``ir`` check of ``carlow_fri_1600`` with the
-       lanes at their own power at 625 ps.
+       lanes at their own power at 625 ps: 1.66% on VDD and 1.79% on VSS
+       (run 108), the lane 0.41% (run 107).
    * - G5
      - ``status_error`` had no output budget in the limits, so an SDC with
        a 100 ps output delay would pass against the specification's
@@ -760,7 +764,7 @@ the constraints or the flow.
      - low
      - The grade's limits give it 270 ps in ``func``, and its
        configuration in ``shift``. The ``sdc`` check of
-       ``carlow_fri_1600``.
+       ``carlow_fri_1600`` passes (run 108).
    * - G6
      - The plan's M8 straps over the lanes existed only in the plan. The
        grade's grid script sourced the released one, which puts no M8 over
@@ -770,7 +774,7 @@ the constraints or the flow.
        gaps between the lane's M6 pin pairs (5.466 um from the lane's
        lower edge, then every 5.4 um, the nets alternating), joined to M9
        alone. The grid reports no part of either net cut off. The ``ir``
-       check of ``carlow_fri_1600``.
+       check of ``carlow_fri_1600`` passes at 1.79% (run 108).
    * - G7
      - The lane's minimum budgets were release 1.1's, and ``rst_n`` broke
        its own. The first run's top delivers ``g_lane[1].u_lane/rst_n``
@@ -793,7 +797,7 @@ the constraints or the flow.
        40% of 625 ps, 0.250 ns. Sign-off's sdc check failed 16 scan ports.
      - medium
      - 0.250 ns in the configuration. The ``sdc`` check of
-       ``carlow_fri_1600``.
+       ``carlow_fri_1600`` passes (run 108).
    * - G9
      - The plan claimed that hold repair keeps setup above a margin. No
        hold repair gives one, and on the first run the top's worst setup
@@ -804,7 +808,7 @@ the constraints or the flow.
      - The plan states that hold repair keeps setup at 0 or better with
        no margin, and gives both paths. Their delay cells meet hold at FF
        of a port at minimum delay 0 and of an SRAM read. Sign-off's setup
-       at SS.
+       at SS passes at +2.5 ps (run 108), under the grade's 10 ps aim.
    * - G10
      - The grade had no hand-off. The hand-off rules read the released
        constraints and ECO 2's folders, so the grade's SDC and views would

@@ -1440,6 +1440,46 @@ parallel to M8, so the grade adds M8 straps over the lanes joined to M9
 only. They carry current from the bump-fed M9 straps to the others without
 taking M7 tracks from the top's routes over the lanes.
 
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+``make 1600-signoff`` from a clean checkout of commit a08b6b2 gave SIGNOFF
+PASS at both levels (runs 107 and 108), and every own check of the grade
+passed on the same build.
+
+==============================  ====================  ====================
+figure                          lane                  top
+==============================  ====================  ====================
+setup at SS (func)              +17.5 ps              +2.5 ps
+hold at FF                      +7.2 ps               +11.0 ps
+flat setup at SS                +12.4 ps              +1.4 ps
+flat hold at FF                 +7.0 ps               +12.1 ps
+static IR drop                  0.41%                 1.66% VDD, 1.79% VSS
+power (workload, TT)            13.02 mW              64.16 mW
+synthesized cells               27,148                21,701
+SLVT share of cells             30.8%                 7.7% (22.5% overall)
+global route overflow                                 544 tracks
+router markers                  0                     0
+==============================  ====================  ====================
+
+The lane meets the grade's aim of 10 ps of setup for a later ECO, the top
+does not. Its worst path at sign-off runs from the parser's
+``beat_noncanonical`` register, behind the parser's decode clock gate, into
+the enable of a challenge register's clock gate in the sequencer, which is
+clocked 194 ps ahead of that register. The first top read +12.7 ps on the
+same kind of path, so the figure moves with the placement of the parser
+and the sequencer between tops. The lane's setup is limited by SLVT: a
+15 ps setup margin in the lane's repairs gave +16.6 ps in the flow with
+35.5% SLVT cells, over the 32% limit.
+
+The global route's overflow is in tracks over the adjusted capacity, and
+two thirds of what its congestion report lists lies at the mouth of the
+merge column (x 100 to 120 um,
+y 80 to 120 um). The strip above the lanes, which carries both gather
+buses into the column's top, is 20 um tall, fixed by the frozen outline's
+height less the lane and both bank rows. Detailed routing closed with no
+marker in every run with the released lane pins.
+
 Changes from the architecture plan
 ----------------------------------
 

@@ -14,24 +14,24 @@ at SS).
 
 | target | specification | 680 ps (release 1.2) | 1600 (625 ps) | run |
 |---|---|---|---|---|
-| fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | 64.0 (sign-off's bench, RTL of 1.2) | runs 82 and 83; grade run, see runs/ |
-| fold rate, arity 4 | at most 33 | 32.0 | 32.0 (sign-off's bench, RTL of 1.2) | runs 82 and 83; grade run, see runs/ |
-| setup, lane | 0 ps or better, every mode and corner | +6.4 ps (SS) | +14.0 ps (SS) | run 82; grade run, see runs/ |
-| hold, lane | 0 ps or better | +6.3 ps (FF) | +6.9 ps (FF) | run 82; grade run, see runs/ |
-| setup, top | 0 ps or better, every mode and corner | +5.3 ps (SS) | +12.7 ps (SS) | run 83; grade run, see runs/ |
-| hold, top | 0 ps or better | +7.7 ps (FF) | +11.1 ps (FF) | run 83; grade run, see runs/ |
-| flat timing | 0 ps or better | setup +3.9 ps (top) and +4.2 ps (in a lane) at SS, hold +7.1 ps at FF (in a lane) | setup +6.5 ps (top) and +9.3 ps (in a lane) at SS, hold +7.0 ps at FF (in a lane) | `make flat-timing-eco2`, commit 03613af; grade run, see runs/ |
-| slew, top | at most 320 ps | 296 ps worst (SS), no pin over | pending | run 83; grade run, see runs/ |
-| routing | no router markers | 0 at both levels | 0 at both levels | runs 82 and 83; grade run, see runs/ |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 2.06% VDD, 2.30% VSS | lane 0.32%; top pending | runs 82 and 83; grade run, see runs/ |
-| power (workload, TT) | none | lane 11.58 mW; top 60.59 mW with both lanes and the SRAM estimates | lane 13.05 mW; top pending | runs 82 and 83; grade run, see runs/ |
-| outline | 84,480 to 86,010 um2 (56% start) | 307.638 x 278.64 um, 85,720 um2 | 307.638 x 278.64 um, 85,720 um2 | run 83; grade run, see runs/ |
-| utilization of the L | 0.555 to 0.565 at the floorplan | 0.556 at the floorplan; 0.591 routed with the 1.1 lanes | 0.558 at the floorplan, 0.589 routed | `make check-usage` at commit b9b840d, `make check-usage-eco1` at commit 9055298; grade run, see runs/ |
-| cells synthesized | about 80,000 over both levels (680 ps); at most 40,000 a level (1600) | lane 26,324, top 21,625 | lane 27,103, top 21,723 | runs 82 and 83; grade run, see runs/ |
-| SLVT share of cells | at most 32% per level and overall | lane 12.2%, top 5.8%, overall 9.8% | lane 27.1%, top 9.4%, overall 20.7% | `make check-usage-eco2` at commit 03613af (top as in ECO 1, commit 9055298); grade run, see runs/ |
-| scan chains | at most 800 flops a chain | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | the released 32 chains: lane 8 of at most 785, top 16 of at most 664 | `make scan-shift-eco2`, commit 03613af; grade run, see runs/ |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16, lane 29 and 18; the 9 survivors stand on 8 formal properties of the RTL | lane 29 of 30 and 18 of 20 (survivors 8, 100 and 106, as before); top pending | runs 45 and 59, passed again in runs 82 and 83, `make proofs`; grade run, see runs/ |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels, and `--release` passes at both | pending | runs 82 to 85; grade run, see runs/ |
+| fold rate, arity 8 | at most 66 cycles per coset per lane | 64.0 | 64.0 | runs 82 and 83; runs 107 and 108 |
+| fold rate, arity 4 | at most 33 | 32.0 | 32.0 | runs 82 and 83; runs 107 and 108 |
+| setup, lane | 0 ps or better, every mode and corner | +6.4 ps (SS) | +17.5 ps (SS) | run 82; run 107 |
+| hold, lane | 0 ps or better | +6.3 ps (FF) | +7.2 ps (FF) | run 82; run 107 |
+| setup, top | 0 ps or better, every mode and corner | +5.3 ps (SS) | +2.5 ps (SS) | run 83; run 108 |
+| hold, top | 0 ps or better | +7.7 ps (FF) | +11.0 ps (FF) | run 83; run 108 |
+| flat timing | 0 ps or better | setup +3.9 ps (top) and +4.2 ps (in a lane) at SS, hold +7.1 ps at FF (in a lane) | setup +1.4 ps (top) and +12.4 ps (in a lane) at SS, hold +7.0 ps at FF (in a lane) | `make flat-timing-eco2`, commit 03613af; `make 1600-signoff`, commit a08b6b2 |
+| slew, top | at most 320 ps | 296 ps worst (SS), no pin over | 317 ps worst (SS), no pin over | run 83; run 108 |
+| routing | no router markers | 0 at both levels | 0 at both levels | runs 82 and 83; runs 107 and 108 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.30%; top 2.06% VDD, 2.30% VSS | lane 0.41%; top 1.66% VDD, 1.79% VSS | runs 82 and 83; runs 107 and 108 |
+| power (workload, TT) | none | lane 11.58 mW; top 60.59 mW with both lanes and the SRAM estimates | lane 13.02 mW; top 64.16 mW | runs 82 and 83; runs 107 and 108 |
+| outline | 84,480 to 86,010 um2 (56% start) | 307.638 x 278.64 um, 85,720 um2 | 307.638 x 278.64 um, 85,720 um2 | run 83; run 108 |
+| utilization of the L | 0.555 to 0.565 at the floorplan | 0.556 at the floorplan; 0.591 routed with the 1.1 lanes | 0.558 at the floorplan, 0.591 routed | `make check-usage` at commit b9b840d, `make check-usage-eco1` at commit 9055298; `make 1600-signoff`, commit a08b6b2 |
+| cells synthesized | about 80,000 over both levels (680 ps); at most 40,000 a level (1600) | lane 26,324, top 21,625 | lane 27,148, top 21,701 | runs 82 and 83; runs 107 and 108 |
+| SLVT share of cells | at most 32% per level and overall | lane 12.2%, top 5.8%, overall 9.8% | lane 30.8%, top 7.7%, overall 22.5% | `make check-usage-eco2` at commit 03613af (top as in ECO 1, commit 9055298); `make 1600-signoff`, commit a08b6b2 |
+| scan chains | at most 800 flops a chain | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | the released 32 chains: lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-eco2`, commit 03613af; `make 1600-signoff`, commit a08b6b2 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16, lane 29 and 18; the 9 survivors stand on 8 formal properties of the RTL | lane 29 of 30 and 18 of 20, top 28 of 30 and 16 of 20 (survivors as in 1.2); the 8 formal properties pass on the RTL | runs 45 and 59, passed again in runs 82 and 83, `make proofs`; runs 107 and 108, `make 1600-proofs` |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels, and `--release` passes at both | PASS at both levels | runs 82 to 85; runs 107 and 108 |
 
 ## Releases and sign-off
 
@@ -40,24 +40,33 @@ Release 1.0 is the first release, release 1.1 adds the CLEAR packet
 without a change of function, ports or top (ECO 2). The ECO 1 and ECO 2
 notes give each ECO's change, goals and results.
 
-Release 1.2 was signed off by `make signoff` from a clean checkout of
-commit 03613af with `build/` empty. It gave SIGNOFF PASS for the lane, the
-1.0 top and ECO 1 (runs 79 to 81, whose figures equal those of runs 57 to
-59) and for the ECO 2 lane and the 1.2 top (runs 82 and 83), and
-`signoff run --release` passed on both ECO 2 configurations on the same
-build (runs 84 and 85). The project's own checks passed on the same build.
-The recovery check, its last step, passed there at commit 913d92d with the
-leakage estimates of commit 9afdae2 (ECO 2 note, Results). `make handoff`
-made the views of 1.2, and `make check-handoff` and `make compare-models`
-read them back (`runs/handoff_1.2.txt`). The 680 ps column comes from this
-build unless the table names another commit. Releases 1.0 and 1.1 stay
-signed off as they were (runs 45 to 48 at commit b9b840d, runs 57 to 61).
+**Version 1.3**: release 1.2 at 680 ps, unchanged, and speed grade 1600
+at 625 ps, signed off. The grade is built from synthesis on, from the RTL
+of release 1.2, with constraints, layout folders and sign-off
+configurations of its own (specification, section Speed grade 1600). Its
+lane keeps the released lane's outline and pins, its lane input budgets
+come from the grade's own tops, and its grid adds M8 over the lanes.
+
+Release 1.3 was signed off in two clean checkouts beside the lock folder,
+each with `build/` empty. `make 1600-signoff` at commit a08b6b2 gave
+SIGNOFF PASS for `fold_lane_1600` and `carlow_fri_1600` (runs 107 and
+108), and every own check of the grade passed on that build: slack and
+router markers, scan shift through all 32 chains, utilization and SLVT,
+flat timing, the floorplan and scan check, equivalence of both netlists,
+the lane input budgets, the eight formal properties and the four-state and
+random-start runs. `signoff run --release` passed on both grade
+configurations on that build (runs 109 and 110), and `make 1600-handoff`,
+`1600-check-handoff` and `1600-compare-models` read its views back
+(`runs/handoff_1600.txt`). `make signoff` at commit b79dc98, whose
+released inputs are those of every later commit, gave SIGNOFF PASS for the
+five released configurations with the figures of runs 79 to 83 (runs 111
+to 115) and passed every own check of the released levels and ECOs.
 Nothing is listed in `signoff/pending`.
 
-Grade 1600 is not signed off. It is built from synthesis on at 625 ps from
-the RTL of release 1.2, with its own constraints, layout folders and
-sign-off configurations. Its column holds the figures of the grade's
-working runs, which its sign-off will replace.
+Release 1.2 was signed off by `make signoff` from a clean checkout of
+commit 03613af (runs 79 to 85), and releases 1.0 and 1.1 as they were
+(runs 45 to 48 at commit b9b840d, runs 57 to 61). The 680 ps column comes
+from release 1.2's build unless the table names another commit.
 
 The RTL of release 1.0 is frozen at commit 697773e and ECO 1's patch at
 commit bc366fc, with the testbench, model and case patches of commit
@@ -67,15 +76,24 @@ another ECO.
 
 ## What is open
 
-- Grade 1600: sign-off, and the top's IR drop, power and mutants. The
-  grade's plan and figures are in the specification, section Speed grade
-  1600, and in `runs/`.
+- The top of grade 1600 has +2.5 ps of setup at SS at sign-off, under the
+  grade's 10 ps aim for a later ECO. Its worst path enters a sequencer
+  clock gate that is clocked 194 ps ahead of the launching register
+  (specification, Results of the grade). The lane has +17.5 ps.
+- The grade's global route ends 544 tracks over the adjusted capacity,
+  mostly at the mouth of the merge column, whose strip the frozen outline
+  fixes at 20 um. Detailed routing closes with no marker.
+- The grade's lane input budgets follow the top's layout. A later change of
+  the top must keep the arrivals that the integration notes give, and
+  `make 1600-budgets` checks them.
 - Limits of the released grade that sign-off does not cover or that rest
   on estimates are in the integration notes, section Known limits of the
   released grade. The ECO 1 and ECO 2 notes hold each ECO's goals and
   figures.
-- The time of `make ci` in its present form is not yet recorded (runs
-  record, CI runs).
+- `make ci` took 53 minutes at commit 219eb10, at low priority beside two
+  whole sign-off runs, over the 30 aimed at. The lane's sign-off layout
+  check (constrained and exceptions, one core a session) took 45 minutes
+  of it (runs record, CI runs).
 
 ## Layout of the repository
 
@@ -141,7 +159,10 @@ clock slew limit.
   `HANDOFF_FROM=release` the 1.0 top.
 - `make signoff` rebuilds every released level and ECO from a clean
   checkout, runs sign-off with `--record` on each and the own checks, then
-  the 1600 grade. For release 1.1 it took 73 minutes (runs 57 to 59).
+  the 1600 grade. From a clean checkout its released part took 176
+  minutes at commit b79dc98 beside other runs (73 minutes alone for release
+  1.1, runs 57 to 59), and `make 1600-signoff` 62 minutes at commit
+  a08b6b2.
 - ECO 1: `make eco1-src`, `eco1-sim`, `eco1-sim-states`, `eco1-synth`,
   `eco1-patch`, `eco1-layout`, `eco1`, `eco1-results`, `equiv-eco1`,
   `scan-shift-eco1`, `flat-timing-eco1`, `check-usage-eco1`,
