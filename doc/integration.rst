@@ -372,6 +372,77 @@ total                               about 68 mW   about 98 mA at 0.7 V
 Leakage is not in the table. With the SRAM clocks ungated the SRAM clock edges
 alone would draw about 80 mW, so every SRAM has its own clock gate.
 
+Speed grade 1600
+----------------
+
+The 1600 grade is the function of release 1.2 closed at 625 ps (1.6 GHz)
+at SS, for the chip's faster bin. Ports, pins, outline, scan chains, modes
+and the chip's supply points are those of the released grade, and the
+channel budgets of the stream ports are unchanged, so the block drops into
+the same slot. ``make 1600-handoff`` gives its views (GDS, abstract,
+Liberty at SS, TT and FF, netlists, SPEF and SDC of each mode) in
+``build/1600/handoff``. The lanes of the grade are not those of release
+1.2: the grade's GDS and views must be taken together.
+
+Clocking
+~~~~~~~~
+
+``clk`` runs at 625 ps in mission mode and 5 ns in shift. The mean
+insertion delay to the top's registers is 392 ps at SS, 299 ps at TT and
+247 ps at FF, and the port registers stand within 22.3 ps of it at SS
+(sign-off run 108). The block's Liberty gives the latency on ``clk``. The
+delays outside the stream ports are those of the released grade (table
+above), so the channels keep their share and the block's side of each
+port has 55 ps less than at 680 ps.
+
+The grade's timing models, read against the top's own routed timing at
+SS, give the stream inputs a setup time of -138.4 ps and a hold time of
+259.3 ps at the ``clk`` pin (``in_data``), and ``out_data`` a clock to
+output of 566.4 to 653.1 ps. As in the released grade, the models leave
+out the 5% on-chip variation of the clock to output arcs (31 ps at SS on
+``out_data``), which the chip's constraints must add
+(``runs/handoff_1600.txt``).
+
+Arrivals the top owes the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later ECO of the grade's top must keep every lane input inside both of
+its budgets, counted from the mean clock arrival at the lane's registers
+as the lane's constraints count an input delay: no earlier than the
+minimum at FF in either mode, and no later than the maximum at SS in
+``func``. ``make 1600-budgets`` checks both on the extracted layout.
+
+==================  ========  ========  =============================
+group               minimum   maximum   launched by
+==================  ========  ========  =============================
+``gather_data``     15 ps     310 ps    ``u_crossbar`` registers
+``gather_beta``     20 ps     330 ps    ``u_crossbar`` registers
+``gather_inverse``  15 ps     260 ps    ``u_crossbar`` registers
+``gather_tag``      20 ps     235 ps    ``u_crossbar`` registers
+``gather_valid``    30 ps     265 ps    one register per lane
+``gather_arity8``   25 ps     210 ps    ``u_crossbar`` register
+``rst_n``           40 ps     275 ps    ``rst_lane_n`` registers
+``scan_in``         60 ps     375 ps    the top's ``scan_in`` ports
+==================  ========  ========  =============================
+
+Power
+~~~~~
+
+The sign-off power check runs the workload at 625 ps and TT. It gives
+13.02 mW for a lane and 64.16 mW for the block (runs 107 and 108), against
+11.58 and 60.59 mW in release 1.2. Without activity the standard cells
+leak 107.2 uW in a lane and 283.9 uW in the block at TT, and 762.3 and
+2,126.2 uW at SS (``make 1600-figures``), against 63.4 and 193.0 uW at TT
+and 511.8 and 1,606.6 uW at SS in release 1.2. The grade's lanes hold 30.8%
+SLVT cells against 12.2%. The SRAM models leak 2.58 mW at every corner in
+both grades.
+
+The grade's grid adds M8 straps over the lanes, joined to M9 alone, under
+the same M9 straps and supply points, so the chip connects to it as to the
+released grade. The worst static drop is 1.66% on VDD and 1.79% on VSS at
+the top (run 108, 2.06% and 2.30% in release 1.2), and 0.41% in a lane
+(run 107).
+
 Known limits of the released grade
 ----------------------------------
 
