@@ -157,3 +157,44 @@ gate, into the enable of a challenge register's clock gate in the
 sequencer, which is clocked 194 ps ahead of the launching register. The
 first top read +12.7 ps at sign-off on the same kind of path; the grade's
 10 ps aim is not met at the top.
+
+Sign-off and release
+--------------------
+
+``make 1600-signoff`` from a clean checkout of commit a08b6b2, with
+``build/`` empty beside the lock folder, rebuilt both grade levels
+(their routed DEFs byte for byte those of run 105, which was built at 8
+threads against 6 here) and gave SIGNOFF PASS at both levels (runs 107 and
+108, ``signoff_fold_lane_1600.txt``, ``signoff_carlow_fri_1600.txt``).
+Every own check passed on that build:
+
+- slack and router markers of both levels' last stages, no marker
+- scan shift, 8 of 8 chains in the lane and 32 of 32 through the top
+- utilization of the L 0.558 at the floorplan and 0.591 routed; SLVT 30.8%
+  of the lane's cells, 7.7% of the top's, 22.5% overall
+- flat timing: setup +1.4 ps at SS at the top and +12.4 ps in a lane, hold
+  +7.0 ps at FF in a lane, in both modes
+- the floorplan and scan check of both levels
+- equivalence: the lane EQUIVALENT over 285 compare points, the top over
+  5,483
+- the lane input budgets: every minimum and maximum met
+- the eight formal properties on the grade's RTL, and the four-state and
+  three random-start runs
+
+==========================  ===========  ===========
+figure                      run 107      run 108
+                            lane         top
+==========================  ===========  ===========
+setup at SS                 +17.5 ps     +2.5 ps
+hold at FF                  +7.2 ps      +11.0 ps
+IR drop                     0.41%        1.79% (VSS)
+power, workload at TT       13.02 mW     64.16 mW
+worst slew at SS                         317 ps
+port skew at SS                          22.3 ps
+mutants caught              29 and 18    28 and 16
+==========================  ===========  ===========
+
+The top's IR drop fell from release 1.2's 2.30% on VSS to 1.79% at 6%
+more power, with the M8 straps over the lanes. The VSS peak is still
+inside a lane (lane 0, at 196.2, 43.5 um) and the VDD peak (1.66%)
+at an SRAM clock tap.
