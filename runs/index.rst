@@ -117,6 +117,13 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 106    1600 top    sign-off     3e51885    +2.5      0         +11.0     n/a       n/a       6,120      grade_1600.rst
 107    1600 lane   sign-off     a08b6b2    +17.5     0         +7.2      n/a       0         5,209      signoff_fold_lane_1600.txt
 108    1600 top    sign-off     a08b6b2    +2.5      0         +11.0     n/a       0         6,120      signoff_carlow_fri_1600.txt
+109    1600 lane   release      c0db464    +17.5     0         +7.2      n/a       0         5,209      release_fold_lane_1600.txt
+110    1600 top    release      c0db464    +2.5      0         +11.0     n/a       0         6,120      release_carlow_fri_1600.txt
+111    fold_lane   sign-off     b79dc98    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+112    carlow_fri  sign-off     b79dc98    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+113    eco1        sign-off     b79dc98    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
+114    eco2 lane   sign-off     b79dc98    +6.4      0         +6.3      n/a       0         5,042      signoff_fold_lane_eco2.txt
+115    eco2 top    sign-off     b79dc98    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco2.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
@@ -193,7 +200,16 @@ extracted slack. Runs 90 and 106 are sign-off's timing checks alone, and
 runs 89 and 101 whole sign-off runs without ``--record`` (101 stopped after
 its slack check). Runs 107 and 108 are ``make 1600-signoff`` from a clean
 checkout of commit a08b6b2 with ``build/`` empty, beside the lock folder,
-with ``--record``: both grade levels give SIGNOFF PASS.
+with ``--record``: both grade levels give SIGNOFF PASS. Runs 109 and 110
+are ``signoff run --release`` of both grade configurations on that build,
+from the same checkout updated to commit c0db464, which records their
+figures and changes no input of the build: release 1.3. Runs 111 to 115
+are ``make signoff`` with the grade left out (``GRADES=``) from a clean
+checkout of commit b79dc98 with ``build/`` empty, beside the lock folder,
+with ``--record``: the five released configurations give SIGNOFF PASS,
+``runs/signoff.csv`` came out unchanged, so their figures are those of
+runs 79 to 83, and the released own checks passed, the recovery check
+20 of 20. Their inputs are those of every later commit.
 
 Run 13 is the first SIGNOFF PASS of the lane; ``signoff.csv`` holds its main
 figures as written by the sign-off command's ``--record``, and later runs are
