@@ -790,7 +790,9 @@ the constraints or the flow.
        next by up to 27.8 ps (specification, Lane port budgets). The check skips drivers
        with an open output and checks the latest arrivals too. ``make 1600-budgets`` in
        CI and ``make signoff``, seen to fail on a constraints copy with
-       ``gather_data`` at 250 ps (latest arrival 266.5 ps).
+       ``gather_data`` at 250 ps (latest arrival 266.5 ps). Every budget
+       is met on the signed-off layouts (``make 1600-signoff``, commit
+       a08b6b2).
    * - G8
      - The top's scan port budget in ``func`` was the 680 ps figure. The
        configuration asked for 0.272 ns and the grade's constraints set
@@ -817,7 +819,9 @@ the constraints or the flow.
      - medium
      - ``make 1600-handoff``, ``1600-check-handoff`` and
        ``1600-compare-models`` with the grade's constraints and period,
-       and a grade section in the integration notes.
+       and a grade section in the integration notes. Every view of the
+       signed-off build read back, at 625 ps, and the models agree with
+       the top's own timing within 1.2 ps with the derate applied.
    * - G11
      - The review table did not carry G1 to G5.
      - low
