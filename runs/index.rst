@@ -229,4 +229,8 @@ layout checks of both ECO 2 configurations), commit 822cd97 passed in
 2,446 s at low priority beside ``make signoff``, and commit 1c3df43
 (release 1.2 with its records) in 2,205 s on an otherwise idle machine,
 over the 30 minutes aimed at: the lane's layout check of ECO 2, whose two
-SS timing sessions take one core each, is its longest part.
+SS timing sessions take one core each, is its longest part. With the 1600 grade in CI and the released layouts left to ``make
+signoff``, commit 219eb10 passed in 3,184 s at low priority beside two
+whole sign-off runs, and commit 75307b2 in 1,263 s on an otherwise idle
+machine; the grade lane's sign-off layout check, 1,034 s, is its longest
+part.

@@ -90,10 +90,6 @@ another ECO.
   on estimates are in the integration notes, section Known limits of the
   released grade. The ECO 1 and ECO 2 notes hold each ECO's goals and
   figures.
-- `make ci` took 53 minutes at commit 219eb10, at low priority beside two
-  whole sign-off runs, over the 30 aimed at. The lane's sign-off layout
-  check (constrained and exceptions, one core a session) took 45 minutes
-  of it (runs record, CI runs).
 
 ## Layout of the repository
 
@@ -144,7 +140,10 @@ CI runs these side by side:
 The released levels' layouts and ECO stages, and sign-off's layout checks
 on them, left CI for `make signoff` alone. Their inputs are frozen, so
 they no longer change, and with them CI took 37 minutes against the 30
-aimed at (commit 1c3df43, runs record, CI runs). `.ci/run` calls `make ci`.
+aimed at (commit 1c3df43, runs record, CI runs). Now CI passed in 1,263 s
+(21 minutes) at commit 75307b2 on an otherwise idle machine, its longest
+part the lane's sign-off layout check (17 minutes). `.ci/run` calls
+`make ci`.
 Clock slew is judged by sign-off's clocks check, since the SDC sets no
 clock slew limit.
 
