@@ -57,9 +57,9 @@ the lane input budgets, the eight formal properties and the four-state and
 random-start runs. `signoff run --release` passed on both grade
 configurations on that build (runs 109 and 110), and `make 1600-handoff`,
 `1600-check-handoff` and `1600-compare-models` read its views back
-(`runs/handoff_1600.txt`). `make signoff` at commit b79dc98, whose
-released inputs are those of every later commit, gave SIGNOFF PASS for the
-five released configurations with the figures of runs 79 to 83 (runs 111
+(`runs/handoff_1600.txt`). `make signoff GRADES=` (the grade left
+out) at commit b79dc98, whose released inputs are those of every later
+commit, gave SIGNOFF PASS for the five released configurations with the figures of runs 79 to 83 (runs 111
 to 115) and passed every own check of the released levels and ECOs.
 Nothing is listed in `signoff/pending`.
 
