@@ -1404,8 +1404,10 @@ Threshold voltage
 
 Registers and clock trees stay LVT. Synthesis and repair use SLVT where
 timing needs it, priced at 1.3 times its area. The first run gave 27.1% of
-the lane's cells and 9.4% of the top's as SLVT, 20.7% overall, under the
-32% limit at each level and overall.
+the lane's cells and 9.4% of the top's as SLVT, 20.7% overall, and the
+signed-off layouts 30.8%, 7.7% and 22.5%, under the 32% limit at each
+level and overall. The lane's share is what bounds its setup margin: a
+15 ps margin in its repairs took it to 35.5%.
 
 Scan
 ~~~~
