@@ -54,8 +54,8 @@ sim-run: $(SIM_VERILATOR_BIN)
 # POPPY
 # The four-state run shows that no control output is unknown once reset has acted, and the
 # random-start runs start the block from random two-state contents before a minimum reset.
-SIM_POPPY_OPTIONS ?=
-SIM_POPPY = poppy sim $(SIM_POPPY_OPTIONS) $(SIM_SOURCES) --top $(SIM_TOP) --build-threads $(SIM_JOBS)
+SIM_STATE_OPTIONS ?=
+SIM_POPPY = poppy sim $(SIM_STATE_OPTIONS) $(SIM_SOURCES) --top $(SIM_TOP) --build-threads $(SIM_JOBS)
 
 sim-states:
 	@mkdir -p $(SIM_DIR)/poppy
