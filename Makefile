@@ -530,6 +530,159 @@ eco2-estimate: $(ECO2_LANE)/eco2.odb
 check-recovery:
 	python3 scripts/check_recovery.py --build $(BUILD) check
 
+# ============================================================ SPARE CELLS AND ECO 3
+# Release 1.4 adds spare cells to release 1.2's top as a placement ECO,
+# the tapeout base, and then drops packets whose header is marked in bits
+# 15:7 by a change in metal alone (ECO 3). ECO 3's patches apply after
+# ECO 1's to a copy under build/eco3/src. Both stages work in
+# build/eco3/carlow_fri, beside a link to the ECO 2 lane, where the top's
+# stages look for the lane's views.
+ECO3 := $(BUILD)/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_TOP := $(ECO3)/carlow_fri
+ECO3_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+
+$(ECO3_SRC)/applied: $(ECO3_PATCHES) $(ECO1_BASE)
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)/tests
+	cp -r rtl tb model $(ECO3_SRC)/
+	cp -r tests/cases $(ECO3_SRC)/tests/
+	for patch in $(ECO3_PATCHES); do patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	for list in $(ECO3_SRC)/rtl/*.f; do sed -i 's|^rtl/|$(ECO3_SRC)/rtl/|' $$list; done
+	printf '%s\n' $(ECO3_PATCHES) > $@
+
+# The patched testbench on the patched RTL, with every run of the
+# configuration's bench
+ECO3_SIM = SIM_DIR=$(ECO3)/sim SIM_LISTS="$(ECO3_SRC)/rtl/carlow_fri.f $(ECO3_SRC)/rtl/fold_lane.f" \
+	SIM_BENCH=$(ECO3_SRC)/tb/carlow_fri_tb.sv
+ECO3_RUNS := $(shell python3 -c 'import json; print(" ".join(",".join(a.lstrip("+") for a in run.split()) for run in json.load(open("designs/carlow_fri_eco3.json"))["bench"]["plusargs"]))')
+
+.PHONY: eco3-src eco3-sim eco3-sim-states eco3-model eco3-proofs
+eco3-src: $(ECO3_SRC)/applied
+
+eco3-sim: $(ECO3_SRC)/applied
+	$(MAKE) sim $(ECO3_SIM) SIM_RUNS="$(ECO3_RUNS)"
+
+eco3-sim-states: $(ECO3_SRC)/applied
+	$(MAKE) sim-states $(ECO3_SIM) SIM_STATE_OPTIONS="+cases=$(ECO3_SRC)/tests/cases/"
+
+# The patched model's checks, and its cases against the patched ones
+eco3-model: $(ECO3_SRC)/applied
+	python3 $(ECO3_SRC)/model/checks.py
+	python3 $(ECO3_SRC)/model/generate.py --compare $(ECO3_SRC)/tests/cases
+
+eco3-proofs: $(ECO3_SRC)/applied
+	rm -rf $(ECO3_SRC)/sim && mkdir -p $(ECO3_SRC)/sim && cp -r sim/models $(ECO3_SRC)/sim/
+	PROOF_DIR=$(abspath $(ECO3))/proofs $(ECO3_SRC)/tb/proofs/run.sh
+
+# SPARES STAGE
+# On ECO 1's routed database, timed with the ECO 2 lane's views.
+$(ECO3)/fold_lane/views.log: $(ECO2_LANE)/views.log
+	mkdir -p $(ECO3)
+	ln -sfn ../eco2/fold_lane $(ECO3)/fold_lane
+
+$(ECO3_TOP)/spares.stamp: $(ECO1)/eco1.odb $(ECO3)/fold_lane/views.log FORCE
+	$(call stamp,$(ECO1)/eco1.odb $(ECO1)/eco1.spef $(ECO2_LANE)/views/fold_lane.lef $(wildcard $(ECO2_LANE)/views/fold_lane_*.lib) \
+	  constraints/carlow_fri.sdc $(FLOW_LIB) flow/lib/held_route.tcl flow/lib/spare_cells.tcl flow/carlow_fri/setup.tcl)
+
+$(ECO3_TOP)/spares.odb: $(ECO3_TOP)/spares.stamp
+	START=$(ECO1)/eco1.odb $(call pnr_run,carlow_fri,spare_cells,$(ECO3_TOP)) > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
+	@cat $(@D)/reports/spares_change.rpt
+
+# The top's GDS of a stage, with the ECO 2 lane's GDS
+eco3_gds = klayout -zz -r flow/lib/merge_gds.py -rd design=carlow_fri -rd def_file=$(1) -rd out=$(2) \
+	  -rd technology=$(call kit,layer_map) -rd lefs="$(eco2_top_lefs)" -rd gds_files="$(call kit,cell_gds) $(ECO2_LANE)/final.gds" \
+	  -rd allow_empty="$(carlow_fri_MACROS)" > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+$(ECO3_TOP)/spares.gds: $(ECO3_TOP)/spares.odb $(ECO2_LANE)/final.gds flow/lib/merge_gds.py
+	$(call eco3_gds,$(ECO3_TOP)/spares.def,$@)
+	@tail -1 $@.log
+
+.PHONY: spares-layout spares
+spares-layout: $(ECO3_TOP)/spares.odb
+spares: $(ECO3_TOP)/spares.gds
+
+# SYNTHESIS OF THE PATCHED TOP
+# For the equivalence checks: the same script and constraints as the
+# released top, on ECO 3's patched copy.
+eco3_FILE_LISTS := $(ECO3_SRC)/rtl/fold_lane.f $(ECO3_SRC)/rtl/carlow_fri.f
+eco3_FILES :=
+eco3_BLACKBOXES := $(carlow_fri_BLACKBOXES)
+eco3_MACROS := $(carlow_fri_MACROS)
+
+$(ECO3)/synth.stamp: $(ECO3_SRC)/applied FORCE
+	$(call stamp,tools/synth.tcl flow/lib/platform.tcl constraints/carlow_fri.sdc $(call sources_of,eco3),$(eco3_BLACKBOXES) $(eco3_MACROS))
+
+$(ECO3)/synth.v: $(ECO3)/synth.stamp
+	$(call synth_run,carlow_fri,$(@D),eco3) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# ECO 3 STAGE
+# On the tapeout base: spares joined in metal, only the changed nets routed.
+$(ECO3_TOP)/eco3.stamp: $(ECO3_TOP)/spares.odb FORCE
+	$(call stamp,$(ECO3_TOP)/spares.odb $(ECO3_TOP)/spares.spef constraints/carlow_fri.sdc $(FLOW_LIB) flow/lib/held_route.tcl \
+	  flow/lib/metal_eco.tcl flow/carlow_fri/setup.tcl)
+
+$(ECO3_TOP)/eco3.odb: $(ECO3_TOP)/eco3.stamp
+	START=$(ECO3_TOP)/spares.odb $(call pnr_run,carlow_fri,metal_eco,$(ECO3_TOP)) > $(@D)/eco3.log 2>&1 || { tail -30 $(@D)/eco3.log; exit 1; }
+	@cat $(@D)/reports/eco3_change.rpt
+
+$(ECO3_TOP)/final.gds: $(ECO3_TOP)/eco3.odb $(ECO2_LANE)/final.gds flow/lib/merge_gds.py
+	$(call eco3_gds,$(ECO3_TOP)/eco3.def,$@)
+	@tail -1 $@.log
+
+.PHONY: eco3-synth eco3-layout eco3
+eco3-synth: $(ECO3)/synth.v
+eco3-layout: $(ECO3_TOP)/eco3.odb
+eco3: $(ECO3_TOP)/final.gds $(ECO3)/synth.v
+
+# CHECKS OF BOTH STAGES
+# The project's own checks on each layout: slack and router markers,
+# equivalence with its RTL, scan shift through all 32 chains, flat timing,
+# utilization and SLVT, the floorplan and scan targets, the lane input
+# budgets and sign-off's early check. The floorplan's utilization comes
+# from the released top's floorplan stage, which neither stage changes.
+$(eval $(call equiv_check,spares,carlow_fri,eco1,$(ECO3)/spares,$(ECO3_TOP)/spares.v))
+$(eval $(call equiv_check,eco3,carlow_fri,eco3,$(ECO3_TOP),$(ECO3_TOP)/eco3.v))
+
+define eco3_stage_checks
+.PHONY: $(1)-results scan-shift-$(1) flat-timing-$(1) check-usage-$(1) check-floorplan-$(1) budgets-$(1) early-$(1) $(1)-checks
+$(1)-results: $(ECO3_TOP)/$(1).odb
+	python3 scripts/check_results.py eco3/carlow_fri $(1) --build $(BUILD) --name carlow_fri_$(1)
+	grep -qx 'router_violations 0' $(ECO3_TOP)/reports/$(1)_wire.rpt \
+	  || { echo "FAIL  $(1): router markers left, see $(ECO3_TOP)/reports/$(1)_wire.rpt"; exit 1; }
+	grep -qx 'new wires within the spacing rule of a clock net 0' $(ECO3_TOP)/reports/$(1)_change.rpt \
+	  || { echo "FAIL  $(1): new wires within a clock net's spacing rule, see $(ECO3_TOP)/reports/$(1)_change.rpt"; exit 1; }
+
+scan-shift-$(1): $(ECO2_LANE)/eco2.odb $(ECO3_TOP)/$(1).odb
+	@mkdir -p $(ECO3)/$(1)/scan_shift
+	python3 scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)" --lane $(ECO2_LANE)/eco2.v --top $(ECO3_TOP)/$(1).v \
+	  --out $(ECO3)/$(1)/scan_shift | tee $(ECO3)/$(1)/scan_shift/result.txt
+
+flat-timing-$(1): $(ECO2_LANE)/eco2.odb $(ECO3_TOP)/$(1).odb
+	$(flat_timing_run) --build $(BUILD) --out $(ECO3)/$(1)/flat_timing --top-netlist $(ECO3_TOP)/$(1).v --top-spef $(ECO3_TOP)/$(1).spef \
+	  --lane-netlist $(ECO2_LANE)/eco2.v --lane-spef $(ECO2_LANE)/eco2.spef
+
+check-usage-$(1): $(ECO2_LANE)/eco2.odb $(ECO3_TOP)/$(1).odb
+	python3 scripts/check_usage.py --build $(BUILD) --def fold_lane=$(ECO2_LANE)/eco2.def --def carlow_fri=$(ECO3_TOP)/$(1).def
+
+check-floorplan-$(1): $(ECO3_TOP)/$(1).odb
+	@mkdir -p $(ECO3)/$(1)
+	LEVEL=carlow_fri DEF=$(ECO3_TOP)/$(1).def BUILD_DIR=$(BUILD)/carlow_fri \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(ECO3)/$(1)/check_floorplan.log 2>&1 \
+	  || { cat $(ECO3)/$(1)/check_floorplan.log; exit 1; }
+	@tail -3 $(ECO3)/$(1)/check_floorplan.log
+
+budgets-$(1): $(ECO2_LANE)/eco2.odb $(ECO3_TOP)/$(1).odb
+	$(lane_budgets_run) check --build $(BUILD) --out $(ECO3)/$(1)/budgets --lane-sdc $(ECO2_SDC) \
+	  --top-netlist $(ECO3_TOP)/$(1).v --top-spef $(ECO3_TOP)/$(1).spef --lane-netlist $(ECO2_LANE)/eco2.v --lane-spef $(ECO2_LANE)/eco2.spef
+
+early-$(1): $(ECO3_TOP)/$(1).odb $(ECO2_LANE)/views.log
+	signoff run signoff/carlow_fri_$(1).toml -j $(SIGNOFF_CORES) --early $(ECO3_TOP)/$(1).def --out $(BUILD)/signoff/carlow_fri_$(1).early
+
+$(1)-checks: $(1)-results equiv-$(1) scan-shift-$(1) flat-timing-$(1) check-usage-$(1) check-floorplan-$(1) budgets-$(1)
+endef
+$(foreach stage,spares eco3,$(eval $(call eco3_stage_checks,$(stage))))
+
 # FLAT TIMING
 # The top with both lanes' netlists and parasitics, func and shift at SS and
 # FF, one session each. It reads the routed stages as they stand, and never
@@ -778,7 +931,7 @@ grade-proofs: $(GRADE_APPLIED)
 # The four-state run and the random-start runs of the grade's bench
 grade-sim-states: $(GRADE_APPLIED)
 	$(MAKE) sim-states SIM_DIR=$(BUILD)/sim SIM_LISTS="$(GRADE_SRC)/rtl/carlow_fri.f $(GRADE_SRC)/rtl/fold_lane.f" \
-	  SIM_BENCH=$(GRADE_SRC)/tb/carlow_fri_tb.sv SIM_PERIOD_NS=0.625 SIM_POPPY_OPTIONS="+cases=$(GRADE_SRC)/tests/cases/"
+	  SIM_BENCH=$(GRADE_SRC)/tb/carlow_fri_tb.sv SIM_PERIOD_NS=0.625 SIM_STATE_OPTIONS="+cases=$(GRADE_SRC)/tests/cases/"
 
 # The top's arrivals at every lane input against the lane's input budgets,
 # earliest at FF in both modes and latest at SS in func, and the arrivals
