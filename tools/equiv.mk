@@ -59,6 +59,6 @@ equiv-$(1): $(patsubst %.v,%.odb,$(5))
 	cd $$$$(realpath $(4)) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1 \
 	  || { status=$$$$?; grep -h 'Verdict' equiv/run.log || tail -20 equiv/run.log; echo "equivalence: $(1) exit $$$$status"; exit 1; }
 	python3 tools/equiv_report.py $(4)/equiv/report.json $(4)/equiv/net.v \
-	  --dropped $$(call equiv_physical) --spares spare_ | tee $(4)/equiv/result.txt
+	  --dropped $$(call equiv_physical) | tee $(4)/equiv/result.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_check,$(level),$(level),$(level),$(BUILD)/$(level),$(BUILD)/$(level)/$(equiv_stage_$(level)).v)))
