@@ -829,13 +829,15 @@ the constraints or the flow.
 
 Checked and found sound: about 460 ps of logic a stage after flop
 overhead, uncertainty and OCV; the clock gate enable budget, whose setup
-measured 47.2 ps, and ``gather_valid``, which the lane takes up to 345 ps
-outside against the top's latest 222.1 ps; port registers within -17.7 to
-+4.0 ps of the mean at SS and -9.3 to +5.7 ps at FF; SRAM advance 93.0 to
-115.5 ps at SS and 51.4 to 82.9 ps at FF; SLVT 27.1% of the lane's cells,
-9.4% of the top's and 20.7% overall; 27,103 and 21,723 synthesized cells;
-every chain at 785 flops or fewer; the L at 0.558 at the floorplan and the
-lane's core at 63.3%; M8 straps over the lanes clear of the lane's via
-pads by at least 0.5 um and using no M7 track; both grade limits files as
-locked, and the lane's constraints and configuration equal for every group
-in both modes.
+measured 47.2 ps, and ``gather_valid``, which the lane's constraints give
+265 ps outside against the top's latest 222.1 ps (the flow's timer reads
+42.9 ps of setup at SS from ``gather_valid`` to the input clock gate in the
+lane of run 107, so that lane would take about 308 ps); port registers
+within -17.7 to +4.0 ps of the mean at SS and -9.3 to +5.7 ps at FF; SRAM
+advance 93.0 to 115.5 ps at SS and 51.4 to 82.9 ps at FF; SLVT 27.1% of
+the lane's cells, 9.4% of the top's and 20.7% overall; 27,103 and 21,723
+synthesized cells; every chain at 785 flops or fewer; the L at 0.558 at the
+floorplan and the lane's core at 63.3%; M8 straps over the lanes clear of
+the lane's via pads by at least 0.5 um and using no M7 track; both grade
+limits files as locked, and the lane's constraints and configuration equal
+for every group in both modes.

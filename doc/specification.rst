@@ -1342,8 +1342,9 @@ Hold
   register (+6.5 ps), carries four delay cells (127.5 ps at SS), and the
   path from ``in_data`` to the parser's port register (+11.4 ps) carries
   eight (179.6 ps), because the port's minimum delay is 0 and the port
-  register is clocked after the reference register at FF. Sign-off's setup
-  at SS stays above the grade's 10 ps aim with them.
+  register is clocked after the reference register at FF. Sign-off read
+  setup at SS of +2.5 ps at the top (run 108), under the grade's 10 ps aim,
+  and +17.5 ps in the lane (run 107), which meets it.
 - The lane repairs hold 6 ps past 0, because flat timing reads hold in a
   lane 4 to 6 ps worse than the lane alone.
 
