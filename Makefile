@@ -70,8 +70,8 @@ FORCE:
 
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 sources_of = $($(1)_FILES) $(foreach list,$($(1)_FILE_LISTS),$(list) $(shell grep -v '^\s*\(#\|//\|$$\)' $(list) 2>/dev/null))
@@ -165,12 +165,24 @@ doc/images/%.png: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/$(call last_stage,$*).def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
-# A grade's pictures carry its name.
+# A floorplan picture: grid and wires hidden, macros and blocks outlined
+# and named, cells shown. The viewer returns 0 even after an error, so the
+# image must have been written anew.
+# $(call floorplan_picture,IMAGE,DEF,LEFS,LOG,OPTIONS)
+floorplan_picture = rm -f $(1:.png=.new.png) && mkdir -p $(dir $(1)) && QT_QPA_PLATFORM=offscreen LEFS="$(3)" DEF=$(2) \
+	  IMAGE=$(1:.png=.new.png) $(5) timeout 300 openroad -gui -no_init flow/lib/picture_floorplan.tcl > $(4) 2>&1; \
+	  test -s $(1:.png=.new.png) || { tail -20 $(4); echo "FAIL  $(1) not written"; exit 1; }; mv $(1:.png=.new.png) $(1)
+
+# A grade's pictures carry its name. Its top is drawn as a floorplan, since
+# its grid hides the blocks.
 ifneq ($(GRADE),)
 doc/images/%_$(GRADE).png: $(BUILD)/%/$$(call last_stage,$$*).odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEFS="$(call layout_lefs,$*)" DEF=$(BUILD)/$*/$(call last_stage,$*).def IMAGE=$@ \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+doc/images/carlow_fri_$(GRADE).png: $(BUILD)/carlow_fri/$(call last_stage,carlow_fri).odb flow/lib/picture_floorplan.tcl
+	$(call floorplan_picture,$@,$(BUILD)/carlow_fri/$(call last_stage,carlow_fri).def,$(call layout_lefs,carlow_fri),$(BUILD)/carlow_fri/picture.log)
 endif
 
 # Picture of a placed level, for a level that is not routed yet.
@@ -635,6 +647,20 @@ eco3-synth: $(ECO3)/synth.v
 eco3-layout: $(ECO3_TOP)/eco3.odb
 eco3: $(ECO3_TOP)/final.gds $(ECO3)/synth.v
 
+# PICTURES
+# The tapeout base with every spare and tie cell highlighted, and ECO 3's
+# change at the parser: the spares (the joined ones among them) and the new
+# nets. The README shows the tapeout base.
+ECO3_PICTURES := doc/images/carlow_fri_spares.png doc/images/carlow_fri_eco3.png
+.PHONY: eco3-pictures
+eco3-pictures: $(ECO3_PICTURES)
+
+doc/images/carlow_fri_spares.png: $(ECO3_TOP)/spares.odb flow/lib/picture_floorplan.tcl
+	$(call floorplan_picture,$@,$(ECO3_TOP)/spares.def,$(eco2_top_lefs),$(ECO3_TOP)/picture_spares.log,HIGHLIGHT="spare_*")
+
+doc/images/carlow_fri_eco3.png: $(ECO3_TOP)/eco3.odb flow/lib/picture_floorplan.tcl
+	$(call floorplan_picture,$@,$(ECO3_TOP)/eco3.def,$(eco2_top_lefs),$(ECO3_TOP)/picture_eco3.log,HIGHLIGHT="spare_*" HIGHLIGHT_NETS="eco3_*" WINDOW="0 88 24 128")
+
 # CHECKS OF BOTH STAGES
 # The project's own checks on each layout: slack and router markers,
 # equivalence with its RTL, scan shift through all 32 chains, flat timing,
@@ -643,6 +669,16 @@ eco3: $(ECO3_TOP)/final.gds $(ECO3)/synth.v
 # from the released top's floorplan stage, which neither stage changes.
 $(eval $(call equiv_check,spares,carlow_fri,eco1,$(ECO3)/spares,$(ECO3_TOP)/spares.v))
 $(eval $(call equiv_check,eco3,carlow_fri,eco3,$(ECO3_TOP),$(ECO3_TOP)/eco3.v))
+
+# Each proof reads its synthesis' stages as hints, beside the netlist.
+equiv-spares: $(ECO3)/spares/stages
+equiv-eco3: $(ECO3_TOP)/stages
+
+$(ECO3)/spares/stages: $(ECO1)/synth.v
+	rm -rf $@ && mkdir -p $(@D) && cp -r $(ECO1)/stages $@
+
+$(ECO3_TOP)/stages: $(ECO3)/synth.v
+	rm -rf $@ && mkdir -p $(@D) && cp -r $(ECO3)/stages $@
 
 define eco3_stage_checks
 .PHONY: $(1)-results scan-shift-$(1) flat-timing-$(1) check-usage-$(1) check-floorplan-$(1) budgets-$(1) early-$(1) $(1)-checks
@@ -841,11 +877,22 @@ ci-released: $(ECO1_SRC)/applied $(ECO2_SRC)/applied
 	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/fold_lane_eco2.ci
 	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/carlow_fri_eco2.ci
 
+# RELEASE 1.4 IN CI
+# The tapeout base and ECO 3 build on the released top, so like the
+# released layouts their stages run in make signoff alone, and CI keeps
+# the lock, design and bench checks of both configurations and the
+# patched model's checks.
+.PHONY: ci-release-1.4
+ci-release-1.4: $(ECO1_SRC)/applied $(ECO3_SRC)/applied
+	signoff run signoff/carlow_fri_spares.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/carlow_fri_spares.ci
+	signoff run signoff/carlow_fri_eco3.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/carlow_fri_eco3.ci
+	$(MAKE) eco3-model
+
 # CI builds the 1600 grade's two levels through detailed routing with their
 # checks, and runs sign-off's lock to mutant checks on both grade
 # configurations. Each target's output is printed whole once it ends.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target 1600-ci 1600-ci-signoff ci-released model proofs 1600-proofs
+	$(MAKE) -j $(CI_JOBS) --output-sync=target 1600-ci 1600-ci-signoff ci-released ci-release-1.4 model proofs 1600-proofs
 
 # FORMAL PROOFS
 # Properties of the RTL that stand for the mutants that no port can tell
@@ -860,30 +907,75 @@ eco1-proofs: $(ECO1_SRC)/applied
 	rm -rf $(ECO1_SRC)/sim && mkdir -p $(ECO1_SRC)/sim && cp -r sim/models $(ECO1_SRC)/sim/
 	PROOF_DIR=$(abspath $(ECO1))/proofs $(ECO1_SRC)/tb/proofs/run.sh
 
-# Whole sign-off: every level from its RTL to GDS, the lane first, then the
-# sign-off command and the project's own checks on each. It runs outside CI.
-.PHONY: signoff
-# Each run writes its figures to runs/signoff.csv.
-SIGNOFF_RUN_CORES ?= 8
+# WHOLE SIGN-OFF
+# Every level and ECO from its RTL to GDS, sign-off with --record on each,
+# and the project's own checks. It runs outside CI. The released chain,
+# the speed grades and the stages of release 1.4 run side by side,
+# SIGNOFF_JOBS recipes at a time, each in one make graph so that no file is
+# built twice. Sign-off writes runs/signoff.csv under a file lock, so runs
+# that end together keep each other's rows.
+.PHONY: signoff signoff-all
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RUN_CORES ?= 4
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(1)
 
-# ECO 1 follows the released levels: its layout, its whole sign-off and
-# the project's own checks on its layout. The speed grades come last.
-signoff: final-fold_lane views-fold_lane final-carlow_fri
-	signoff run signoff/fold_lane.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane
+signoff:
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-all
+
+signoff-all: signoff-released signoff-1.4 signoff-grades
+
+# RELEASED CHAIN
+# The lane, the 1.0 top, ECO 1 and ECO 2, each with its own checks. A
+# top's sign-off reads its lane's sign-off report.
+.PHONY: signoff-released signoff-fold_lane signoff-carlow_fri signoff-carlow_fri_eco1 signoff-fold_lane_eco2 \
+	signoff-carlow_fri_eco2 checks-released checks-eco1 checks-eco2
+signoff-fold_lane: final-fold_lane views-fold_lane
+	$(call signoff_run,fold_lane)
 	python3 scripts/check_results.py fold_lane route --build $(BUILD)
-	signoff run signoff/carlow_fri.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri
+
+signoff-carlow_fri: signoff-fold_lane final-carlow_fri
+	$(call signoff_run,carlow_fri)
 	python3 scripts/check_results.py carlow_fri $(call last_stage,carlow_fri) --build $(BUILD)
-	$(MAKE) scan-shift-fold_lane scan-shift-carlow_fri check-usage flat-timing
-	$(MAKE) eco1
-	signoff run signoff/carlow_fri_eco1.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco1
-	$(MAKE) eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1 eco1-proofs
-	$(MAKE) eco2
-	signoff run signoff/fold_lane_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/fold_lane_eco2
-	signoff run signoff/carlow_fri_eco2.toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/carlow_fri_eco2
-	$(MAKE) eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
-	  check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
+
+# Flat timing and the utilization check have no prerequisites of their own.
+checks-released: final-fold_lane final-carlow_fri scan-shift-fold_lane scan-shift-carlow_fri
+	$(MAKE) check-usage flat-timing
+
+signoff-carlow_fri_eco1: signoff-fold_lane eco1
+	$(call signoff_run,carlow_fri_eco1)
+
+checks-eco1: eco1-results scan-shift-eco1 check-usage-eco1 flat-timing-eco1 check-floorplan-eco1 equiv-eco1 eco1-proofs
+
+signoff-fold_lane_eco2: eco2
+	$(call signoff_run,fold_lane_eco2)
+
+signoff-carlow_fri_eco2: signoff-fold_lane_eco2 eco2
+	$(call signoff_run,carlow_fri_eco2)
+
+checks-eco2: eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
+	check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
 	$(MAKE) check-recovery
-	$(MAKE) $(foreach grade,$(GRADES),$(grade)-signoff)
+
+signoff-released: signoff-carlow_fri checks-released signoff-carlow_fri_eco1 checks-eco1 signoff-carlow_fri_eco2 checks-eco2
+
+# RELEASE 1.4
+# The tapeout base and ECO 3 on it, each with its own checks, the patched
+# RTL's proofs and four-state runs, and the pictures of both stages. Both
+# tops read the ECO 2 lane's sign-off report.
+.PHONY: signoff-1.4 signoff-carlow_fri_spares signoff-carlow_fri_eco3 checks-1.4
+signoff-carlow_fri_spares: signoff-fold_lane_eco2 spares
+	$(call signoff_run,carlow_fri_spares)
+
+signoff-carlow_fri_eco3: signoff-fold_lane_eco2 eco3
+	$(call signoff_run,carlow_fri_eco3)
+
+checks-1.4: spares-checks eco3-checks eco3-proofs eco1-sim-states eco3-sim-states eco3-pictures
+
+signoff-1.4: signoff-carlow_fri_spares signoff-carlow_fri_eco3 checks-1.4
+
+# SPEED GRADES
+.PHONY: signoff-grades
+signoff-grades: $(foreach grade,$(GRADES),$(grade)-signoff)
 
 # ============================================================ SPEED GRADE 1600
 # The grade's targets run in a make of their own with GRADE set, on the
@@ -985,17 +1077,18 @@ endif
 # The top's views come from its last stage, each corner in a session of its
 # own, into the hand-off folder. The kit's extraction rules have one corner,
 # so one SPEF a level serves SS, TT and FF.
-# Release 1.2 hands off the top from ECO 1's layout with the ECO 2 lane
-# (HANDOFF_FROM=eco2, the default). HANDOFF_FROM=eco1 gives release 1.1
-# and HANDOFF_FROM=release the 1.0 top, both with the released lane. The
-# top's views read the lane's views from the folder beside the top's. A
-# speed grade hands off its own levels (make GRADE=1600 handoff, or
-# make 1600-handoff), in its own build folder.
+# Release 1.4 hands off the top from ECO 3's layout on the tapeout base,
+# with the ECO 2 lane (HANDOFF_FROM=eco3, the default). HANDOFF_FROM=eco2
+# gives release 1.2 (ECO 1's layout with the ECO 2 lane), eco1 release 1.1
+# and release the 1.0 top, both with the released lane. The top's views
+# read the lane's views from the folder beside the top's. A speed grade
+# hands off its own levels (make GRADE=1600 handoff, or make
+# 1600-handoff), in its own build folder.
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_FROM ?= $(if $(GRADE),release,eco2)
-handoff_dir := $(or $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_TOP)),$(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1)),$(BUILD)/carlow_fri)
-handoff_stage := $(if $(filter eco1 eco2,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri))
-handoff_lane := $(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_LANE)/eco2,$(BUILD)/fold_lane/$(call last_stage,fold_lane))
+HANDOFF_FROM ?= $(if $(GRADE),release,eco3)
+handoff_dir := $(or $(if $(filter eco3,$(HANDOFF_FROM)),$(ECO3_TOP)),$(if $(filter eco2,$(HANDOFF_FROM)),$(ECO2_TOP)),$(if $(filter eco1,$(HANDOFF_FROM)),$(ECO1)),$(BUILD)/carlow_fri)
+handoff_stage := $(if $(filter eco3,$(HANDOFF_FROM)),eco3,$(if $(filter eco1 eco2,$(HANDOFF_FROM)),eco1,$(call last_stage,carlow_fri)))
+handoff_lane := $(if $(filter eco2 eco3,$(HANDOFF_FROM)),$(ECO2_LANE)/eco2,$(BUILD)/fold_lane/$(call last_stage,fold_lane))
 handoff_lane_dir := $(patsubst %/,%,$(dir $(handoff_lane)))
 handoff_modes := func shift
 physical_cells = $(call kit,fill_cells) $(call kit,tap_cell)

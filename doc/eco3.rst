@@ -58,26 +58,29 @@ Count and places
 
 The top has 36,684 placed cells at sign-off of release 1.2 (run 83), so
 1% is about 370. We place 23 groups, 368 spares and 23 tie cells (391
-cells). The groups are spread over the regions of the L where fixes are
-likely, and each region takes one group at least, and more where its logic
-is dense:
+cells). The groups are spread over 13 regions of the L where fixes are
+likely. Each region takes one group at least, and more where its logic is
+dense:
 
+- the parser's decode registers, a box of 24 um a side centred on them
+  (they stand at the west edge, where the strip meets the west strip of
+  the bank rows). It takes two groups, because ECO 3 needs 12 cells there
+  (below);
 - the four bank channels, each as two regions (slot 0's row and slot 1's
   row), which hold the bank-side address, data and write registers;
 - the strip between the lanes and slot 1's row, which holds the sequencer
   and the gather buses;
 - the merge column between the lanes;
-- the west channel beside lane 1, which holds the parser's port and
-  decode registers. It takes two groups at least, because ECO 3 needs 12
-  cells there (below);
+- the west channel beside lane 1 and the west strip beside the bank rows;
 - the east leg beside the inverse memories and the drain and outbound
   registers.
 
 Regions and counts are found by query on the base: the banks and lanes by
-master, the region boxes from their edges, and the logic of each box as its
-standard cells without fill, taps and the tree. The 11 groups beyond the
-one a region (two in the west channel) go to the regions in proportion to
-their logic. Within a region each group stands at the centre of the logic
+master, the region boxes from their edges, the parser's box from its
+decode registers, and the logic of each box as its standard cells without
+fill, taps, tie cells and the tree. The 9 groups beyond the 14 that every
+region takes go to the regions in proportion to their logic, by largest
+remainder. Within a region each group stands at the centre of the logic
 of its own share of the region, and its cells take the nearest free sites
 there. The stage (``flow/lib/spare_cells.tcl``, ``make spares``) prints
 the regions, their cell counts and the groups' places in
@@ -98,6 +101,13 @@ The stage starts from ECO 1's routed database with the ECO 2 lane views:
    keep new wires off the track next to theirs.
 4. The layout is extracted and timed, and the database, DEF, netlist and
    SPEF are written as ``spares``.
+
+Two kinds of net are never freed near a pin to be routed, so that their
+wires stay exactly as released: port nets, which the port budgets and the
+lanes' arrivals count, and nets whose driver has less than 30 ps of setup
+at SS. The nets of the top's worst paths (+5.3 ps at sign-off, from
+``u_parser.beat_data[4]`` to a challenge clock gate) are of the second
+kind.
 
 Nothing is repaired. The spares load no signal net, so the timing can move
 only through the wires of the freed neighbours and the coupling of the
@@ -165,7 +175,8 @@ needed:
 - two ``NOR2x1`` join them into the AND of QN 7 to 10 and of QN 11 to 14;
 - a ``NAND2x1`` joins those, an ``INVx1`` gives ``port_data[15]`` from its
   QN, and a ``NOR2x1`` of the two gives the AND of all nine QN, which is
-  high when bits 15:7 are zero;
+  high when bits 15:7 are zero. That is four gate levels from the port
+  registers;
 - three ``AND2x2`` take each flag's released D net and that term, and
   drive the flag's D pin.
 
@@ -196,15 +207,20 @@ design              ECO 1's (RTL of release 1.2)          ECO 3's patched RTL an
 synthesized         ``build/eco1/synth.v``                ``build/eco3/synth.v``
 layout              ``build/eco3/carlow_fri/spares.def``  ``build/eco3/carlow_fri/eco3.def``
 frozen start        ``build/eco1/eco1.def``               ``build/eco3/carlow_fri/spares.def``
-frozen keep         ports, pins, pin order, outline,      base layers, ports, pins, pin order,
-                    placement, clock tree                 outline, clock tree
-frozen except       ``spare_*``: the spares and their     none
-                    tie cells, all new in the stage
+frozen keep         ports, netlist, pins, pin order,      base layers, ports, pins, pin order,
+                    outline, placement, clock tree        outline, clock tree
+frozen except       ``spare_*``: the spares, their tie    none
+                    cells and tie nets, all new;
+                    ``FILLER_*``: the fill that the
+                    stage takes out and places again
 lanes               ECO 2 lane views, GDS and report      the same
 ==================  ====================================  ====================================
 
-Fill is not named: the placement keep leaves fill out, as it did for ECO
-1, whose stage also took fill out and put it back.
+The netlist keep holds every released cell and connection of the base to
+ECO 1's, so the spares and the fill are the only changes that it lets
+through. Sign-off fails an except entry that matches no change, and the
+placement keep alone would let no entry match, since new cells change no
+place of a released one.
 
 Targets
 -------
@@ -220,7 +236,9 @@ setup at SS            +4.3 to +6.3 ps    release 1.2 at sign-off (run 83, +5.3 
 hold at FF             +6.7 to +8.7 ps    run 83 (+7.7 ps), within 1 ps
 IR drop                at most 2.348%     run 83 (2.298%, VSS), within 0.05 points
 router markers         0
-cells added            391                23 groups of 16 spares, and a tie cell each
+cells added            exactly 391        23 groups of 16 spares, and a tie cell each
+nets rerouted          at most 46         the 23 tie nets, and as many again for the freed
+                                          neighbours (the rule of ECO 3 below)
 cells moved, removed,  0                  every released cell stays as it is
 resized
 **ECO 3**
@@ -229,15 +247,16 @@ removed, resized
 nets rerouted          at most 52         the change touches 26 nets (9 QN nets, 3 released
                                           D nets, 2 tie nets, 12 new nets); the bound is
                                           twice that, for the held-wire route's freed
-                                          neighbours (ECO 1 rerouted 341 nets for 306 nets
-                                          it changed)
+                                          neighbours (ECO 1 rerouted 341 nets for the 272
+                                          of its patch and the nets of its 17 repair
+                                          cells)
 setup at SS, hold at   0 ps or better,
 FF                     both modes
 =====================  =================  =================================================
 
 Own checks on both layouts: scan shift through all 32 chains, flat timing
 with both lanes, the floorplan and scan check, utilization and SLVT,
-equivalence of each netlist with its RTL (the spares' open outputs make
-them dead logic, which the equivalence run may drop by their prefix alone),
+equivalence of each netlist with its RTL (the spares are compared as
+cells that drive nothing, and the checker may drop only fill and taps),
 the lane input budget check, and the four-state and random-start runs. On
 the patched RTL: the whole bench, coverage, mutants and the eight proofs.

@@ -307,7 +307,11 @@ if {$base eq "carlow_fri" && $reset_port ne "NULL"} {
   result sync-found [expr {$sync_first ne ""}] "synchronizer first stage: $sync_first"
 }
 
-set flops_total [llength [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]]
+# A spare flop (name prefix spare_) waits, tied, for a later metal fix and
+# sits on no chain, so the chains' count leaves it out.
+set flops_total [llength [lmap inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set inst } else continue
+}]]
 set plain [llength [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]]
 result scan-swap [expr {$plain == 0}] "$flops_total scan flops, $plain flops without scan"
 

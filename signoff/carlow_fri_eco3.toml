@@ -117,3 +117,22 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change touches 26 nets (9 QN nets of the port registers, 3 released
+# D nets, 2 tie nets, 12 new nets); the bound is twice that, for the
+# neighbours that the held-wire route may take up beside their pins.
+[[goal]]
+figure = "nets_rerouted"
+max = 52
+
+# MARKED HEADERS
+# Each fault leaves one end bit of 15:7 out of the parser's check, and the bench must see it.
+[[fault]]
+name = "mark_bit7_ignored"
+build = "sed -i 's/port_data\\[15:7\\]/port_data[15:8]/' build/eco3/src/rtl/inbound_parser.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_bit15_ignored"
+build = "sed -i 's/port_data\\[15:7\\]/port_data[14:7]/' build/eco3/src/rtl/inbound_parser.sv"
+fails = "bench"

@@ -8,12 +8,12 @@ gds = "build/eco3/carlow_fri/spares.gds"
 
 # RELEASED DATABASE
 # The tapeout base is release 1.2's top, ECO 1's layout, with spare cells
-# in its free sites. Every released cell stays where it was. The spares
-# and their tie cells are new cells, which change none of these keeps, and
-# sign-off fails an except entry that matches no change, so none is named.
+# in its free sites. Every released cell and connection stays as it was.
 [frozen]
 start = "build/eco1/eco1.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*", "FILLER_*"]
+reason = "spare_* are the spare gates (spare_REGION_GROUP_CELLn) and the tie cells that hold their inputs (spare_REGION_GROUP_tie, on nets spare_REGION_GROUP_low), all new in the stage; FILLER_* is the fill, which the stage takes out and places again around the spares"
 
 [[mode]]
 name = "func"
@@ -124,6 +124,12 @@ max = 2.348
 figure = "router_violations"
 max = 0
 
+# 23 groups of 16 spares and a tie cell each
+[[goal]]
+figure = "cells_added"
+min = 391
+max = 391
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -135,3 +141,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The 23 tie nets, and as many again for the neighbours that the held-wire
+# route may take up beside their pins
+[[goal]]
+figure = "nets_rerouted"
+max = 46
