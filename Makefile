@@ -916,7 +916,7 @@ eco1-proofs: $(ECO1_SRC)/applied
 # that end together keep each other's rows.
 .PHONY: signoff signoff-all
 SIGNOFF_JOBS ?= 3
-SIGNOFF_RUN_CORES ?= 4
+SIGNOFF_RUN_CORES ?= 5
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_CORES) --record --out $(BUILD)/signoff/$(1)
 
 signoff:

@@ -210,17 +210,17 @@ frozen start        ``build/eco1/eco1.def``               ``build/eco3/carlow_fr
 frozen keep         ports, netlist, pins, pin order,      base layers, ports, pins, pin order,
                     outline, placement, clock tree        outline, clock tree
 frozen except       ``spare_*``: the spares, their tie    none
-                    cells and tie nets, all new;
-                    ``FILLER_*``: the fill that the
-                    stage takes out and places again
+                    cells and tie nets, all new
 lanes               ECO 2 lane views, GDS and report      the same
 ==================  ====================================  ====================================
 
 The netlist keep holds every released cell and connection of the base to
-ECO 1's, so the spares and the fill are the only changes that it lets
-through. Sign-off fails an except entry that matches no change, and the
-placement keep alone would let no entry match, since new cells change no
-place of a released one.
+ECO 1's, so the spares and their tie cells and nets are the only changes
+that it lets through (391 cells). Sign-off fails an except entry that
+matches no change. The placement keep alone would let no entry match, since
+new cells change no place of a released one, and the frozen check leaves
+fill out, so the fill that the stage takes out and places again is not
+named: an entry ``FILLER_*`` failed as matching no change (run 121).
 
 Targets
 -------

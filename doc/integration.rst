@@ -56,6 +56,20 @@ In release 1.0 the flag stays high until reset, and a type 6 packet is
 dropped like any unknown type, so a controller that must work with both
 releases should reset the block on ``status_error`` as before.
 
+From release 1.4 (ECO 3) a header whose bits 15:7 are not all 0 makes its
+packet a dropped packet, whatever its type. The chip's network sets these
+bits on a packet that it could not deliver intact, so a damaged CONFIG,
+INVERSES, DATA or CHALLENGE raises ``status_error`` instead of being taken,
+and a marked CLEAR raises the flag and, like every dropped packet, returns
+a CONFIGURED slot named by its slot bit to FREE. Traffic that was legal in
+release 1.2 with these bits set is dropped from 1.4 on: a controller that
+fills header fields at random, as a test generator may, must leave bits
+15:7 at 0. Releases 1.0 to 1.2 ignore the bits. Speed grade 1600 keeps
+release 1.3's function and ignores them too, until its own tapeout base
+carries the patch: a 1600 part takes a marked packet as if the bits were
+0, with ``status_error`` low, so a chip that bins both grades must not
+count on the marking to reject a damaged packet on a 1600 part.
+
 Outbound stream
 ---------------
 
@@ -371,6 +385,57 @@ total                               about 68 mW   about 98 mA at 0.7 V
 
 Leakage is not in the table. With the SRAM clocks ungated the SRAM clock edges
 alone would draw about 80 mW, so every SRAM has its own clock gate.
+
+Release 1.4: spare cells and ECO 3
+----------------------------------
+
+Release 1.4 is the tapeout base: release 1.2's top with 368 spare gates
+and 23 tie cells in its free sites, every released cell in its place, and
+on it ECO 3, made in metal alone. The lanes are release 1.2's (ECO 2),
+unchanged, and carry no spares, so a fix inside a lane cannot be made in
+metal. ``make handoff`` gives release 1.4's views from ECO 3's layout
+(``HANDOFF_FROM=eco3``, the default), and ``make handoff
+HANDOFF_FROM=eco2`` still gives release 1.2.
+
+Every spare is named ``spare_<region>_<group>_<cell><n>``, and its group's
+tie cell ``spare_<region>_<group>_tie`` on the net
+``spare_<region>_<group>_low``. A group holds 3 ``INVx1``, 3 ``NAND2x1``,
+3 ``NOR2x1``, 2 ``AND2x2``, 1 ``OR2x2``, 1 ``AOI21x1``, 1 ``OAI21x1``, 1
+``XOR2x1`` and 1 ``BUFx2``, all LVT, inputs on the tie net, outputs open.
+The spares are FIXED and ``dont_touch`` in the database. A chip ECO joins
+a spare by moving its inputs off the tie net and giving its output a net,
+and leaves the tie cell in place even when it drives nothing.
+
+=================  ======  ====================================================
+region             groups  place (um, from the die's lower-left corner)
+=================  ======  ====================================================
+parser             2       x 5 to 7, y 110 and 122, beside the decode registers
+bank channels,     1 each  in the channel between each bank pair, y about
+slot 0 row                 237 to 248 (x 37, 85, 132, 179)
+bank channels,     2 each  the same channels, y about 120 to 137 and 167 to 175
+slot 1 row
+strip              3       y about 100, x 36, 97 and 167
+merge column       2       x 131, y 34 and 72
+west               1       x 6, y 147, beside the bank rows
+east leg           3       (271, 26), (262, 68), (233, 107)
+=================  ======  ====================================================
+
+``reports/spares_groups.rpt`` and ``reports/spares_cells.txt`` of the
+stage list every group and cell with its place. ECO 3 used 12 spares of
+the two parser groups (5 NAND2, 3 NOR2, 1 INV, 3 AND2), so 356 spares are
+left: 20 in the parser groups (5 INV, 1 NAND2, 3 NOR2, 1 AND2 and one each
+of OR2, AOI21, OAI21, XOR2 and BUF a group) and all 16 of every other
+group. ``reports/eco3_spares.txt`` of ECO 3's stage lists the spares it
+joined and their nets.
+
+What release 1.4 changes for the chip:
+
+- The top's GDS, netlists and SPEF: the spares and tie cells, their tie
+  nets, 17 nets beside them routed again (run 116), and ECO 3's 12 joined
+  spares with the 26 nets whose pins changed. No other net, no released
+  cell, no pin, the outline and the clock tree are as in release 1.2.
+- The timing models are written again from ECO 3's layout.
+- The interface: header bits 15:7 (above).
 
 Speed grade 1600
 ----------------

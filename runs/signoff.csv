@@ -79,6 +79,46 @@ carlow_fri_eco2,setup_slack_ns,0.005331
 carlow_fri_eco2,synth_cells,21625
 carlow_fri_eco2,timed_endpoints,52802
 carlow_fri_eco2,wire_length_um,978835
+carlow_fri_eco3,bench_arity4_coset_cycles,32
+carlow_fri_eco3,bench_arity4_from_ns,28286.3
+carlow_fri_eco3,bench_arity4_to_ns,42909
+carlow_fri_eco3,bench_arity8_coset_cycles,64
+carlow_fri_eco3,bench_arity8_from_ns,7112.46
+carlow_fri_eco3,bench_arity8_to_ns,19820.3
+carlow_fri_eco3,bench_cycles,66790
+carlow_fri_eco3,cell_area_um2,6190.41
+carlow_fri_eco3,core_area_um2,85088.2
+carlow_fri_eco3,die_area_um2,85720.3
+carlow_fri_eco3,excepted_endpoints,68
+carlow_fri_eco3,exceptions,5
+carlow_fri_eco3,hold_slack_ns,0.007721
+carlow_fri_eco3,max_delays_ns,5.68
+carlow_fri_eco3,period_ns,0.68
+carlow_fri_eco3,power_mw,60.5892
+carlow_fri_eco3,setup_slack_ns,0.005155
+carlow_fri_eco3,synth_cells,21568
+carlow_fri_eco3,timed_endpoints,52802
+carlow_fri_eco3,wire_length_um,979181
+carlow_fri_spares,bench_arity4_coset_cycles,32
+carlow_fri_spares,bench_arity4_from_ns,28286.3
+carlow_fri_spares,bench_arity4_to_ns,42909
+carlow_fri_spares,bench_arity8_coset_cycles,64
+carlow_fri_spares,bench_arity8_from_ns,7112.46
+carlow_fri_spares,bench_arity8_to_ns,19820.3
+carlow_fri_spares,bench_cycles,66790
+carlow_fri_spares,cell_area_um2,6190.41
+carlow_fri_spares,core_area_um2,85088.2
+carlow_fri_spares,die_area_um2,85720.3
+carlow_fri_spares,excepted_endpoints,68
+carlow_fri_spares,exceptions,5
+carlow_fri_spares,hold_slack_ns,0.007721
+carlow_fri_spares,max_delays_ns,5.68
+carlow_fri_spares,period_ns,0.68
+carlow_fri_spares,power_mw,60.5878
+carlow_fri_spares,setup_slack_ns,0.005331
+carlow_fri_spares,synth_cells,21625
+carlow_fri_spares,timed_endpoints,52802
+carlow_fri_spares,wire_length_um,978980
 fold_lane,bench_arity4_coset_cycles,32
 fold_lane,bench_arity4_from_ns,28286.3
 fold_lane,bench_arity4_to_ns,42909

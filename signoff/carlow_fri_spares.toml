@@ -12,8 +12,8 @@ gds = "build/eco3/carlow_fri/spares.gds"
 [frozen]
 start = "build/eco1/eco1.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare_* are the spare gates (spare_REGION_GROUP_CELLn) and the tie cells that hold their inputs (spare_REGION_GROUP_tie, on nets spare_REGION_GROUP_low), all new in the stage; FILLER_* is the fill, which the stage takes out and places again around the spares"
+except = ["spare_*"]
+reason = "spare_* are the spare gates (spare_REGION_GROUP_CELLn) and the tie cells that hold their inputs (spare_REGION_GROUP_tie, on nets spare_REGION_GROUP_low), all new in the stage. The stage also takes fill out and places it again around the spares, which the check leaves out, so the fill is not named"
 
 [[mode]]
 name = "func"
