@@ -1251,6 +1251,34 @@ gives 2,055 SLVT cells with 25 ps of setup to spare at SS the LVT cell of
 the same footprint. The top is release 1.1's, with the ECO 2 lane in both
 places. The ECO 2 note gives the rules and the figures.
 
+Spare cells and ECO 3 (release 1.4)
+-----------------------------------
+
+Release 1.4 is release 1.2's top with spare cells, the tapeout base, and
+on it ECO 3, a change in metal alone. The spares let a fix found after the
+base layers are made cost only metal masks. They are 23 groups of 16 LVT
+gates (3 INV, 3 NAND2, 3 NOR2, 2 AND2 and one each of OR2, AOI21, OAI21,
+XOR2 and a buffer), 368 in all, about 1% of the top's 36,684 placed cells,
+each group with a tie cell that holds all its inputs low. Their outputs are
+open. They stand in 13 regions by query on the base: the parser's decode
+registers (two groups), the four bank channels in each bank row, the
+strip, the merge column, the west channel and the east leg, one group a
+region and the rest in proportion to each region's logic. They carry the
+name prefix ``spare_``, are fixed in place and kept out of every repair.
+There are no spare flops. The lanes carry no spares.
+
+ECO 3 makes a header beat whose bits 15:7 are not all 0 a dropped packet,
+whatever its type (interface, Header beat). The parser gates the D inputs
+of its decode registers ``length_zero``, ``length_one`` and
+``length_single`` with the NOR of ``port_data[15:7]``. Every header check
+needs one of these flags, so a marked header fails them all and takes the
+drop path that already exists, and no gate of the decision cones that ECO 1
+closed changes. In the layout the NOR is a tree of 9 spares on the port
+registers' QN nets and each flag's D pin takes an AND2 spare, 12 spares of
+the parser's groups. The ECO 3 note gives the plan, the stages, their
+targets and results, and the integration notes the spares left for the
+chip's later fixes. Speed grade 1600 keeps release 1.3's function.
+
 Speed grade 1600
 ----------------
 
@@ -1516,3 +1544,10 @@ Changes from the architecture plan
   lanes between the rows, because a lane is 88.56 um square and two lanes with
   the column do not fit the planned band (see Outline).
 - The inverse memories sit in the east leg instead of beside the sequencer.
+- The tapeout base's [frozen] table excepts the spares and their tie cells
+  alone, not the fill that its stage takes out and places again: sign-off's
+  frozen check leaves fill out and fails an except entry that matches no
+  change. It keeps the netlist as well, so that every released connection
+  is held.
+- No spare flop is placed, since ECO 3 needs none and a tied flop would sit
+  on no chain.

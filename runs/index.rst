@@ -124,6 +124,13 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 113    eco1        sign-off     b79dc98    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
 114    eco2 lane   sign-off     b79dc98    +6.4      0         +6.3      n/a       0         5,042      signoff_fold_lane_eco2.txt
 115    eco2 top    sign-off     b79dc98    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco2.txt
+116    spares      stage        e691ea2    +4.0      0         +12.1     n/a       0         6,190      eco3.rst
+117    eco3        stage        e691ea2    n/a       n/a       n/a       n/a       n/a       n/a        eco3.rst
+118    eco3        stage        e691ea2    +4.0      0         +12.1     n/a       0         6,190      eco3.rst
+119    spares      sign-off     e691ea2    +5.3      0         +7.7      n/a       0         6,190      eco3.rst
+120    eco2 lane   sign-off     0b383bc    +6.4      0         +6.3      n/a       0         5,042      eco3.rst
+121    spares      sign-off     a56136c    +5.3      0         +7.7      n/a       0         6,190      eco3.rst
+122    eco3        sign-off     a56136c    +5.2      0         +7.7      n/a       0         6,190      eco3.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
