@@ -159,6 +159,8 @@ proc check_spef {} {
   foreach line [split $text \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
+    # An open output, such as a spare cell's, has no net to load.
+    if {[llength $pin] && [$pin net] eq "NULL"} continue
     if {![llength $pin]} { set pin [get_ports -quiet $name] }
     if {![llength $pin]} { error "unannotated driver $name not found" }
     foreach net [get_nets -quiet -of_objects $pin] {
