@@ -960,9 +960,15 @@ signoff-carlow_fri_eco2: signoff-fold_lane_eco2 eco2
 
 checks-eco2: eco2-results check-budgets scan-shift-eco2 check-usage-eco2 flat-timing-eco2 check-floorplan-eco2 \
 	check-floorplan-eco1 check-eco2-top equiv-eco2 eco2-figures
+
+# The recovery check reads the figures and the sign-off reports of ECO 1
+# and both ECO 2 configurations.
+.PHONY: signoff-recovery
+signoff-recovery: checks-eco2 signoff-carlow_fri_eco1 signoff-fold_lane_eco2 signoff-carlow_fri_eco2
 	$(MAKE) check-recovery
 
-signoff-released: signoff-carlow_fri checks-released signoff-carlow_fri_eco1 checks-eco1 signoff-carlow_fri_eco2 checks-eco2
+signoff-released: signoff-carlow_fri checks-released signoff-carlow_fri_eco1 checks-eco1 signoff-carlow_fri_eco2 checks-eco2 \
+	signoff-recovery
 
 # RELEASE 1.4
 # The tapeout base and ECO 3 on it, each with its own checks, the patched
