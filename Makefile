@@ -713,7 +713,7 @@ budgets-$(1): $(ECO2_LANE)/eco2.odb $(ECO3_TOP)/$(1).odb
 	  --top-netlist $(ECO3_TOP)/$(1).v --top-spef $(ECO3_TOP)/$(1).spef --lane-netlist $(ECO2_LANE)/eco2.v --lane-spef $(ECO2_LANE)/eco2.spef
 
 early-$(1): $(ECO3_TOP)/$(1).odb $(ECO2_LANE)/views.log
-	signoff run signoff/carlow_fri_$(1).toml -j $(SIGNOFF_CORES) --early $(ECO3_TOP)/$(1).def --out $(BUILD)/signoff/carlow_fri_$(1).early
+	signoff run signoff/carlow_fri_$(1).toml -j $$(SIGNOFF_CORES) --early $(ECO3_TOP)/$(1).def --out $(BUILD)/signoff/carlow_fri_$(1).early
 
 $(1)-checks: $(1)-results equiv-$(1) scan-shift-$(1) flat-timing-$(1) check-usage-$(1) check-floorplan-$(1) budgets-$(1)
 endef
