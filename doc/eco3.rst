@@ -159,7 +159,7 @@ flag                setup at SS  hold at FF   worst start
 Paths from ``port_data[15:7]`` have 169 ps or more at SS as they stand (to
 ``beat_noncanonical``). The port registers of bits 15:7 stand at x = 1 to
 4 um, y = 106 to 118 um, and the three flags at x = 5 to 6 um, y = 95 to
-98 um, so the new term is about 20 um long. Five gate levels and an
+98 um, so the new term is about 20 um long. Four gate levels and an
 ``AND2x2`` in front of each flag cost about 150 ps at SS with wire, against
 more than 200 ps of slack, so the flags are the right place and no better
 one was needed.
@@ -260,3 +260,51 @@ equivalence of each netlist with its RTL (the spares are compared as
 cells that drive nothing, and the checker may drop only fill and taps),
 the lane input budget check, and the four-state and random-start runs. On
 the patched RTL: the whole bench, coverage, mutants and the eight proofs.
+
+Results
+-------
+
+Both stages ran as planned on the first complete run (runs 116 and 118;
+``runs/eco3.rst``), and ``make signoff`` from a clean checkout rebuilt
+them byte for byte and signed both off (runs 128 and 129).
+
+==============================  ============  ============  ============
+figure                          release 1.2   tapeout base  ECO 3
+==============================  ============  ============  ============
+setup at SS, sign-off           +5.331 ps     +5.331 ps     +5.155 ps
+hold at FF, sign-off            +7.721 ps     +7.721 ps     +7.721 ps
+IR drop, VDD and VSS            2.06, 2.30%   2.06, 2.30%   2.06, 2.30%
+power on the workload, TT       60.59 mW      60.59 mW      60.59 mW
+placed cells                    36,684        37,075        37,075
+cell area                       6,157.2 um2   6,190.4 um2   6,190.4 um2
+cells added, removed, moved,    n/a           391, 0, 0, 0  0, 0, 0, 0
+resized
+nets rerouted                   n/a           40            26
+router markers                  0             0             0
+flat timing, setup at SS        +3.9 ps       +3.9 ps       +4.0 ps
+(top, in a lane)                +4.2 ps       +4.2 ps       +4.2 ps
+flat timing, hold at FF         +7.1 ps       +7.1 ps       +7.1 ps
+(in a lane)
+==============================  ============  ============  ============
+
+The tapeout base meets every target: its timing, IR drop and power are
+release 1.2's, since the spares load no signal net and the 17 neighbours
+that the tie nets' route took up lie off the critical paths. ECO 3's setup
+at SS is 0.18 ps lower on the same path (``u_parser.beat_data[4]`` to a
+challenge clock gate), because its new wires add up to 0.18 fF to the
+clock nets around the parser's decode gate. The new term's own paths keep
++152.5 ps or more of setup at SS and +40.3 ps of hold at FF in the flow.
+
+The project's own checks pass on both layouts: the stage's slack and
+router markers, equivalence with the RTL of each (5,483 points, the
+checker dropping only the 117,801 fill and tap cells), scan shift through
+all 32 chains, flat timing, utilization (0.556 at the floorplan, 0.587
+routed) and SLVT (5.7% at the top, 9.8% overall), the floorplan and scan
+check (16 chains hold 10,621 of 10,621 flops) and the lane input budgets
+(8 of 8 at FF). On ECO 3's RTL the whole bench (11 runs), coverage (100%
+of lines, 99.7% of branches), mutants (28 of 30 and 16 of 20, the survivors
+of 1.2), the 8 proofs, the four-state and three random-start runs pass,
+and each of the two faults that narrow the mask fails the bench.
+
+After ECO 3, 356 spares are free, 20 of them in the parser's groups. The
+integration notes list them by region.

@@ -109,3 +109,32 @@ same path: the clock nets ahead of and behind the parser's decode gate
 carry up to 0.18 fF more beside ECO 3's new wires, which brings the
 launching register's clock 0.3 ps later. Hold is +7.721 ps. 26 nets rerouted against a bound of 52, and no
 cell added, moved, removed or resized.
+
+make signoff (runs 123 to 131)
+------------------------------
+
+``make signoff`` from a clean checkout of commit 984709b beside the lock
+folder, with ``build/`` empty, ran the released chain, the 1600 grade and
+release 1.4 side by side, three recipes at a time with each sign-off run
+on 5 cores, in 94 minutes (18:10 to 19:45, with two early sign-off
+runs of a few minutes beside it at the start). It gave SIGNOFF PASS for all nine configurations, and every own
+check passed, ``check-recovery`` (20 of 20) included. ``runs/signoff.csv``
+came out unchanged, so every figure equals the one recorded before: the
+released runs' (79 to 83), the grade's (107 and 108) and runs 121 and 122
+for the two new configurations. The spares' and ECO 3's DEFs, netlists and
+SPEF equal those of runs 116 and 118 byte for byte, and the committed
+pictures came out unchanged.
+
+A first run, from commit 1318ca2, stopped after about 20 minutes at
+``check-recovery``: run side by side, it read the sign-off reports of ECO 1
+and both ECO 2 configurations before they were written (``FAIL  input:
+build/signoff/fold_lane_eco2/report.json is missing``). Commit 984709b
+makes it wait for those runs, and the whole run was started again from an
+empty build.
+
+=====================  ==========  ==========
+sign-off, ps           setup SS    hold FF
+=====================  ==========  ==========
+tapeout base (128)     +5.331      +7.721
+ECO 3 (129)            +5.155      +7.721
+=====================  ==========  ==========

@@ -131,6 +131,15 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 120    eco2 lane   sign-off     0b383bc    +6.4      0         +6.3      n/a       0         5,042      eco3.rst
 121    spares      sign-off     a56136c    +5.3      0         +7.7      n/a       0         6,190      eco3.rst
 122    eco3        sign-off     a56136c    +5.2      0         +7.7      n/a       0         6,190      eco3.rst
+123    fold_lane   sign-off     984709b    +6.4      0         +7.4      0         0         5,188      signoff_fold_lane.txt
+124    carlow_fri  sign-off     984709b    +12.9     0         +11.2     n/a       0         6,148      signoff_carlow_fri.txt
+125    eco1        sign-off     984709b    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco1.txt
+126    eco2 lane   sign-off     984709b    +6.4      0         +6.3      n/a       0         5,042      signoff_fold_lane_eco2.txt
+127    eco2 top    sign-off     984709b    +5.3      0         +7.7      n/a       0         6,157      signoff_carlow_fri_eco2.txt
+128    spares      sign-off     984709b    +5.3      0         +7.7      n/a       0         6,190      signoff_carlow_fri_spares.txt
+129    eco3        sign-off     984709b    +5.2      0         +7.7      n/a       0         6,190      signoff_carlow_fri_eco3.txt
+130    1600 lane   sign-off     984709b    +17.5     0         +7.2      n/a       0         5,209      signoff_fold_lane_1600.txt
+131    1600 top    sign-off     984709b    +2.5      0         +11.0     n/a       0         6,120      signoff_carlow_fri_1600.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
