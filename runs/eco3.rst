@@ -138,3 +138,10 @@ sign-off, ps           setup SS    hold FF
 tapeout base (128)     +5.331      +7.721
 ECO 3 (129)            +5.155      +7.721
 =====================  ==========  ==========
+
+Release runs (runs 132 and 133)
+-------------------------------
+
+``signoff run --release`` on the build of runs 123 to 131, in the same
+checkout, gave SIGNOFF PASS for both configurations, their record checks
+included (22 of 22 figures within 2% of ``runs/signoff.csv``).

@@ -140,6 +140,8 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 129    eco3        sign-off     984709b    +5.2      0         +7.7      n/a       0         6,190      signoff_carlow_fri_eco3.txt
 130    1600 lane   sign-off     984709b    +17.5     0         +7.2      n/a       0         5,209      signoff_fold_lane_1600.txt
 131    1600 top    sign-off     984709b    +2.5      0         +11.0     n/a       0         6,120      signoff_carlow_fri_1600.txt
+132    spares      release      984709b    +5.3      0         +7.7      n/a       0         6,190      release_carlow_fri_spares.txt
+133    eco3        release      984709b    +5.2      0         +7.7      n/a       0         6,190      release_carlow_fri_eco3.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4
