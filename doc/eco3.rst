@@ -19,8 +19,8 @@ base carries the patch.
 Spare cells
 -----------
 
-A spare is an ordinary kit cell that nothing drives from and nothing reads:
-its inputs are tied low through a tie cell and its output is left open. A
+A spare is an ordinary kit cell that drives nothing: its inputs are tied
+low through a tie cell and its output is left open. A
 later fix connects it in metal, by taking its inputs off the tie net and
 wiring them to the nets it needs. The mix is what small fixes use. Every
 group holds the same 16 cells, all LVT and of the sizes that the flow uses
@@ -44,9 +44,9 @@ Each group also has one ``TIELOx1``, whose net ties all 30 inputs of the
 group. A fix that uses a spare leaves the tie cell in place even when it
 then drives nothing, because removing a cell is a change of the base
 layers. There are no spare flops. A flop with its clock and data tied is an
-unclocked register that the scan chains do not reach, and the floorplan
-and scan check counts every scan flop on a chain. ECO 3 needs none, and a
-fix that needs a register has to be made as a functional ECO.
+unclocked register that the scan chains do not reach (the floorplan and
+scan check would leave it out of its count by the prefix). ECO 3 needs
+none, and a fix that needs a register has to be made as a functional ECO.
 
 Every spare and tie cell is named ``spare_<region>_<group>_<cell><n>``
 (tie cells ``spare_<region>_<group>_tie``). The prefix ``spare_`` marks
