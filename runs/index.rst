@@ -251,4 +251,6 @@ SS timing sessions take one core each, is its longest part. With the 1600 grade 
 signoff``, commit 219eb10 passed in 3,184 s at low priority beside two
 whole sign-off runs, and commit 75307b2 in 1,263 s on an otherwise idle
 machine; the grade lane's sign-off layout check, 1,034 s, is its longest
-part.
+part. With release 1.4's lock, design and bench checks and the patched
+model in CI, commit 201191a passed in 1,957 s at low priority beside the
+two release runs 132 and 133.
