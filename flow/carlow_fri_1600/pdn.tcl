@@ -60,11 +60,13 @@ add_pdn_connect -grid lane -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # BUMPS
-# The chip's bumps sit on a 50 um lattice for each net, VSS offset by half a
-# pitch both ways from VDD. Each bump is a 16 um pad centred between two M9
-# straps of its net, 6.25 um from each, and feeds both at its centre and 6 um
-# either side. Only bumps whose centres lie on the L count. The points go to
-# sign-off as its power sources.
+# The chip's bumps sit on a 50 um lattice for each net, VSS offset from VDD
+# by 21.8 um in x and 25 um in y. Each net's lattice starts 6.25 um east of
+# that net's first M9 strap and VSS's a further 25 um east and 25 um up; the
+# VSS straps lie 3.2 um west of the VDD straps. Each bump is a 16 um pad
+# centred between two M9 straps of its net, 6.25 um from each, and feeds
+# both at its centre and 6 um either side. Only bumps whose centres lie on
+# the L count. The points go to sign-off as its power sources.
 set bump_pitch 50.0
 set pad_reach 8.0
 set sources {}
