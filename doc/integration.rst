@@ -48,10 +48,12 @@ and must be configured again.
 
 From release 1.1 (ECO 1) a CLEAR packet, a lone header of type 6 with
 ``length`` 0 and ``in_last`` high, lowers ``status_error`` two edges after it
-is taken and changes nothing else, so the folds in flight go on. Every
-packet taken before the CLEAR is cleared by it and every packet after it
-can raise the flag again, so a controller that reads the flag, learns what
-it lost and sends a CLEAR never misses a later drop (interface, Error flag).
+is taken and changes nothing else, so the folds in flight go on. The flag
+names no packet. When it rises, every packet taken since the last CLEAR or
+reset may have been dropped, and so may every packet taken before the next
+CLEAR, which clears them all. A controller must therefore treat all of
+these packets as possibly lost. A packet that is taken after that CLEAR and
+then dropped raises the flag again (interface, Error flag).
 In release 1.0 the flag stays high until reset, and a type 6 packet is
 dropped like any unknown type, so a controller that must work with both
 releases should reset the block on ``status_error`` as before.
