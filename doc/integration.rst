@@ -314,13 +314,13 @@ Power
 -----
 
 The block expects supply points on M9 on a 50 um pitch, standing for the
-chip's bumps, for both VDD and VSS, with the VSS lattice offset by 25 um both
-ways. Its static IR drop must stay within 3% of the supply, 0.5% inside each
-fold lane and 2.5% across the top. The lane's sign-off check gives 0.30%,
-and the top's 2.08% on VDD and 2.32% on VSS (runs 45 and 46, commit
-b9b840d). The block's mesh is M8 at a 10.8 um pitch, none over the lanes, and
-M9 at 12.5 um, which the chip's bumps reach from above; 318 points of the
-lattice fall on the L (175 for VDD, 143 for VSS).
+chip's bumps, for both VDD and VSS, with the VSS lattice offset from VDD by
+21.8 um in x and 25 um in y. Its static IR drop must stay within 3% of the
+supply, 0.5% inside each fold lane and 2.5% across the top. The lane's
+sign-off check gives 0.30%, and the top's 2.08% on VDD and 2.32% on VSS (runs
+45 and 46, commit b9b840d). The block's mesh is M8 at a 10.8 um pitch, none
+over the lanes, and M9 at 12.5 um, which the chip's bumps reach from above;
+318 points of the lattice fall on the L (175 for VDD, 143 for VSS).
 
 Connecting the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,15 +347,22 @@ The straps at x below 205.092 um run the height of the west leg, those east
 of it stop under the notch. The LEF abstract gives them as the VDD and VSS
 pin shapes.
 
-The IR drop figures above assume the chip's bumps on a 50 um lattice a net:
-VDD bump centres at x = 12.49 + 50 i, y = 12.5 + 50 j, and VSS at
-x = 34.29 + 50 i, y = 37.5 + 50 j, each a 16 um pad over the two M9 straps
-of its net that lie 6.25 um either side of its centre, and only bumps whose
-centre falls on the L. Sign-off takes 318 feed points from that lattice (175
-VDD, 143 VSS), three on each strap under a pad, written by the grid script
-into the floorplan stage's ``power_sources.toml`` report. A chip grid whose
-bumps or M9 connections lie elsewhere changes the drop: the check has to be
-run again with its own points.
+The IR drop figures above assume the chip's bumps on a 50 um lattice a net,
+each a 16 um pad over the two M9 straps of its net that lie 6.25 um either
+side of its centre, and only bumps whose centre falls on the L.
+
+=====  ==================  ==================  ===============  ===========
+net    bump centre x (um)  bump centre y (um)  bumps on the L   feed points
+=====  ==================  ==================  ===============  ===========
+VDD    12.49 + 50 i        12.5 + 50 j         30               175
+VSS    34.29 + 50 i        37.5 + 50 j         26               143
+=====  ==================  ==================  ===============  ===========
+
+Sign-off takes these feed points, three on each strap under a pad where the
+strap reaches, written by the grid script into the floorplan stage's
+``power_sources.toml`` report. A chip grid whose bumps or M9 connections lie
+elsewhere changes the drop: the check has to be run again with its own
+points.
 
 Power figures
 ~~~~~~~~~~~~~

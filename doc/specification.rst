@@ -1130,12 +1130,11 @@ to a 0.078 um pitch and the M8 to M9 cuts to 0.114 um, because the default
 via arrays break the kit's cut spacing there. The SRAMs join the grid through
 M4 to M5 vias, and the lanes' M6 supply pins join M9 through stacked vias.
 
-The chip's bumps stand on a 50 um lattice for each net, VSS offset by 25 um
-both ways from VDD. Each bump is a 16 um pad centred between two M9 straps of
-its net and feeds both, at its centre and 6 um either side. Only bumps whose
-centres lie on the L count, which gives 318 feed points (175 for VDD and 143
-for VSS). These points are the
-power sources of the IR analysis.
+The chip's bumps stand on a 50 um lattice for each net, VSS offset from VDD
+by 21.8 um in x and 25 um in y. Each bump is a 16 um pad centred between two
+M9 straps of its net and feeds both, at its centre and 6 um either side. Only
+bumps whose centres lie on the L count, which gives 318 feed points (175 for
+VDD and 143 for VSS). These points are the power sources of the IR analysis.
 
 Power and IR drop
 -----------------
