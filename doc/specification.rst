@@ -335,9 +335,9 @@ Eligibility is registered, and it is cleared for the cycle after a gather of
 that slot, so a count is never read stale. Lane slots come at least 16 cycles
 apart, so this costs nothing.
 
-Each lane slot is filled from the slot whose slice was loaded first, when both
-slots are eligible, and otherwise from the eligible one. If neither slot is
-eligible, the lane slot stays empty. Two gathers to one lane are therefore
+Each lane slot is filled from the slot whose DATA packet ended first, when
+both slots are eligible, and otherwise from the eligible one. If neither slot
+is eligible, the lane slot stays empty. Two gathers to one lane are therefore
 always a multiple of 64 cycles apart. Within a round, gathers go in ascending
 address order, whichever lane takes them.
 
