@@ -184,6 +184,8 @@ netlist.
 - During shift every clock gate is open, the SRAMs included. SRAM contents are
   not kept across a scan test.
 - ``rst_n`` is not used during shift.
+- A scan test leaves every register at an arbitrary value, so a reset of at
+  least the minimum length must follow it before mission traffic.
 
 Outline and pins
 ----------------
