@@ -41,12 +41,15 @@ carlow_fri_MACROS := fakeram_256x128 fakeram_256x64
 
 # GRADE SOURCES
 # A speed grade implements the function of release 1.2, the released RTL
-# with ECO 1's patches, and takes its own patches after them, from
-# eco/gradeGRADE. They apply to a copy under the grade's build folder.
+# with ECO 1's patches, takes ECO 4's patches of the RTL's checks and the
+# testbench after them, and then its own, from eco/gradeGRADE. They apply
+# to a copy under the grade's build folder.
+ECO4_PATCHES := $(sort $(wildcard eco/eco4/*.patch))
+
 ifneq ($(GRADE),)
 GRADE_SRC := $(BUILD)/src
 GRADE_APPLIED := $(GRADE_SRC)/applied
-GRADE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/grade$(GRADE)/*.patch))
+GRADE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(ECO4_PATCHES) $(sort $(wildcard eco/grade$(GRADE)/*.patch))
 
 $(GRADE_APPLIED): $(GRADE_PATCHES) $(wildcard rtl/* tb/*.sv tests/cases/* model/*.py model/*.mk)
 	rm -rf $(GRADE_SRC)
@@ -546,13 +549,13 @@ check-recovery:
 # Release 1.4 adds spare cells to release 1.2's top as a placement ECO,
 # the tapeout base, and then drops packets whose header is marked in bits
 # 15:7 by a change in metal alone (ECO 3). ECO 3's patches apply after
-# ECO 1's to a copy under build/eco3/src. Both stages work in
-# build/eco3/carlow_fri, beside a link to the ECO 2 lane, where the top's
-# stages look for the lane's views.
+# ECO 1's to a copy under build/eco3/src, and ECO 4's after them. Both
+# stages work in build/eco3/carlow_fri, beside a link to the ECO 2 lane,
+# where the top's stages look for the lane's views.
 ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_TOP := $(ECO3)/carlow_fri
-ECO3_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3/*.patch))
+ECO3_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3/*.patch)) $(ECO4_PATCHES)
 
 $(ECO3_SRC)/applied: $(ECO3_PATCHES) $(ECO1_BASE)
 	rm -rf $(ECO3_SRC)
@@ -759,7 +762,7 @@ help:
 	@echo "eco1-patch, eco1-layout, eco1     ECO 1's patch, its layout stage, its GDS and picture"
 	@echo "ci-flow-eco1, ci-signoff-eco1     ECO 1's part of CI"
 	@echo "spares-layout, spares             the spares stage on ECO 1's top (tapeout base); with its GDS"
-	@echo "eco3-src, eco3-sim, eco3-model    ECO 3's patched copy, its testbench runs, the patched model's checks"
+	@echo "eco3-src, eco3-sim, eco3-model    the copy with ECO 3 and 4, its testbench runs, the patched model's checks"
 	@echo "eco3-sim-states, eco3-proofs      four-state runs and formal properties of ECO 3's RTL"
 	@echo "eco3-layout, eco3, eco3-pictures  ECO 3's metal stage on the tapeout base; its GDS and synthesis; pictures"
 	@echo "STAGE-checks (STAGE spares, eco3) a 1.4 stage's own checks; STAGE-results, equiv-STAGE and the rest alone"
