@@ -58,7 +58,8 @@
       "+test=reset_min",
       "+test=clear",
       "+test=clear_reset",
-      "+test=marked"
+      "+test=marked",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

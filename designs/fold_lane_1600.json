@@ -58,7 +58,8 @@
       "+test=reset +cases=build/1600/src/tests/cases/",
       "+test=reset_min +cases=build/1600/src/tests/cases/",
       "+test=clear +cases=build/1600/src/tests/cases/",
-      "+test=clear_reset +cases=build/1600/src/tests/cases/"
+      "+test=clear_reset +cases=build/1600/src/tests/cases/",
+      "+test=scan +cases=build/1600/src/tests/cases/"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane"
