@@ -186,6 +186,9 @@ netlist.
 - ``rst_n`` is not used during shift.
 - A scan test leaves every register at an arbitrary value, so a reset of at
   least the minimum length must follow it before mission traffic.
+- In the RTL of release 1.4 and of grade 1600 every assertion is off from
+  the edge at which ``scan_en`` rises until its unit has taken that reset,
+  so a chip-level RTL simulation of a scan test runs on (ECO 4 note).
 
 Outline and pins
 ----------------

@@ -675,6 +675,11 @@ and the flow replaces the flops and stitches the chains by placement.
 - In ``shift`` the clock runs at 200 MHz with ``scan_en`` at 1. ``scan_en`` is
   every clock gate's test enable, so every gate, the SRAM gates included, is
   open during shift. ``scan_en`` has its own buffer tree.
+- Shift leaves every register at an arbitrary value, and the reset that
+  follows a scan test brings the block back. The RTL's assertions judge
+  mission mode, so each is off from the edge at which ``scan_en`` rises
+  until its own unit has taken that reset (ECO 4 note). This holds for
+  release 1.4's sources and the grade's.
 
 =========  ==========  ======  ==================
 level      scan flops  chains  longest chain
