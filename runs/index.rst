@@ -142,6 +142,10 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 131    1600 top    sign-off     984709b    +2.5      0         +11.0     n/a       0         6,120      signoff_carlow_fri_1600.txt
 132    spares      release      984709b    +5.3      0         +7.7      n/a       0         6,190      release_carlow_fri_spares.txt
 133    eco3        release      984709b    +5.2      0         +7.7      n/a       0         6,190      release_carlow_fri_eco3.txt
+134    eco2 lane   sign-off     678adba    +6.4      0         +6.3      n/a       0         5,042      eco4.rst
+135    1600 lane   sign-off     678adba    +17.5     0         +7.2      n/a       0         5,209      signoff_eco4_fold_lane_1600.txt
+136    eco3        sign-off     678adba    +5.2      0         +7.7      n/a       0         6,190      signoff_eco4_carlow_fri_eco3.txt
+137    1600 top    sign-off     678adba    +2.5      0         +11.0     n/a       0         6,120      signoff_eco4_carlow_fri_1600.txt
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4

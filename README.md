@@ -32,8 +32,8 @@ at 625 ps (1.6 GHz at SS), which keeps release 1.3's function.
 | spare cells | about 1% of the top's logic cells | 368 spares and 23 tie cells in 23 groups over 13 regions (1.0% of 36,684); 356 left after ECO 3 | none | run 128; ECO 3 note |
 | SLVT share of cells | at most 32% per level and overall | lane 12.2%, top 5.7%, overall 9.8% | lane 30.8%, top 7.7%, overall 22.5% | `make check-usage-eco3` in the make signoff of runs 123 to 131; `make 1600-signoff`, commit a08b6b2 |
 | scan chains | at most 800 flops a chain | lane 8 of at most 785, top 16 of at most 664; all 32 shift through | the released 32 chains: lane 8 of at most 785, top 16 of at most 664; all 32 shift through | `make scan-shift-eco3` in the make signoff of runs 123 to 131; `make 1600-signoff`, commit a08b6b2 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16 on ECO 3's RTL, lane 29 and 18; the survivors stand on 8 formal properties of the RTL, which pass on ECO 3's | lane 29 of 30 and 18 of 20, top 28 of 30 and 16 of 20 (survivors as in 1.2); the 8 formal properties pass on the RTL | runs 126 and 129, `make eco3-proofs`; runs 107 and 108, `make 1600-proofs` |
-| sign-off | SIGNOFF PASS at every level | PASS for the tapeout base and ECO 3, and `--release` passes at both | PASS at both levels | runs 128, 129, 132 and 133; runs 107 and 108 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 28 and 16 on ECO 3's RTL with ECO 4's, lane 29 and 18; the survivors stand on 8 formal properties of the RTL, which pass on ECO 3's | lane 29 of 30 and 18 of 20, top 28 of 30 and 16 of 20 (survivors as in 1.2) with ECO 4's RTL; the 8 formal properties pass on the RTL | runs 126 and 136, `make eco3-proofs`; runs 135 and 137, `make 1600-proofs` |
+| sign-off | SIGNOFF PASS at every level | PASS for the tapeout base and ECO 3, and `--release` passes at both before ECO 4; ECO 3 with ECO 4's RTL passes | PASS at both levels with ECO 4's RTL | runs 128, 129, 132, 133 and 136; runs 135 and 137 |
 
 ## Releases and sign-off
 
@@ -56,6 +56,17 @@ base carries the patch. The ECO 3 note gives the plan, the spares, both
 stages and their targets, and the integration notes the spares left for
 the chip's later fixes.
 
+ECO 4 keeps the RTL's assertions quiet through scan shift: each is off
+from the edge at which `scan_en` rises until its own unit has taken the
+reset that follows the scan test, so that a chip-level RTL simulation of a
+scan test runs on. Its patches apply to release 1.4's sources after ECO
+3's and to the grade's after ECO 1's. They change simulation code alone:
+the patched sources synthesize to the released netlists byte for byte
+(`runs/eco4.rst`), so no layout, netlist or view changes. The bench's new `scan` run shifts
+while both slots hold slices and then checks a slice after the minimum
+reset; it fails on the sources before the patch. The ECO 4 note gives the
+change.
+
 Release 1.4 was signed off by `make signoff` from a clean checkout of
 commit 984709b beside the lock folder, with `build/` empty, which ran the
 released chain, the grade and the two new stages side by side: SIGNOFF
@@ -68,6 +79,12 @@ configurations (runs 132 and 133). `make handoff`, `check-handoff` and
 the top's own timing (`runs/handoff_1.4.txt`). Nothing is listed in
 `signoff/pending`.
 
+With ECO 4's patches (commit 678adba) the three configurations whose RTL
+they change, `carlow_fri_eco3`, `fold_lane_1600` and `carlow_fri_1600`,
+were signed off again on a build rebuilt from empty: SIGNOFF PASS (runs
+135 to 137), with every figure of runs 129 to 131. Their `--release` runs
+were not repeated.
+
 Release 1.3 was signed off in two clean checkouts, `make 1600-signoff` at
 commit a08b6b2 (runs 107 to 110) and `make signoff GRADES=` at commit
 b79dc98 (runs 111 to 115), release 1.2 by `make signoff` at commit 03613af
@@ -76,12 +93,18 @@ commit b9b840d, runs 57 to 61).
 
 The RTL of release 1.0 is frozen at commit 697773e and ECO 1's patch at
 commit bc366fc, with the testbench, model and case patches of commit
-a51c4e7. ECO 3's patches are in `eco/eco3`. ECO 2 and grade 1600 change
-no RTL. A further RTL change needs a reason from a report, a review
-finding or a failing test, and would be another ECO.
+a51c4e7. ECO 3's patches are in `eco/eco3`, and ECO 4's, which release
+1.4 and the grade both take, in `eco/eco4`. ECO 2 changes no RTL. A
+further RTL change needs a reason from a report, a review finding or a
+failing test, and would be another ECO.
 
 ## What is open
 
+- ECO 4's mend is in release 1.4's sources (ECO 3's) and the grade's. The
+  tapeout base's configuration is signed off on ECO 1's sources and the
+  ECO 2 lane's on the released lane RTL, whose assertions stay as before.
+  The `--release` runs of the three configurations that ECO 4 changes were
+  not repeated.
 - ECO 3 leaves 356 spares, 20 of them beside the parser's decode
   registers; the lanes carry none, so a fix inside a lane cannot be made
   in metal. There are no spare flops.
@@ -107,13 +130,13 @@ finding or a failing test, and would be another ECO.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, the ECO 1, ECO 2 and ECO 3 notes |
+| `doc/` | specification, interface, integration notes, design review, the ECO 1, ECO 2, ECO 3 and ECO 4 notes |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog of the top and the lane (`rtl/*.f` list the files) |
 | `sim/models/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | self-checking top-level testbench and the formal proofs |
 | `tests/cases/` | generated stimulus and expected outputs |
-| `eco/` | ECO 1's and ECO 3's patches of the RTL, testbench, model and cases, and ECO 2's patch of the lane's constraints, each applied to a copy under `build/` |
+| `eco/` | ECO 1's, ECO 3's and ECO 4's patches of the RTL, testbench, model and cases (ECO 4's also of a proof), and ECO 2's patch of the lane's constraints, each applied to a copy under `build/` |
 | `constraints/` | SDC of each level, both modes, released and grade 1600 (`LEVEL_1600.sdc`) |
 | `flow/` | layout scripts over OpenROAD commands, the grade's in `flow/LEVEL_1600` (`flow/README.rst`) |
 | `tools/` | synthesis script and the make include of the tools (`tools/README.rst`) |
@@ -182,7 +205,7 @@ clock slew limit.
   lane's. From a clean checkout it took 94 minutes at commit 984709b
   (runs 123 to 131); at release 1.3 its released part alone had taken
   176 minutes and the grade 62, one after the other.
-- Release 1.4: `make spares-layout`, `spares`, `eco3-src`, `eco3-sim`,
+- Release 1.4 (`eco3-src` also takes ECO 4's patches): `make spares-layout`, `spares`, `eco3-src`, `eco3-sim`,
   `eco3-sim-states`, `eco3-model`, `eco3-proofs`, `eco3-synth`,
   `eco3-layout`, `eco3`, `eco3-pictures`, and for each stage (`spares`,
   `eco3`) `STAGE-results`, `equiv-STAGE`, `scan-shift-STAGE`,
