@@ -121,3 +121,32 @@ The excerpts of runs 135 to 137 are ``signoff_eco4_fold_lane_1600.txt``,
 The ``--release`` runs of the three configurations were started on this
 build and stopped unfinished, to leave the cores to ``make signoff``; they
 were not repeated.
+
+``make signoff`` from a clean checkout (runs 138 to 143)
+---------------------------------------------------------
+
+``make signoff`` ran from a clean checkout of commit 678adba, with
+``build/`` empty, beside the lock folder, with ``--record`` on each run.
+It was stopped after about three hours, in its last three sign-off runs,
+to leave the cores to a CI run and to land within the session:
+the released chain, the grade, both stages of release 1.4 and every
+layout had been built, and these had passed:
+
+- SIGNOFF PASS for the released lane (run 138), the grade's lane and top
+  (runs 139 and 142), the released top (run 140), ECO 1 (run 141) and
+  the ECO 2 lane (run 143),
+  each with the figures of its run in the ``make signoff`` of commit
+  984709b, and ``runs/signoff.csv`` came out unchanged;
+- the grade's own checks (results, scan shift 32 of 32, utilization and
+  SLVT, flat timing, floorplan and scan, equivalence of both levels,
+  budgets 8 of 8), its 8 proofs and its four-state and random-start runs;
+- the released chain's own checks, ECO 1's and ECO 2's (equivalence,
+  scan shift, flat timing, utilization, floorplan, budgets);
+- release 1.4's stage checks for the tapeout base and ECO 3, with the
+  equivalence of ECO 3's routed netlist to the RTL with ECO 4's patches
+  (5,483 points), ECO 3's 8 proofs with the proofs patch, and the
+  four-state and random-start runs of ECO 1's and ECO 3's sources.
+
+Not finished in that build: the sign-off of the ECO 2 top, the tapeout
+base and ECO 3, and so the recovery check that reads them. ECO 3's
+sign-off with ECO 4's patches is run 136, on the working build.

@@ -146,6 +146,12 @@ run    level       stage        commit     WNS ps    TNS ps    hold ps   overflo
 135    1600 lane   sign-off     678adba    +17.5     0         +7.2      n/a       0         5,209      signoff_eco4_fold_lane_1600.txt
 136    eco3        sign-off     678adba    +5.2      0         +7.7      n/a       0         6,190      signoff_eco4_carlow_fri_eco3.txt
 137    1600 top    sign-off     678adba    +2.5      0         +11.0     n/a       0         6,120      signoff_eco4_carlow_fri_1600.txt
+138    fold_lane   sign-off     678adba    +6.4      0         +7.4      0         0         5,188      eco4.rst
+139    1600 lane   sign-off     678adba    +17.5     0         +7.2      n/a       0         5,209      eco4.rst
+140    carlow_fri  sign-off     678adba    +12.9     0         +11.2     n/a       0         6,148      eco4.rst
+141    eco1        sign-off     678adba    +5.3      0         +7.7      n/a       0         6,157      eco4.rst
+142    1600 top    sign-off     678adba    +2.5      0         +11.0     n/a       0         6,120      eco4.rst
+143    eco2 lane   sign-off     678adba    +6.4      0         +6.3      n/a       0         5,042      eco4.rst
 =====  ==========  ===========  =========  ========  ========  ========  ========  ========  =========  =====================
 
 Run 1 priced SLVT at twice its area in synthesis, run 2 at 1.3 times. Runs 4

@@ -83,7 +83,12 @@ With ECO 4's patches (commit 678adba) the three configurations whose RTL
 they change, `carlow_fri_eco3`, `fold_lane_1600` and `carlow_fri_1600`,
 were signed off again on a build rebuilt from empty: SIGNOFF PASS (runs
 135 to 137), with every figure of runs 129 to 131. Their `--release` runs
-were not repeated.
+were not repeated. `make signoff` from a clean checkout of that commit
+built every layout and passed the grade's sign-off, the released lane's,
+top's and ECO 1's and the ECO 2 lane's (runs 138 to 143) and every own
+check that it reached, ECO 3's equivalence with the patched RTL among
+them. It was stopped before the sign-off of the ECO 2 top, the tapeout
+base and ECO 3 had finished (`runs/eco4.rst`).
 
 Release 1.3 was signed off in two clean checkouts, `make 1600-signoff` at
 commit a08b6b2 (runs 107 to 110) and `make signoff GRADES=` at commit
