@@ -263,4 +263,6 @@ whole sign-off runs, and commit 75307b2 in 1,263 s on an otherwise idle
 machine; the grade lane's sign-off layout check, 1,034 s, is its longest
 part. With release 1.4's lock, design and bench checks and the patched
 model in CI, commit 201191a passed in 1,957 s at low priority beside the
-two release runs 132 and 133.
+two release runs 132 and 133. With ECO 4's scan run in the benches and
+its proofs patch, commit b744c48 passed in 2,288 s beside the clean
+``make signoff`` of runs 138 to 143, which ran at low priority.

@@ -188,7 +188,8 @@ aimed at (commit 1c3df43, runs record, CI runs). Now CI passed in 1,263 s
 (21 minutes) at commit 75307b2 on an otherwise idle machine, its longest
 part the lane's sign-off layout check (17 minutes). With release 1.4's
 checks it passed in 1,957 s at commit 201191a, at low priority beside two
-whole sign-off runs. `.ci/run` calls
+whole sign-off runs, and with ECO 4's in 2,288 s at commit b744c48, beside
+a whole `make signoff` at low priority. `.ci/run` calls
 `make ci`.
 Clock slew is judged by sign-off's clocks check, since the SDC sets no
 clock slew limit.
